@@ -1,0 +1,525 @@
+Interface
+=========
+
+This is what the band recombiner shows at its ports and in its registers.
+A testbench written from this page alone should be able to predict every
+output bit. The arithmetic of the data path is given here exactly, and the
+reference model in ``model/`` follows it.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 14 50
+
+   * - port
+     - dir
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 1.125 GHz
+   * - ``core_rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``band<i>_rx_clk``
+     - in
+     -
+     - recovered lane clock of band i, 562.5 MHz, any phase
+   * - ``band<i>_rx_rst_n``
+     - in
+     - async
+     - lane reset of band i, active low
+   * - ``band<i>_lane_data[47:0]``
+     - in
+     - ``band<i>_rx_clk``
+     - lane word
+   * - ``band<i>_lane_valid``
+     - in
+     - ``band<i>_rx_clk``
+     - lane word present
+   * - ``acq_clk``
+     - in
+     -
+     - acquisition clock, 1.25 GHz
+   * - ``acq_rst_n``
+     - in
+     - async
+     - acquisition reset, active low
+   * - ``comp_data[255:0]``
+     - out
+     - ``acq_clk``
+     - eight composite samples
+   * - ``comp_valid``
+     - out
+     - ``acq_clk``
+     - composite word present
+   * - ``comp_ready``
+     - in
+     - ``acq_clk``
+     - memory controller takes the word
+   * - ``cfg_in_data[31:0]``
+     - in
+     - ``core_clk``
+     - configuration stream from the host
+   * - ``cfg_in_valid``, ``cfg_in_ready``
+     - in, out
+     - ``core_clk``
+     - handshake of ``cfg_in``
+   * - ``cfg_out_data[31:0]``
+     - out
+     - ``core_clk``
+     - response stream to the host
+   * - ``cfg_out_valid``, ``cfg_out_ready``
+     - out, in
+     - ``core_clk``
+     - handshake of ``cfg_out``
+   * - ``scan_clk``
+     - in
+     -
+     - scan clock, 100 MHz
+   * - ``scan_mode``
+     - in
+     - static
+     - 1 selects ``scan_clk`` on every clock mux and bypasses reset synchronizers
+   * - ``scan_en``
+     - in
+     - ``scan_clk``
+     - 1 shifts the chains and opens every clock gate
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``scan_clk``
+     - eight scan chains
+
+Both streams use valid/ready: a word moves at a rising clock edge at which
+valid and ready are both 1. A source holds its word and valid until it moves.
+In functional use ``scan_mode`` and ``scan_en`` are 0.
+
+Lane word
+---------
+
+A lane word carries two complex samples, ``s0`` first in time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[11:0]``
+     - ``s0_i``
+   * - ``[23:12]``
+     - ``s0_q``
+   * - ``[35:24]``
+     - ``s1_i``
+   * - ``[47:36]``
+     - ``s1_q``
+
+Fields are 12-bit two's complement. A word whose four fields are all
+``12'h800`` is an alignment marker, and carries no samples. The PHY sends a
+marker in place of one word at a fixed period of at least 32 words, the same
+for all bands. A word with ``lane_valid`` low is not written. In normal
+operation ``lane_valid`` is 1 every ``rx_clk`` cycle, because the rx clock is
+frequency-locked to half the core clock.
+
+Sample stream and alignment
+---------------------------
+
+Each band writes its lane words into a 32-word elastic buffer at its rx clock
+and reads them at the core clock. The read side has these states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - state
+     - behaviour
+   * - CLEAR
+     - The pointer handshake after a reset of either side is in progress. Nothing is read.
+   * - DRAIN
+     - One word is read every core cycle, markers included, until the buffer is empty.
+   * - SEARCH
+     - Each word is read as soon as it is present, until a marker is at the head. The marker is not read. The band then enters HOLD.
+   * - HOLD
+     - Nothing is read. The band reports ready to the alignment control.
+   * - RUN
+     - One word is read every second core cycle, and its two samples leave in two consecutive cycles.
+
+CLEAR is left for DRAIN. A band leaves HOLD for RUN on ``algn_go`` and for
+DRAIN on ``algn_hunt``, and leaves RUN for DRAIN on ``algn_hunt``. A reset of
+the band's rx side sends the read side to CLEAR from any state.
+
+The first word read in RUN is the held marker. Its slot in the sample stream
+is filled with the two samples of the last word that the read side took out
+of the buffer before it (zero after a core reset), and both samples of this
+slot are flagged as marker samples. Every later marker is handled alike, so
+the sample stream never has a gap. Sample ``n`` of a band is the ``n``-th
+sample after ``algn_go``, counting the marker slot of the held marker as
+samples 0 and 1.
+
+The alignment control in the top collects the eight ready flags. It accepts
+them only if all eight have risen within 22 core cycles of the earliest flag
+that is still held. A band whose flag has been held for 22 cycles without
+all eight being ready is sent ``algn_hunt``, and its ready flag is ignored
+for the next 8 cycles. When all eight are ready the control waits 16 core
+cycles and sends ``algn_go`` to all bands in one cycle. All bands then start
+reading in the same core cycle and the top is aligned. Realignment starts
+after a core reset, after a realign packet, and when any band's ready flag
+falls while the top is waiting or aligned. The last case is how a band whose
+lane is reset drops out: its read side goes to CLEAR, and the top sends
+``algn_hunt`` to all bands and waits for a new set of flags.
+
+In RUN, a read side that sees fewer than 2 or more than 30 words in its
+buffer when it reads a word sets its sticky ``BUF_ERROR``. The write side
+never overwrites an unread word: a word that finds the buffer full is
+dropped. When aligned, the top compares the marker flags of the eight sample
+streams in every cycle, and a difference sets the sticky ``MARKER_MISMATCH``.
+
+Tone discriminator
+------------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right,
+and ``[a:b]`` selects bits of the two's complement value.
+
+The NCO of a band holds a 24-bit phase ``P``, cleared at ``algn_go``. Sample
+``n`` uses ``P(n)``, and ``P(n+1) = P(n) + F`` modulo 2**24, where ``F`` is the
+band's active ``NCO_FREQ`` for the window that holds sample ``n``. The phase
+addresses a 1024-entry table with ``a = P(n)[23:14]``::
+
+    COS[a] = round(2047 * cos(2*pi*a/1024))
+    SIN[a] = round(2047 * sin(2*pi*a/1024))
+
+with rounding half away from zero. The same table serves the derotator. The
+sample ``x = x_i + j*x_q`` is mixed with ``exp(-j*2*pi*a/1024)``::
+
+    m_i = x_i*COS[a] + x_q*SIN[a]
+    m_q = x_q*COS[a] - x_i*SIN[a]
+
+Window ``w`` holds samples ``16*w`` to ``16*w+15``. Its sums ``S_i`` and
+``S_q`` add ``m_i`` and ``m_q`` over the window, with the marker samples left
+out (they carry the tone two samples late). The sums are 28-bit.
+
+The arctangent is a CORDIC in vectoring mode with 21-bit ``x`` and ``y`` and
+a 20-bit angle ``z`` in units of 2**-20 turn, modulo one turn::
+
+    X0 = S_i >>> 9;  Y0 = S_q >>> 9
+    if X0 < 0:  x, y, z = -X0, -Y0, 2**19
+    else:       x, y, z =  X0,  Y0, 0
+    for i in 0..15:
+        if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+        else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+    A[i] = round(atan(2**-i) / (2*pi) * 2**20)
+    T(w) = z[19:4]
+
+``T(w)`` is the window's tone phase in units of 2**-16 turn, in ``[-1/2,
+1/2)``. The unwrap takes out the band's calibrated tone phase ``C``
+(``TONE_CAL``) first, so that the start is never ambiguous near half a turn::
+
+    D(w) = (T(w) - C) mod 2**16, read as signed 16-bit
+    U(0) = D(0)                                  (the first window after algn_go)
+    U(w) = U(w-1) + ((D(w) - D(w-1)) mod 2**16, read as signed 16-bit)
+
+``U`` is 24-bit (8 bits of whole turns, 16 of fraction) and wraps modulo 256
+turns. It leaves the band on ``tone_phase`` with a one-cycle ``tone_valid``
+once per window.
+
+Fusion and correction
+---------------------
+
+The top forms the LO phase of window ``w`` from the eight bands' ``U(w)``
+and the active weights ``W[b]`` (16-bit signed, units of 2**-15)::
+
+    L(w) = (sum over b of W[b] * U_b(w)) >>> 15, taken to 24 bits
+
+and sends it to every band on ``lo_phase`` with ``lo_valid``. Each band
+forms its correction angle from its active ``HARMONIC`` ``h`` and
+``STATIC_PHASE`` ``s``, and its rotation coefficient with its active
+``GAIN`` ``G`` (unsigned, units of 2**-14)::
+
+    c    = (s - h * L(w)[15:0]) mod 2**16
+    b    = c[15:6]
+    K_re = (COS[b] * G) >>> 14
+    K_im = (SIN[b] * G) >>> 14
+
+Every sample of window ``w`` is rotated by the coefficient of window ``w``::
+
+    y_re = x_i*K_re - x_q*K_im
+    y_im = x_i*K_im + x_q*K_re
+    r_i  = sat12((y_re + 2**10) >>> 11)
+    r_q  = sat12((y_im + 2**10) >>> 11)
+
+``sat12`` clips to ``[-2048, 2047]``. ``{r_q, r_i}`` is the corrected sample.
+Samples wait in a 48-cycle delay line, so that the coefficient of window
+``w`` is ready in the cycle in which the window's first sample leaves it.
+
+Inverse DFT
+-----------
+
+The eight corrected samples of one sample index, ``X[k]`` from band ``k``,
+give eight time samples ``x[n] = sum over k of X[k] * exp(+j*2*pi*k*n/8)``,
+computed in three radix-2 stages (decimation in frequency)::
+
+    stage 1, k = 0..3:  u[k] = X[k] + X[k+4]
+                        v[k] = tw_k(X[k] - X[k+4])
+    stage 2, k = 0..1:  for p in (u, v):
+                        p0[k] = p[k] + p[k+2]
+                        p1[k] = (p[k] - p[k+2]) * j**k
+    stage 3:            x[0] = u0[0] + u0[1]   x[4] = u0[0] - u0[1]
+                        x[2] = u1[0] + u1[1]   x[6] = u1[0] - u1[1]
+                        x[1] = v0[0] + v0[1]   x[5] = v0[0] - v0[1]
+                        x[3] = v1[0] + v1[1]   x[7] = v1[0] - v1[1]
+
+``tw_0`` is 1 and ``tw_2`` is multiplication by ``j``. ``tw_1`` and ``tw_3``
+multiply by ``(1+j)/sqrt(2)`` and ``(-1+j)/sqrt(2)``, with ``R(p) = (p +
+8192) >>> 14``::
+
+    tw_1(d) = R((d_re - d_im) * 11585) + j * R((d_re + d_im) * 11585)
+    tw_3(d) = R((-d_re - d_im) * 11585) + j * R((d_re - d_im) * 11585)
+
+The outputs are 16-bit, four bits wider than the inputs, and never wrap.
+
+Polyphase synthesis
+-------------------
+
+Each IDFT output ``x[n]`` feeds branch ``n`` of the synthesis filter. With
+``T = SYNTH_TAPS`` taps a branch and ``t`` counting sample indices::
+
+    y[n](t) = sum over m = 0..T-1 of h[8*m + n] * x[n](t - m)
+    o[n](t) = sat16((y[n](t) + 2**14) >>> 15)
+
+applied to real and imaginary parts alike. ``h`` holds ``8*T`` fixed 16-bit
+coefficients in units of 2**-15, written by ``model/gen_coefficients.py``
+into ``rtl/brc_synth_coef_pkg.sv`` and ``model/coefficients.json``. Inputs
+before the first aligned sample are zero. ``o[n]`` is composite sample ``n``
+of the cycle.
+
+Composite output
+----------------
+
+Composite sample ``k`` of a word stands at ``comp_data[32*k+31:32*k]`` as
+``{q[15:0], i[15:0]}``. One word is produced for every core cycle while the
+top is aligned, starting with the word of sample index 0. The output FIFO
+holds 64 words. A word that finds it full is dropped and counted in
+``OVERFLOW_COUNT``, and ``FIFO_OVERFLOW`` is set. An unread word is never
+overwritten. ``comp_data`` and ``comp_valid`` hold while ``comp_valid`` is 1
+and ``comp_ready`` is 0.
+
+Configuration packets
+---------------------
+
+A packet is a header word and ``COUNT`` data words, on ``cfg_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[31:28]``
+     - ``OP``: 1 write, 2 read, 3 commit, 4 realign
+   * - ``[27:24]``
+     - ``TARGET``: 0 to 7 band, 8 top, 15 every band
+   * - ``[23:16]``
+     - ``ADDR``, first register
+   * - ``[15]``
+     - ``BAD_PARITY``: a write stores the inverted parity bit (to test the checker)
+   * - ``[14:8]``
+     - reserved, 0
+   * - ``[7:0]``
+     - ``COUNT``
+
+A write carries ``COUNT`` data words for registers ``ADDR`` to
+``ADDR+COUNT-1`` and loads shadow registers only. A read has no data words.
+It is answered on ``cfg_out`` by its own header and then ``COUNT`` words,
+the contents of ``ADDR`` to ``ADDR+COUNT-1``. Commit and realign have no data
+words and no answer. A header with another ``OP``, or a read of target 15, is
+taken alone and sets ``BAD_PACKET``. A target from 9 to 14 reads as zero and
+ignores writes.
+
+A commit arms one pending commit. It lands at the next marker slot read by
+the bands, or at the held marker that ``algn_go`` releases when the top is
+not aligned. At that point the shadows of all eight bands are copied to
+their active registers in the same core cycle. The top's weights are copied
+when the first window that starts at or after that marker slot reaches the
+fusion, and the commit stops pending then. Every active setting applies from
+that window on. For the NCO this means the phase increment of that window's samples;
+for the fusion weights, the LO phase of that window; for the other band
+settings, the tone phase and coefficient of that window.
+
+Band registers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 8 12 42
+
+   * - addr
+     - name
+     - bits
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``NCO_FREQ``
+     - 24
+     - RW
+     - 0
+     - NCO phase increment a sample (shadow)
+   * - 0x01
+     - ``HARMONIC``
+     - 4
+     - RW
+     - 0
+     - harmonic number ``h`` (shadow)
+   * - 0x02
+     - ``STATIC_PHASE``
+     - 16
+     - RW
+     - 0
+     - static phase ``s`` in 2**-16 turn (shadow)
+   * - 0x03
+     - ``GAIN``
+     - 16
+     - RW
+     - 0x4000
+     - gain ``G`` in 2**-14 (shadow)
+   * - 0x04
+     - ``TONE_CAL``
+     - 16
+     - RW
+     - 0
+     - calibrated tone phase ``C`` in 2**-16 turn (shadow)
+   * - 0x08 to 0x0C
+     - active copies
+     - as above
+     - RO
+     - as above
+     - the active register of 0x00 to 0x04
+   * - 0x10
+     - ``STATUS``
+     - 16
+     - W1C
+     - 0
+     - bit 0 ``BUF_ERROR``, bit 1 ``PARITY_ERROR`` (sticky); bit 8 ready, bit 9 RUN, bit 10 CLEAR (live)
+   * - 0x11
+     - ``OCCUPANCY``
+     - 6
+     - RO
+     - 0
+     - buffer occupancy as the read side sees it
+   * - 0x12
+     - ``TONE_PHASE``
+     - 24
+     - RO
+     - 0
+     - last ``U(w)``
+
+Top registers (target 8)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 8 12 42
+
+   * - addr
+     - name
+     - bits
+     - access
+     - reset
+     - content
+   * - 0x00 to 0x07
+     - ``WEIGHT[b]``
+     - 16
+     - RW
+     - 0
+     - fusion weight of band ``b`` in 2**-15 (shadow)
+   * - 0x08 to 0x0F
+     - active copies
+     - 16
+     - RO
+     - 0
+     - the active weights
+   * - 0x10
+     - ``STATUS``
+     - 32
+     - W1C
+     - 0
+     - sticky: bit 0 ``MARKER_MISMATCH``, 1 ``FIFO_OVERFLOW``, 2 ``PARITY_ERROR``, 3 ``WRITE_REFUSED``, 4 ``BAD_PACKET``; live: bit 8 aligned, bit 9 commit pending, bit 10 any band error, bits 23:16 band ready flags
+   * - 0x11
+     - ``OVERFLOW_COUNT``
+     - 16
+     - RO
+     - 0
+     - words dropped at a full FIFO, saturating; cleared with ``FIFO_OVERFLOW``
+   * - 0x12
+     - ``LO_PHASE``
+     - 24
+     - RO
+     - 0
+     - last ``L(w)``
+
+Addresses not listed read as zero and ignore writes. A W1C bit is cleared by
+writing 1 to it, and the write takes effect at once, without a commit.
+
+Every RW register, shadow and active, carries a parity bit equal to the XOR
+of its value bits (with ``BAD_PARITY``, its inverse). The active registers
+are checked in every cycle, and a mismatch sets the level's sticky
+``PARITY_ERROR``. A band's ``STATUS`` sticky bits are ORed into the top's
+live bit 10.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - write packet while a commit is pending
+     - The whole packet is taken in and no shadow changes. ``WRITE_REFUSED`` is set. The packet never holds ``cfg_in``, so reads and realign packets behind it are served.
+   * - read while a commit is pending
+     - Served. Shadows read their new values and active registers their old ones until the commit lands.
+   * - commit while a commit is pending
+     - No effect. One commit stays pending.
+   * - commit and realign together
+     - The realign proceeds, and the pending commit lands at the marker that ``algn_go`` releases.
+   * - parity error during a commit
+     - The commit copies the shadow and its parity bit. The error shows in ``PARITY_ERROR`` one cycle after the active register takes the bad value. A parity error never blocks a commit.
+   * - W1C write in the cycle in which the same status event occurs
+     - The event wins and the bit stays set.
+   * - FIFO full while ``acq_rst_n`` is low
+     - Words dropped by the clearing of the FIFO are not counted as overflow. ``OVERFLOW_COUNT`` and ``FIFO_OVERFLOW`` are cleared only by ``core_rst_n`` or W1C.
+   * - several requests on ``cfg_in``
+     - Packets are served one after the other in arrival order. A read's answer leaves ``cfg_out`` before the next packet is taken.
+
+Resets
+------
+
+Each reset is asynchronous at its port and leaves its domain synchronously,
+a few cycles after the pin rises. No port accepts a transfer while the logic
+behind it is in reset: ``cfg_in_ready`` is 0 during a core reset,
+``comp_valid`` is 0 during an acquisition reset, and lane words are dropped
+while a band's rx side is in reset or in CLEAR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - Every core-clock register of the top and bands returns to its reset value: settings, status, alignment and the FIFO write side. The rx sides and the FIFO read side then clear through their handshakes. Alignment restarts when the reset ends.
+   * - ``acq_rst_n``
+     - The FIFO read side, skid stage and output register clear, and ``comp_valid`` falls. Through the handshake the write side clears its pointer, so every stored word is discarded, and writes resume only after the handshake ends. Alignment and settings are unaffected.
+   * - ``band<i>_rx_rst_n``
+     - Band ``i``'s rx side clears and its read side goes to CLEAR. The top leaves the aligned state, stops FIFO writes and sends ``algn_hunt`` to all bands. Settings and status are kept. Alignment restarts by itself once the lane runs again.
+
+A two-clock buffer (each elastic buffer, and the output FIFO) clears by
+handshake. A side in reset holds its pointer at zero and raises a clear
+request. The other side sees the request through a synchronizer, clears its
+own pointer and answers with an acknowledge. The requesting side drops its
+request only after it has seen the acknowledge, and neither side moves a
+word while a request or acknowledge is up on either side. A reset pulse of
+one cycle therefore clears both sides as surely as a long one.

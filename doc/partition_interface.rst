@@ -1,0 +1,118 @@
+Partition interface
+===================
+
+The top and the eight ``brc_band`` partitions talk over registered ports.
+Every partition port is registered inside the partition, and every top-side
+end is registered inside the top, so each crossing of the boundary costs
+exactly two cycles (one register on each side) for every band, near or far.
+Broadcasts from the top therefore land in all bands in the same cycle.
+
+Ports of ``brc_band``
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 12 54
+
+   * - port
+     - dir
+     - clock
+     - description
+   * - ``rx_clk``, ``rx_rst_n``
+     - in
+     -
+     - lane clock and its asynchronous reset, straight from the top pins
+   * - ``lane_data[47:0]``, ``lane_valid``
+     - in
+     - ``rx_clk``
+     - lane word, straight from the top pins
+   * - ``core_clk``
+     - in
+     -
+     - core clock from the top's spine
+   * - ``core_rst_n``
+     - in
+     - ``core_clk``
+     - synchronous core reset, active low, from the top's reset synchronizer through a fixed register chain
+   * - ``algn_go``, ``algn_hunt``
+     - in
+     - ``core_clk``
+     - one-cycle pulses from the alignment control
+   * - ``algn_ready``
+     - out
+     - ``core_clk``
+     - 1 in HOLD and RUN
+   * - ``smp_data[23:0]``, ``smp_marker``
+     - out
+     - ``core_clk``
+     - corrected sample ``{r_q, r_i}`` and its marker flag, one a cycle
+   * - ``tone_phase[23:0]``, ``tone_valid``
+     - out
+     - ``core_clk``
+     - unwrapped tone phase ``U(w)``, one-cycle valid a window
+   * - ``tone_commit``
+     - out
+     - ``core_clk``
+     - 1 with ``tone_valid`` of the first window that uses newly committed settings
+   * - ``lo_phase[23:0]``, ``lo_valid``
+     - in
+     - ``core_clk``
+     - fused LO phase ``L(w)``, one-cycle valid a window
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``, ``cfg_bad_parity``
+     - in
+     - ``core_clk``
+     - register access, one cycle each
+   * - ``cfg_commit``
+     - in
+     - ``core_clk``
+     - level, 1 while a commit is pending
+   * - ``cfg_rdata[31:0]``, ``cfg_rvalid``
+     - out
+     - ``core_clk``
+     - read answer
+   * - ``stat_error``
+     - out
+     - ``core_clk``
+     - OR of the band's sticky status bits
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``
+     - in
+     -
+     - test
+   * - ``scan_out[7:0]``
+     - out
+     -
+     - test
+
+Timing at the partition pins
+----------------------------
+
+Cycles are core cycles, counted at the partition pins. ``g`` is the cycle in
+which ``algn_go`` is 1 at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - event
+     - cycle at the pin
+   * - sample ``n`` in the band's sample register (read side output)
+     - ``g + 2 + n``
+   * - ``tone_valid`` of window ``w``
+     - ``g + 31 + 16*w``
+   * - ``lo_valid`` of window ``w``, driven by the top
+     - ``g + 37 + 16*w``, exactly 6 cycles after ``tone_valid``
+   * - ``smp_data`` and ``smp_marker`` of sample ``n``
+     - ``g + 54 + n``
+   * - ``cfg_rvalid`` for a read
+     - 2 cycles after its ``cfg_valid``
+
+The loop from the tone phase register to the correction register is 11
+cycles: partition output 1, top input 1, fusion 4, top output 1, partition
+input 1, harmonic multiply and add 2, correction register 1. It is bounded
+at 13.
+
+The band applies a commit at the first marker slot that its read side
+produces while ``cfg_commit`` is 1, and not again until it has seen
+``cfg_commit`` at 0. The top drops ``cfg_commit`` when ``tone_commit``
+arrives, and loads its own active weights from the shadows then, before it
+fuses that window.
