@@ -290,7 +290,7 @@ Each IDFT output ``x[n]`` feeds branch ``n`` of the synthesis filter. With
     o[n](t) = sat16((y[n](t) + 2**14) >>> 15)
 
 applied to real and imaginary parts alike. ``h`` holds ``8*T`` fixed 16-bit
-coefficients in units of 2**-15, written by ``model/gen_coefficients.py``
+coefficients in units of 2**-15, written by ``model/gen_tables.py``
 into ``rtl/brc_synth_coef_pkg.sv`` and ``model/coefficients.json``. Inputs
 before the first aligned sample are zero. ``o[n]`` is composite sample ``n``
 of the cycle.

@@ -1,0 +1,171 @@
+{
+  "top": "brc_top",
+  "files": [
+    "rtl/brc_tables_pkg.sv",
+    "rtl/brc_synth_coef_pkg.sv",
+    "rtl/brc_clock_gate.sv",
+    "rtl/brc_clock_mux.sv",
+    "rtl/brc_sync.sv",
+    "rtl/brc_reset_sync.sv",
+    "rtl/brc_lane_rx.sv",
+    "rtl/brc_elastic_buf.sv",
+    "rtl/brc_lane_align.sv",
+    "rtl/brc_tone_disc.sv",
+    "rtl/brc_derotator.sv",
+    "rtl/brc_band_cfg.sv",
+    "rtl/brc_band.sv",
+    "rtl/brc_align_ctrl.sv",
+    "rtl/brc_cfg_port.sv",
+    "rtl/brc_fusion.sv",
+    "rtl/brc_idft8.sv",
+    "rtl/brc_synth_filter.sv",
+    "rtl/brc_sram_64x64.sv",
+    "rtl/brc_out_fifo.sv",
+    "rtl/brc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888888,
+      "target_ns": 0.888888
+    },
+    {
+      "port": "acq_clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "band0_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "band1_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "band2_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "band3_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "band4_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "band5_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "band6_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "band7_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "acq_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band0_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band1_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band2_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band3_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band4_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band5_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band6_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band7_rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "brc_top_tb",
+    "files": [
+      "tb/models/fakeregfile_64x64.sv",
+      "tb/brc_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/brc_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/brc_top/config.mk",
+    "sdc": [
+      "constraints/brc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

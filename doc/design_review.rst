@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and had only the requirements and the plan. Each finding below comes
+with the case that fails, the fix now in the specification, and the test or
+run that covers it. Rows R17 to R20 come from a second review of the same
+plan. Findings that name a testbench run refer to the runs listed in the
+Verification section of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - With 8 words of skew and a 32-word marker period, a write side that restarts just after the early lane's marker lets band 0 hold marker k+1 while band 7 holds marker k. The marker flags still coincide every period, so the 64-sample error is silent.
+     - ``algn_go`` only when all eight ready flags rise within 22 core cycles of the earliest one; a band held longer gets ``algn_hunt``.
+     - top bench runs ``skew0`` and ``skew8`` (restart points swept over a marker period, bit-exact against the model), on RTL and netlist
+   * - R2
+     - serious
+     - The coefficient was ready 42 cycles after a window's first sample while that sample leaves the delay line at 48, so samples 10 to 15 of every window took the next window's correction.
+     - Exactly 48 cycles from a window's first sample to its coefficient, with six alignment registers after the correction register, outside the loop.
+     - top bench run ``phase_step`` (bit-exact), partition bench run ``loop``, and the derotator's coefficient assertion
+   * - R3
+     - serious
+     - A commit at the end of every packet let one target change per marker, so per-band settings landed over seven marker periods.
+     - Writes load shadows only, and one commit packet lands in all bands at the next common marker.
+     - top bench run ``settings``
+   * - R4
+     - serious
+     - A registered ``comp_ready`` loses a word when ready falls and repeats one when it rises.
+     - ``comp_ready`` holds the output register directly, a registered copy throttles SRAM reads, and a two-entry skid stage covers the read in flight.
+     - top bench run ``ready_drops``
+   * - R5
+     - serious
+     - A pending commit held ``cfg_in_ready`` low. With a lane down no marker came and only a core reset freed the port.
+     - While a commit is pending, reads and realign packets are served, and an unaligned commit lands at the marker that ``algn_go`` releases.
+     - top bench run ``commit_pending``
+   * - R6
+     - serious
+     - A 48 um center region put the top's cells and SRAMs at 90% utilization.
+     - Top utilization counted over a center region of about 80 um, SRAMs as two facing pairs.
+     - top floorplan and placement, and the floorplan check
+   * - R7
+     - moderate
+     - The latest band started 3 words from underflow, so drift was covered one way only.
+     - A fixed wait of 16 core cycles after the last ready flag, so bands start with about 13 to 21 words and have about 10 words of drift either way.
+     - top bench run ``skew8`` with rx phase drift
+   * - R8
+     - moderate
+     - Ready low 32, high 1, low 32 meets the ready rule on average yet fills 86 words, and the write pointer lapped the read pointer.
+     - The FIFO is sized for 32 low cycles in any 400; beyond that whole words are dropped and counted, and an unread entry is never overwritten.
+     - top bench run ``overflow``
+   * - R9
+     - moderate
+     - Clock-gated settings saw no clock during reset and kept power-up values, so parity flagged at once.
+     - Every clock gate's enable includes its domain's synchronous reset.
+     - the four-state simulation after reset, and the status checks after each reset in run ``resets``
+   * - R10
+     - moderate
+     - FIFO writes started at alignment while the delay line and filters still held old samples, so about 55 wrong words were written.
+     - The write enable is the aligned state delayed by the fixed latency of the data path, and the filter inputs are zero until the first aligned sample.
+     - the first-word comparison in every top bench run
+   * - R11
+     - moderate
+     - The repeated samples in a marker slot carry the tone two samples late and bias the window's phase.
+     - The discriminator leaves marker samples out of its sum.
+     - bit-exact tone phase in the partition bench and composite words in the top bench
+   * - R12
+     - moderate
+     - The inverse DFT with 3 bits of growth wraps near full scale.
+     - 4 bits of growth and saturation at the final rounding.
+     - top bench run ``fullscale``
+   * - R13
+     - moderate
+     - The composite outputs count from the acq_clk pin, which leaves about 255 ps for insertion at the output registers, not 350.
+     - acq_clk tree held between about 150 and 230 ps, output registers ungated and next to their pins.
+     - top timing at SS and the clock insertion script
+   * - R14
+     - moderate
+     - A partition budget counted against the clock pin fails every output by the partition's own insertion.
+     - Partition budgets count from the mean clock arrival at its registers, and flat timing checks that the shares add up.
+     - partition sign-off ``sdc`` and ``slack``, and flat timing
+   * - R15
+     - minor
+     - M7 is vertical in ASAP7 and cannot carry the long east-west nets.
+     - East-west top nets on M6, north-south drops on M7.
+     - top global routing report
+   * - R16
+     - not a fault
+     - The configuration outputs looked 300 ps short when timed against the clock pin.
+     - None. They are timed against the mean clock arrival, which leaves about 260 ps.
+     - top sign-off ``sdc`` and ``slack``
+   * - R17
+     - serious
+     - Discarding words during a hunt never removes a backlog, because reads and writes run at the same rate. A band hunted with 11 words stored meets its next marker 11 words late, so the bands drift apart by 11 words every round and never align.
+     - After a reset, ``algn_hunt`` or a realign request, the read side first drains the buffer at one word a cycle, markers included, until it is empty, and only then searches.
+     - top bench runs ``skew8`` and ``resets``
+   * - R18
+     - serious
+     - A band tone near half a turn reads +0.499 at one start and -0.499 at the next. The unwrap keeps the whole turn, which moves band 8's correction by about 113 degrees with no error flagged.
+     - A calibrated tone phase ``TONE_CAL`` a band is taken out before the unwrap, and the unwrap starts from that difference wrapped to half a turn.
+     - model cases with tones near half a turn, bit-exact in both benches
+   * - R19
+     - serious
+     - A write held at its header while a commit is pending blocks the reads and realign packets behind it on the single input stream.
+     - A write packet is never held. While a commit is pending it is taken in whole, changes no shadow and sets ``WRITE_REFUSED``.
+     - top bench run ``commit_pending``
+   * - R20
+     - serious
+     - After a one-cycle ``acq_rst_n`` pulse the read side restarts at zero while the write side still holds 20, so stale words leave as valid and new ones are dropped. The elastic buffers have the same fault after a short core reset.
+     - A clear handshake on every two-clock buffer. Each side holds its pointer at zero until the other side has acknowledged, through a synchronizer, that its own pointer is cleared.
+     - top bench run ``resets`` with one-cycle reset pulses

@@ -1,0 +1,360 @@
+cappadocia-brc specification
+============================
+
+The band recombiner sits in the acquisition ASIC of a frequency-interleaved
+oscilloscope, one per scope channel. Eight analog bands are each
+downconverted by a harmonic of one shared LO and digitized outside the
+block. The recombiner removes the LO phase noise that each band carries in
+proportion to its harmonic number, and resynthesizes one wideband stream of
+eight composite complex samples per core cycle. A reference tone injected
+ahead of the band splitter lands in every band and is what we measure the
+LO phase with.
+
+It is built in ASAP7 as eight identical hardened partitions ``brc_band`` in
+a 6:1 strip, four on each side of a central top level ``brc_top``. What is
+seen at the ports and in the registers, and the exact arithmetic, is in the
+Interface document. The boundary between top and partitions is in the
+Partition interface document.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - unit
+     - level
+     - function
+   * - ``brc_lane_rx``
+     - partition
+     - rx_clk input registers, marker detection, buffer write side
+   * - ``brc_elastic_buf``
+     - partition
+     - 32 words of 48 bits and a marker flag in flip-flops, Gray pointers, clear handshake
+   * - ``brc_lane_align``
+     - partition
+     - core_clk read side: drain, marker search and hold, word to sample serializer
+   * - ``brc_tone_disc``
+     - partition
+     - NCO and complex mix, integrate-and-dump over 16 samples, CORDIC arctangent, unwrap
+   * - ``brc_derotator``
+     - partition
+     - 48-cycle delay line, correction, sine and cosine, gain, complex rotation
+   * - ``brc_band_cfg``
+     - partition
+     - shadow and active settings with parity, status, register bus slave
+   * - ``brc_cfg_port``
+     - top
+     - packet parser and responder, register bus master, commit control
+   * - ``brc_align_ctrl``
+     - top
+     - pairing window, hunt and release of the eight bands
+   * - ``brc_fusion``
+     - top
+     - weighted sum of the eight tone phases
+   * - ``brc_idft8``
+     - top
+     - 8-point inverse DFT
+   * - ``brc_synth_filter``
+     - top
+     - polyphase synthesis with ``SYNTH_TAPS`` taps a branch
+   * - ``brc_out_fifo``
+     - top
+     - 64-word two-clock FIFO in four SRAMs, skid stage and output register
+
+Wrappers used at both levels are ``brc_sram_64x64`` (around the PDK's
+``fakeregfile_64x64``), ``brc_clock_gate`` (the ICG cell, test enable on
+``scan_en``), ``brc_clock_mux`` (functional clock or ``scan_clk``),
+``brc_sync`` (two-stage synchronizer) and ``brc_reset_sync`` (asynchronous
+assert, synchronous release).
+
+``SYNTH_TAPS`` is the only sizing parameter. It sets the taps of each
+polyphase branch and does not change throughput.
+
+Data flow
+---------
+
+A band's PHY sends one 48-bit lane word of two samples every rx cycle. The
+rx clock is locked to half the core clock but has an unknown, drifting
+phase, so each partition writes the words into its elastic buffer at the rx
+clock and reads them at the core clock, one word every second cycle. Every
+P words (at least 32) the PHY replaces one word by an alignment marker, at
+the same moment in all bands. The read side puts the previous word's two
+samples into the marker's slot so that the sample stream never gaps, and
+flags the slot.
+
+To align, each read side empties its buffer, searches for a marker, and
+holds it at the head of the buffer. The alignment control in the top sends
+``algn_go`` when all eight bands have held a marker within 22 core cycles
+of one another, and every band starts reading in the same core cycle. A
+correct pairing spreads at most 10 words (8 of lane skew and 2 of pointer
+synchronization), a wrong one at least 22, so the 22-cycle (11-word) window
+separates the two. The buffer is emptied before each search because reads
+and writes run at the same rate, so discarding words alone never removes a
+backlog, and a band hunted with 11 words stored would meet its next marker
+11 words behind the others.
+
+The tone discriminator mixes each sample with its band's NCO so that the
+reference tone lands at DC, sums 16 products (the marker samples left out,
+because they carry the tone two samples late), and turns the sum into a
+phase in turns with a CORDIC. The unwrap first takes out the band's
+calibrated tone phase, so that a tone near half a turn starts the same way
+at every alignment. The top's fusion forms the LO phase as a weighted sum
+of the eight unwrapped phases. Each derotator then rotates its delayed
+samples by its harmonic times the LO phase, plus a static phase, and scales
+them by the band gain.
+
+The top gathers the eight corrected samples of one sample index, runs the
+8-point inverse DFT and the polyphase synthesis filter, and rounds each
+composite sample to 16-bit I and Q. One 256-bit word a core cycle goes into
+the output FIFO, which the memory controller reads at acq_clk.
+
+Word widths
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - format
+   * - lane sample
+     - 12 + 12
+     - two's complement I and Q
+   * - NCO phase
+     - 24
+     - turns, modulo 1
+   * - mixer products, sum
+     - 24, 28
+     - two's complement
+   * - CORDIC x, y and angle
+     - 21, 21, 20
+     - angle in 2**-20 turn
+   * - tone phase ``T``
+     - 16
+     - 2**-16 turn, in [-1/2, 1/2)
+   * - unwrapped phase ``U``, LO phase ``L``
+     - 24
+     - 8 bits of turns and 16 of fraction
+   * - fusion weight
+     - 16
+     - 2**-15
+   * - correction angle
+     - 16
+     - 2**-16 turn
+   * - gain
+     - 16
+     - unsigned, 2**-14
+   * - coefficient
+     - 14 + 14
+     - two's complement
+   * - corrected sample
+     - 12 + 12
+     - saturated
+   * - inverse DFT output
+     - 16 + 16
+     - 4 bits of growth, never wraps
+   * - composite sample
+     - 16 + 16
+     - saturated
+
+The inverse DFT needs 4 bits of growth and not 3. Eight full-scale inputs
+sum to 8 times full scale, and the 45-degree twiddles can raise one
+component by up to the square root of two more, so a 15-bit field would
+wrap (for example 19,772 in a range of 16,383).
+
+The 48-cycle delay line
+-----------------------
+
+Every sample of a window must be rotated by that window's own coefficient.
+The coefficient of window ``w`` therefore has to be ready in exactly the
+cycle in which the window's first sample leaves the delay line, not one
+cycle earlier or later. Counting from the cycle in which that first sample
+is in the partition's sample register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - path
+     - cycles
+     - at
+   * - mix (table, products, sum)
+     - 3
+     - 3
+   * - window of 16 samples and dump
+     - 16
+     - 19
+   * - CORDIC, two iterations a cycle
+     - 8
+     - 27
+   * - unwrap
+     - 1
+     - 28
+   * - partition output register
+     - 1
+     - 29
+   * - top input register
+     - 1
+     - 30
+   * - fusion
+     - 4
+     - 34
+   * - top output register
+     - 1
+     - 35
+   * - partition input register
+     - 1
+     - 36
+   * - harmonic multiply and add
+     - 2
+     - 38
+   * - correction register
+     - 1
+     - 39
+   * - sine and cosine table, gain multiply
+     - 3
+     - 42
+   * - alignment registers
+     - 6
+     - 48
+
+The correction loop runs from the tone phase register (cycle 28) to the
+correction register (cycle 39), 11 cycles against a bound of 13. The six
+alignment registers lie after the correction register and are not part of
+the loop. The end partitions sit half a strip away from the fusion logic,
+and the single top and partition registers on each side of the boundary
+leave a whole cycle for that wire in each direction.
+
+Partition pin timing follows from this table. With ``algn_go`` at the
+partition pin in cycle ``g``, sample ``n`` is in the sample register at
+``g+2+n``, the window's ``tone_valid`` leaves at ``g+31+16w``, ``lo_valid``
+must arrive at ``g+37+16w`` and the corrected sample leaves at ``g+54+n``.
+
+Elastic buffer depth
+--------------------
+
+After the drain, a band's held marker stays at the head while its buffer
+fills at one word every second core cycle. The earliest band waits for the
+pairing window (up to 11 words), the fixed wait of 16 cycles (8 words) and
+the round trip of ``algn_go`` through the boundary registers (about 2
+words), so it starts with about 21 words. The latest band starts with the
+wait and the round trip plus pointer synchronization, about 13 words. In a
+32-word buffer that leaves about 10 words of drift allowance either way. A
+read side that sees fewer than 2 or more than 30 words sets ``BUF_ERROR``.
+
+Output FIFO depth
+-----------------
+
+The output needs 90% of acq_clk cycles (1.125 words a core cycle against
+1.25 a acq cycle). ``comp_ready`` may be low for up to 32 acq cycles in any
+400. During such a drop the core side writes about 29 words. Afterwards the
+FIFO drains by 0.1 word an acq cycle, which takes about 290 cycles and so
+ends inside the 400-cycle window. Adding the pointer synchronizers and the
+read pipeline, the peak is under 40 words, and 64 words leave room. A ready
+pattern beyond the rule can fill the FIFO. Whole words are then dropped at
+the write side and counted, and an unread word is never overwritten.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 12 12 34
+
+   * - clock
+     - source
+     - period (ps)
+     - setup uncertainty (ps)
+     - hold uncertainty (ps)
+     - insertion and skew
+   * - ``core_clk``
+     - top, north center
+     - 888.888
+     - 26.667
+     - 8
+     - at most 595 ps, skew at most 100 ps over all nine pieces
+   * - ``band<i>_rx_clk``
+     - top, under partition i
+     - 1777.777
+     - 53.334
+     - 8
+     - at most 350 ps, skew at most 80 ps
+   * - ``acq_clk``
+     - top, north center
+     - 800
+     - 24
+     - 8
+     - at most 350 ps, skew at most 80 ps
+   * - ``scan_clk``
+     - port at both levels
+     - 10000
+     - 300
+     - 8
+     - shift only
+
+The rx clocks and acq_clk are asynchronous to core_clk. Every crossing is a
+Gray pointer, a clear handshake or a reset, each through ``brc_sync``. The
+crossings are bounded by ``set_max_delay -ignore_clock_latency`` at the
+faster clock's period (888.888 ps between core and rx, 800 ps between core
+and acq) with ``set_false_path -hold``, and never by clock groups, which
+would drop the bound.
+
+The core_clk tree is a balanced spine along the strip from the port at the
+north center, with buffers in the channels and one tap at each partition's
+core_clk pin. The budget is 230 ps inside a partition, clock mux included,
+and 320 ps for the spine, 550 ps in all against the cap of 595 ps. Each rx
+clock enters at the south edge with one top buffer. acq_clk serves only the
+north center. Its tree is held between about 150 and 230 ps, because the
+composite outputs count from the clock pin and the 800 - 24 - 360 = 416 ps
+that remain must cover insertion, clock-to-output and the port buffer.
+
+Resets and modes
+----------------
+
+Every functional register takes a synchronous reset from its own domain's
+``brc_reset_sync``, because ASAP7's scan flip-flops have no asynchronous
+reset. The top synchronizes ``core_rst_n`` once and sends it to every
+partition through the same number of registers. What each reset does alone
+is in the Interface document. Every clock gate's enable includes its
+domain's synchronous reset, so gated register groups are reset too.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_mode`` and
+``scan_en`` are 1, every clock mux selects ``scan_clk``, every clock gate is
+open and the reset synchronizers hold their outputs released. A partition
+has eight scan chains with a lockup latch at each chain's end. The top's
+chain ``j`` runs through its own segment ``j`` and then through chain ``j``
+of ``u_band0`` to ``u_band7`` in that order.
+
+Floorplan
+---------
+
+The strip runs west to east: ``u_band0`` to ``u_band3``, the top's center
+region, ``u_band4`` to ``u_band7``. The west four are placed R0 and the
+east four MY, so that every partition's top-facing pins (east edge at R0)
+face the center and its lane pins stay on the south edge above its own lane
+ports. Partition pins are on M4 at the east edge and on M5 at the south
+edge. Long east-west top nets run over the partitions on M6, the only
+horizontal top layer, with repeaters in the channels, and M7 carries the
+north-south drops in the center region and channels.
+
+In the center region the four SRAMs (8.36 x 28 um, pins on the west edge at
+R0) stand near the north edge as two facing pairs, MY and R0, with the FIFO
+write and read logic in the channel of each pair. The skid stage and output
+registers sit between the SRAMs and the composite ports, the inverse DFT
+and synthesis filter below them, and the fusion and alignment control at
+mid-height between the two input sides.
+
+The sizes are derived from the first synthesis in the Floorplan sizes
+section of the runs record.
+
+Power grid
+----------
+
+A partition has M1 and M2 rails and M5 straps, which are its supply pins.
+The top adds M8 and M9 over the whole strip, with stacked vias down to the
+partitions' and its own M5 straps, and leaves M6 and M7 to signals. The
+static IR-drop limit of 3% is shared as 1.0% in a partition and 2.0% in the
+top, since the drops of the two levels add. The SRAMs are taken at 4 mW
+each.
