@@ -10,6 +10,8 @@
     "rtl/brc_lane_rx.sv",
     "rtl/brc_elastic_buf.sv",
     "rtl/brc_lane_align.sv",
+    "rtl/brc_trig_table.sv",
+    "rtl/brc_cordic.sv",
     "rtl/brc_tone_disc.sv",
     "rtl/brc_derotator.sv",
     "rtl/brc_band_cfg.sv",
@@ -56,7 +58,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lo_step",
+      "+test=settings",
+      "+test=phase_step",
+      "+test=fullscale",
+      "+test=hunt",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=status",
+      "+test=entries",
+      "+test=overfill",
+      "+test=bands"
     ]
   },
   "spec": "doc/specification.rst",
@@ -66,7 +79,7 @@
   "flow": {
     "config": "flow/brc_band/config.mk",
     "sdc": [
-      "constraints/brc_band.func.sdc"
+      "constraints/brc_band.flow.sdc"
     ]
   },
   "goal": {

@@ -10,6 +10,8 @@
     "rtl/brc_lane_rx.sv",
     "rtl/brc_elastic_buf.sv",
     "rtl/brc_lane_align.sv",
+    "rtl/brc_trig_table.sv",
+    "rtl/brc_cordic.sv",
     "rtl/brc_tone_disc.sv",
     "rtl/brc_derotator.sv",
     "rtl/brc_band_cfg.sv",
@@ -21,6 +23,7 @@
     "rtl/brc_synth_filter.sv",
     "rtl/brc_sram_64x64.sv",
     "rtl/brc_out_fifo.sv",
+    "rtl/brc_stream_ctrl.sv",
     "rtl/brc_top.sv"
   ],
   "inc": [],
@@ -145,19 +148,30 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=align +skew=0",
+      "+test=align +skew=8 +shift=3",
+      "+test=align_lane +skew=8",
+      "+test=phase_step +skew=8",
+      "+test=settings +skew=0",
+      "+test=fullscale +skew=4",
+      "+test=resets +skew=4",
+      "+test=pending +skew=8",
+      "+test=ready +skew=2",
+      "+test=overflow +skew=6"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/brc_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "brc_band"
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/brc_top/config.mk",
     "sdc": [
-      "constraints/brc_top.func.sdc"
+      "constraints/brc_top.flow.sdc"
     ]
   },
   "goal": {

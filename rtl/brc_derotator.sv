@@ -1,0 +1,416 @@
+// Derotator of one band.
+// Samples wait 48 cycles in a delay line while the fused LO phase of their
+// window comes back from the top. The correction angle (static phase minus
+// harmonic times LO phase) gives a sine and cosine that are scaled by the
+// gain into a rotation coefficient, which takes effect exactly when the
+// window's first sample leaves the delay line. Each sample is then rotated,
+// rounded and saturated to 12 bits.
+module brc_derotator (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  // Sample stream
+  input  logic               sample_valid,
+  input  logic               sample_marker,
+  input  logic signed [11:0] sample_i,
+  input  logic signed [11:0] sample_q,
+
+  // Correction loop
+  input  logic               tone_commit,
+  input  logic               lo_valid,
+  input  logic        [15:0] lo_phase,
+
+  // Settings
+  input  logic        [3:0]  harmonic,
+  input  logic        [15:0] static_phase,
+  input  logic        [15:0] gain,
+
+  // Corrected sample port
+  output logic        [23:0] smp_data,
+  output logic               smp_marker
+);
+
+  localparam int DELAY = 48;
+
+  // Delay line
+  logic [23:0] delay_data [DELAY];
+  logic        delay_valid [DELAY];
+  logic        delay_marker [DELAY];
+
+  always_ff @(posedge clk) begin
+    delay_data[0] <= {sample_q, sample_i};
+    for (int k = 1; k < DELAY; k++) begin
+      delay_data[k] <= delay_data[k-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < DELAY; k++) begin
+        delay_valid[k] <= 1'b0;
+        delay_marker[k] <= 1'b0;
+      end
+    end else begin
+      delay_valid[0] <= sample_valid;
+      delay_marker[0] <= sample_marker;
+      for (int k = 1; k < DELAY; k++) begin
+        delay_valid[k] <= delay_valid[k-1];
+        delay_marker[k] <= delay_marker[k-1];
+      end
+    end
+  end
+
+  // Settings in use
+  // A window with new settings shows tone_commit 7 cycles before its LO
+  // phase arrives, and the previous window has left the correction stages by
+  // then. The settings are taken over at tone_commit, so the stages below
+  // need no tag and no multiplexer.
+  logic [3:0]  harmonic_use;
+  logic [15:0] static_use;
+  logic [15:0] gain_use;
+  logic        settings_clk;
+
+  brc_clock_gate u_settings_gate (
+    .clk       (clk),
+    .enable    (tone_commit | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    if (!rst_n) begin
+      harmonic_use <= 4'd0;
+      static_use <= 16'd0;
+      gain_use <= 16'h4000;
+    end else begin
+      harmonic_use <= harmonic;
+      static_use <= static_phase;
+      gain_use <= gain;
+    end
+  end
+
+  // Harmonic multiply, partial sums
+  logic [15:0] harmonic_low;
+  logic [15:0] harmonic_high;
+  logic [15:0] partial_low;
+  logic [15:0] partial_high;
+  logic        partial_valid;
+  logic        partial_clk;
+
+  assign harmonic_low = (harmonic_use[0] ? lo_phase : 16'd0) + (harmonic_use[1] ? {lo_phase[14:0], 1'b0} : 16'd0);
+  assign harmonic_high = (harmonic_use[2] ? {lo_phase[13:0], 2'b0} : 16'd0) + (harmonic_use[3] ? {lo_phase[12:0], 3'b0} : 16'd0);
+
+  brc_clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (lo_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_low <= harmonic_low;
+    partial_high <= harmonic_high;
+  end
+
+  // Harmonic multiply, product
+  logic [15:0] harmonic_product;
+  logic        harmonic_product_valid;
+  logic        harmonic_product_clk;
+
+  brc_clock_gate u_harmonic_product_gate (
+    .clk       (clk),
+    .enable    (partial_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (harmonic_product_clk)
+  );
+
+  always_ff @(posedge harmonic_product_clk) begin
+    harmonic_product <= partial_low + partial_high;
+  end
+
+  // Correction register, only the table address c[15:6] is kept
+  logic [9:0]  correction;
+  logic        correction_valid;
+  logic        correction_clk;
+
+  brc_clock_gate u_correction_gate (
+    .clk       (clk),
+    .enable    (harmonic_product_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (correction_clk)
+  );
+
+  always_ff @(posedge correction_clk) begin
+    correction <= 10'((static_use - harmonic_product) >> 6);
+  end
+
+  // Sine and cosine
+  logic signed [11:0] table_cos;
+  logic signed [11:0] table_sin;
+  logic signed [11:0] trig_cos;
+  logic signed [11:0] trig_sin;
+  logic               trig_valid;
+  logic               trig_clk;
+
+  brc_trig_table u_table (
+    .address (correction),
+    .cosine  (table_cos),
+    .sine    (table_sin)
+  );
+
+  brc_clock_gate u_trig_gate (
+    .clk       (clk),
+    .enable    (correction_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (trig_clk)
+  );
+
+  always_ff @(posedge trig_clk) begin
+    trig_cos <= table_cos;
+    trig_sin <= table_sin;
+  end
+
+  // Gain multiply, partial products with the gain split at bit 8
+  logic signed [8:0]  gain_high;
+  logic signed [8:0]  gain_low;
+  logic signed [19:0] scaled_cos_high;
+  logic signed [19:0] scaled_cos_low;
+  logic signed [19:0] scaled_sin_high;
+  logic signed [19:0] scaled_sin_low;
+  logic               scaled_valid;
+  logic               scaled_clk;
+
+  assign gain_high = {1'b0, gain_use[15:8]};
+  assign gain_low = {1'b0, gain_use[7:0]};
+
+  brc_clock_gate u_scaled_gate (
+    .clk       (clk),
+    .enable    (trig_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk) begin
+    scaled_cos_high <= trig_cos * gain_high;
+    scaled_cos_low <= trig_cos * gain_low;
+    scaled_sin_high <= trig_sin * gain_high;
+    scaled_sin_low <= trig_sin * gain_low;
+  end
+
+  // Gain multiply, coefficient
+  logic signed [13:0] coef_re;
+  logic signed [13:0] coef_im;
+  logic               coef_valid;
+  logic               coef_clk;
+
+  brc_clock_gate u_coef_gate (
+    .clk       (clk),
+    .enable    (scaled_valid | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
+    coef_re <= 14'(((28'(scaled_cos_high) <<< 8) + 28'(scaled_cos_low)) >>> 14);
+    coef_im <= 14'(((28'(scaled_sin_high) <<< 8) + 28'(scaled_sin_low)) >>> 14);
+  end
+
+  // Stage valids
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      harmonic_product_valid <= 1'b0;
+      correction_valid <= 1'b0;
+      trig_valid <= 1'b0;
+      scaled_valid <= 1'b0;
+      coef_valid <= 1'b0;
+    end else begin
+      partial_valid <= lo_valid;
+      harmonic_product_valid <= partial_valid;
+      correction_valid <= harmonic_product_valid;
+      trig_valid <= correction_valid;
+      scaled_valid <= trig_valid;
+      coef_valid <= scaled_valid;
+    end
+  end
+
+  // Alignment registers after the loop, the last one holds the coefficient
+  // in use. Only that one is reset, so the rotation sees no unknown value.
+  localparam int ALIGN = 6;
+
+  for (genvar a = 0; a < ALIGN; a++) begin : g_align
+    logic signed [13:0] source_re;
+    logic signed [13:0] source_im;
+    logic               source_valid;
+    logic signed [13:0] re_q;
+    logic signed [13:0] im_q;
+    logic               align_clk;
+
+    if (a == 0) begin : g_first
+      assign source_re = coef_re;
+      assign source_im = coef_im;
+      assign source_valid = coef_valid;
+    end else begin : g_next
+      assign source_re = g_align[a-1].re_q;
+      assign source_im = g_align[a-1].im_q;
+      assign source_valid = g_align[a-1].g_valid.valid_q;
+    end
+
+    brc_clock_gate u_align_gate (
+      .clk       (clk),
+      .enable    (source_valid | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (align_clk)
+    );
+
+    if (a == ALIGN - 1) begin : g_reset
+      always_ff @(posedge align_clk) begin
+        if (!rst_n) begin
+          re_q <= 14'sd0;
+          im_q <= 14'sd0;
+        end else begin
+          re_q <= source_re;
+          im_q <= source_im;
+        end
+      end
+    end else begin : g_hold
+      always_ff @(posedge align_clk) begin
+        re_q <= source_re;
+        im_q <= source_im;
+      end
+    end
+
+    if (a < ALIGN - 1) begin : g_valid
+      logic valid_q;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          valid_q <= 1'b0;
+        end else begin
+          valid_q <= source_valid;
+        end
+      end
+    end
+  end
+
+  logic signed [13:0] k_re;
+  logic signed [13:0] k_im;
+
+  assign k_re = g_align[ALIGN-1].re_q;
+  assign k_im = g_align[ALIGN-1].im_q;
+
+  logic signed [11:0] x_i;
+  logic signed [11:0] x_q;
+
+  assign x_i = delay_data[DELAY-1][11:0];
+  assign x_q = delay_data[DELAY-1][23:12];
+
+  // Rotation, partial products with the coefficient split at bit 7
+  logic signed [6:0]  re_high;
+  logic signed [7:0]  re_low;
+  logic signed [6:0]  im_high;
+  logic signed [7:0]  im_low;
+  logic signed [18:0] term_i_re_high;
+  logic signed [18:0] term_i_re_low;
+  logic signed [18:0] term_q_im_high;
+  logic signed [18:0] term_q_im_low;
+  logic signed [18:0] term_i_im_high;
+  logic signed [18:0] term_i_im_low;
+  logic signed [18:0] term_q_re_high;
+  logic signed [18:0] term_q_re_low;
+  logic               term_valid;
+  logic               term_marker;
+
+  assign re_high = k_re[13:7];
+  assign re_low = {1'b0, k_re[6:0]};
+  assign im_high = k_im[13:7];
+  assign im_low = {1'b0, k_im[6:0]};
+
+  always_ff @(posedge clk) begin
+    term_i_re_high <= x_i * re_high;
+    term_i_re_low <= x_i * re_low;
+    term_q_im_high <= x_q * im_high;
+    term_q_im_low <= x_q * im_low;
+    term_i_im_high <= x_i * im_high;
+    term_i_im_low <= x_i * im_low;
+    term_q_re_high <= x_q * re_high;
+    term_q_re_low <= x_q * re_low;
+  end
+
+  // Rotation, products
+  logic signed [25:0] product_i_re;
+  logic signed [25:0] product_q_im;
+  logic signed [25:0] product_i_im;
+  logic signed [25:0] product_q_re;
+  logic               product_valid;
+  logic               product_marker;
+
+  always_ff @(posedge clk) begin
+    product_i_re <= (26'(term_i_re_high) <<< 7) + 26'(term_i_re_low);
+    product_q_im <= (26'(term_q_im_high) <<< 7) + 26'(term_q_im_low);
+    product_i_im <= (26'(term_i_im_high) <<< 7) + 26'(term_i_im_low);
+    product_q_re <= (26'(term_q_re_high) <<< 7) + 26'(term_q_re_low);
+  end
+
+  // Rotation, sums with rounding
+  logic signed [15:0] rotated_re;
+  logic signed [15:0] rotated_im;
+  logic               rotated_valid;
+  logic               rotated_marker;
+
+  always_ff @(posedge clk) begin
+    rotated_re <= 16'((27'(product_i_re) - 27'(product_q_im) + 27'sd1024) >>> 11);
+    rotated_im <= 16'((27'(product_i_im) + 27'(product_q_re) + 27'sd1024) >>> 11);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+      term_marker <= 1'b0;
+      product_valid <= 1'b0;
+      product_marker <= 1'b0;
+      rotated_valid <= 1'b0;
+      rotated_marker <= 1'b0;
+    end else begin
+      term_valid <= delay_valid[DELAY-1];
+      term_marker <= delay_marker[DELAY-1];
+      product_valid <= term_valid;
+      product_marker <= term_marker;
+      rotated_valid <= product_valid;
+      rotated_marker <= product_marker;
+    end
+  end
+
+  // Saturation into the output register
+  logic signed [11:0] result_i;
+  logic signed [11:0] result_q;
+
+  always_comb begin
+    if (rotated_re > 16'sd2047) begin
+      result_i = 12'sh7ff;
+    end else if (rotated_re < -16'sd2048) begin
+      result_i = 12'sh800;
+    end else begin
+      result_i = rotated_re[11:0];
+    end
+    if (rotated_im > 16'sd2047) begin
+      result_q = 12'sh7ff;
+    end else if (rotated_im < -16'sd2048) begin
+      result_q = 12'sh800;
+    end else begin
+      result_q = rotated_im[11:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      smp_data <= 24'd0;
+      smp_marker <= 1'b0;
+    end else begin
+      smp_data <= rotated_valid ? {result_q, result_i} : 24'd0;
+      smp_marker <= rotated_valid & rotated_marker;
+    end
+  end
+
+endmodule
