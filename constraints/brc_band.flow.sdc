@@ -1,0 +1,7 @@
+# Band partition, layout flow (ps, fF)
+
+# The timing views are written without drivers and derates, which the top
+# applies to the views itself. The flow needs both for repair.
+set here [file dirname [info script]]
+source [file join $here brc_band.views.sdc]
+source [file join $here brc_band.context.sdc]

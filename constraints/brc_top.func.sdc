@@ -1,0 +1,23 @@
+# Top, functional mode (ps, fF)
+
+set here [file dirname [info script]]
+source [file join $here brc_top.clocks.sdc]
+
+# Functional mode holds the clock muxes on the functional clocks and every
+# scan flip-flop and clock gate on its functional input.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+# scan_clk is held low in functional use. The clock muxes are built from
+# AND-OR gates that scan_mode alone does not block, so the idle clock is held
+# too.
+set_case_analysis 0 [get_ports scan_clk]
+
+source [file join $here brc_top.environment.sdc]
+source [file join $here brc_top.ports.sdc]
+
+# scan chain ends
+# The chain ends sit beside the configuration port and pass through core_clk
+# registers, so they take its budget and stay constrained.
+set_input_delay {*}$outside $cfg_budget [get_ports scan_in[*]]
+set_output_delay {*}$outside -max $cfg_budget [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

@@ -1,0 +1,45 @@
+# Top, scan shift mode (ps, fF)
+
+set here [file dirname [info script]]
+
+# scan_clk
+set scan_period 10000
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Shift mode puts scan_clk on every clock mux, opens every clock gate and holds
+# every scan flip-flop on its scan input.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+# The functional clocks are held low while shifting. The clock muxes are built
+# from AND-OR gates that scan_mode alone does not block.
+set_case_analysis 0 [get_ports {core_clk acq_clk band*_rx_clk}]
+
+# resets
+# The resets still reach their synchronizers' clear pins, which shift on
+# scan_clk, so they stay bounded as asynchronous inputs.
+set_max_delay -ignore_clock_latency 888.888 -from [get_ports {core_rst_n acq_rst_n}]
+# An asynchronous input has no hold relation.
+set_false_path -hold -from [get_ports {core_rst_n acq_rst_n}]
+# The lane resets pass straight to the partitions' synchronizers.
+set_max_delay -ignore_clock_latency 888.888 -to [get_pins u_band*/rx_rst_n]
+# An asynchronous input has no hold relation.
+set_false_path -hold -to [get_pins u_band*/rx_rst_n]
+
+source [file join $here brc_top.environment.sdc]
+source /opt/signoff/sdc.tcl
+
+# ports
+# Every register is on scan_clk, so every data port is timed against it, with
+# 4 ns of the 10 ns cycle outside on each side.
+set shift_budget 4000
+set shift_inputs [get_ports {band*_lane_data[*] band*_lane_valid comp_ready
+  cfg_in_data[*] cfg_in_valid cfg_out_ready scan_in[*]}]
+set shift_outputs [get_ports {comp_data[*] comp_valid cfg_in_ready
+  cfg_out_data[*] cfg_out_valid scan_out[*]}]
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max $shift_budget $shift_inputs
+set_input_delay {*}$outside -min 0 $shift_inputs
+set_output_delay {*}$outside -max $shift_budget $shift_outputs
+set_output_delay {*}$outside -min 0 $shift_outputs
