@@ -1,0 +1,175 @@
+# Synthesis and layout of cappadocia-brc, the band partition first, then the top
+#
+#   make                  both levels to placement, with the partition's views
+#   make ci               partition to global placement, its checks and equivalence
+#   make pictures         pictures of both placed levels
+#   make LEVEL-STAGE      one stage and those before it (brc_band-place, brc_top-floorplan)
+#
+# A stage runs again only when the content of its inputs changes. Each one
+# has a key file, the hash of its inputs and settings, which is rewritten
+# only when that hash changes, so that make's dates follow content.
+
+include tools/tools.mk
+
+BUILD := build
+STAGE_ROOT := $(abspath $(BUILD))
+THREADS := 4
+FLOW := $(CURDIR)/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+BAND := $(BUILD)/brc_band
+TOP := $(BUILD)/brc_top
+
+BAND_DESIGN ?= designs/brc_band.json
+TOP_DESIGN ?= designs/brc_top.json
+BAND_SDC ?= constraints/brc_band.flow.sdc
+BAND_VIEWS_SDC ?= constraints/brc_band.views.sdc
+TOP_SDC ?= constraints/brc_top.flow.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc) $(BAND_SDC) $(BAND_VIEWS_SDC) $(TOP_SDC))
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+.PHONY: all ci ci-place ci-equivalence clean FORCE
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+all: $(TOP)/place/3_place.odb $(BAND)/final/brc_band.lef
+
+# Keys
+# $(call key,LEVEL,STAGE,INPUTS,SETTINGS)
+define key
+$(BUILD)/$(1)/keys/$(2).key: $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(3); echo '$(4) $(TOOL_VERSIONS)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+# The stock flow in one stage's folder
+# $(call orfs,LEVEL,STAGE)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW)/$(1)/config.mk \
+	WORK_HOME=$(STAGE_ROOT)/$(1) RESULTS_DIR=$(STAGE_ROOT)/$(1)/$(2) LOG_DIR=$(STAGE_ROOT)/$(1)/$(2)/logs \
+	REPORTS_DIR=$(STAGE_ROOT)/$(1)/$(2)/reports OBJECTS_DIR=$(STAGE_ROOT)/$(1)/objects \
+	NUM_CORES=$(THREADS) $(ORFS_TOOLS) \
+	SYNTH_NETLIST_FILES=$(STAGE_ROOT)/$(1)/synth/$(1).v SDC_FILE=$(STAGE_ROOT)/$(1)/synth/flow.sdc
+
+# A stage starts from a clean folder with its predecessor's database
+# $(call fresh,DIR,FILES)
+fresh = rm -rf $(1) && mkdir -p $(1) && cp $(2) $(1)/
+
+BAND_HOOKS := $(FLOW)/strip.tcl $(FLOW)/scan_swap.tcl $(wildcard $(FLOW)/brc_band/*)
+TOP_HOOKS := $(FLOW)/strip.tcl $(FLOW)/scan_swap.tcl $(wildcard $(FLOW)/brc_top/*)
+
+# Synthesis
+$(eval $(call key,brc_band,synth,$(BAND_DESIGN) $(call design_files,$(BAND_DESIGN)) tools/synth.tcl $(CONSTRAINTS),$(BAND_SDC)))
+$(eval $(call key,brc_top,synth,$(TOP_DESIGN) $(call design_files,$(TOP_DESIGN)) tools/synth.tcl $(CONSTRAINTS),$(TOP_SDC)))
+
+$(BAND)/synth/brc_band.v: $(BAND)/keys/synth.key
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,$(BAND_DESIGN),$(BAND_SDC),$(@D))
+	echo 'source $(abspath $(BAND_SDC))' > $(@D)/flow.sdc
+
+$(TOP)/synth/brc_top.v: $(TOP)/keys/synth.key
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,$(TOP_DESIGN),$(TOP_SDC),$(@D),brc_band)
+	echo 'source $(abspath $(TOP_SDC))' > $(@D)/flow.sdc
+
+# Strip height, from both levels' synthesis
+# The partition's floorplan follows its content, so that an edit of the
+# top's RTL reaches the partition only when the height moves.
+$(BUILD)/strip_height.txt: $(BAND)/synth/brc_band.v $(TOP)/synth/brc_top.v $(FLOW)/strip.tcl $(FLOW)/strip_height.tcl
+	tclsh $(FLOW)/strip_height.tcl $(BAND)/synth/summary.txt $(TOP)/synth/summary.txt > $@
+
+# Partition
+$(eval $(call key,brc_band,floorplan,$(BAND)/keys/synth.key $(BUILD)/strip_height.txt $(BAND_HOOKS)))
+$(eval $(call key,brc_band,gplace,$(BAND)/keys/floorplan.key $(FLOW)/scan_stitch.tcl))
+$(eval $(call key,brc_band,place,$(BAND)/keys/gplace.key $(FLOW)/place_report.tcl))
+$(eval $(call key,brc_band,final,$(BAND)/keys/place.key $(BAND_VIEWS_SDC)))
+
+$(BAND)/floorplan/2_floorplan.odb: $(BAND)/keys/floorplan.key $(BAND)/synth/brc_band.v
+	rm -rf $(@D)
+	$(call orfs,brc_band,floorplan) STRIP_HEIGHT_FILE=$(STAGE_ROOT)/strip_height.txt \
+		do-yosys-canonicalize do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+		do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(BAND)/gplace/3_3_place_gp.odb: $(BAND)/keys/gplace.key $(BAND)/floorplan/2_floorplan.odb
+	$(call fresh,$(@D),$(BAND)/floorplan/2_floorplan.odb $(BAND)/floorplan/2_floorplan.sdc)
+	$(call orfs,brc_band,gplace) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(BAND)/place/3_place.odb: $(BAND)/keys/place.key $(BAND)/gplace/3_3_place_gp.odb
+	$(call fresh,$(@D),$(BAND)/gplace/3_3_place_gp.odb $(BAND)/floorplan/2_floorplan.sdc)
+	$(call orfs,brc_band,place) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Views of the placed partition for the top, one session a corner, from
+# constraints without driving cells
+$(BAND)/final/brc_band.lef: $(BAND)/keys/final.key $(BAND)/place/3_place.odb
+	$(call fresh,$(@D),$(BAND)/place/3_place.odb)
+	echo 'source $(abspath $(BAND_VIEWS_SDC))' > $(@D)/3_place.sdc
+	for corner in slow fast typical; do \
+		$(call orfs,brc_band,final) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+
+# Top
+$(eval $(call key,brc_top,floorplan,$(TOP)/keys/synth.key $(BAND)/keys/final.key $(TOP_HOOKS)))
+$(eval $(call key,brc_top,gplace,$(TOP)/keys/floorplan.key $(FLOW)/scan_stitch.tcl))
+$(eval $(call key,brc_top,place,$(TOP)/keys/gplace.key $(FLOW)/place_report.tcl))
+
+$(TOP)/floorplan/2_floorplan.odb: $(TOP)/keys/floorplan.key $(TOP)/synth/brc_top.v $(BAND)/final/brc_band.lef
+	rm -rf $(@D)
+	$(call orfs,brc_top,floorplan) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final \
+		do-yosys-canonicalize do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+		do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(TOP)/gplace/3_3_place_gp.odb: $(TOP)/keys/gplace.key $(TOP)/floorplan/2_floorplan.odb
+	$(call fresh,$(@D),$(TOP)/floorplan/2_floorplan.odb $(TOP)/floorplan/2_floorplan.sdc)
+	$(call orfs,brc_top,gplace) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final \
+		do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP)/place/3_place.odb: $(TOP)/keys/place.key $(TOP)/gplace/3_3_place_gp.odb
+	$(call fresh,$(@D),$(TOP)/gplace/3_3_place_gp.odb $(TOP)/floorplan/2_floorplan.sdc)
+	$(call orfs,brc_top,place) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final \
+		do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Pictures of the placed levels, drawn by OpenROAD from the DEF
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+$(BAND)/place/brc_band.png: $(BAND)/place/3_place.odb $(FLOW)/picture.tcl
+	PICTURE_LEFS='$(CELL_LEFS)' PICTURE_DEF=$(BAND)/place/3_place.def PICTURE_FILE=$@ PICTURE_WIDTH=600 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(FLOW)/picture.tcl > $(@D)/picture.log 2>&1
+$(TOP)/place/brc_top.png: $(TOP)/place/3_place.odb $(FLOW)/picture.tcl
+	PICTURE_LEFS='$(CELL_LEFS) $(BAND)/final/brc_band.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef' \
+		PICTURE_DEF=$(TOP)/place/3_place.def PICTURE_FILE=$@ PICTURE_WIDTH=2400 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(FLOW)/picture.tcl > $(@D)/picture.log 2>&1
+pictures: $(BAND)/place/brc_band.png $(TOP)/place/brc_top.png
+.PHONY: pictures
+
+# Stage names as targets
+brc_band-synth: $(BAND)/synth/brc_band.v
+brc_band-floorplan: $(BAND)/floorplan/2_floorplan.odb
+brc_band-gplace: $(BAND)/gplace/3_3_place_gp.odb
+brc_band-place: $(BAND)/place/3_place.odb
+brc_band-final: $(BAND)/final/brc_band.lef
+brc_top-synth: $(TOP)/synth/brc_top.v
+brc_top-floorplan: $(TOP)/floorplan/2_floorplan.odb
+brc_top-gplace: $(TOP)/gplace/3_3_place_gp.odb
+brc_top-place: $(TOP)/place/3_place.odb
+.PHONY: brc_band-synth brc_band-floorplan brc_band-gplace brc_band-place brc_band-final
+.PHONY: brc_top-synth brc_top-floorplan brc_top-gplace brc_top-place
+
+# CI: the partition through global placement, then its checks and the
+# equivalence of its last netlist with the RTL
+ci: ci-place ci-equivalence
+
+ci-place: $(BAND)/gplace/3_3_place_gp.odb
+	echo 'source $(abspath $(BAND_SDC))' > $(BAND)/gplace/checks.sdc
+	$(call orfs,brc_band,gplace) CHECK_ODB=3_3_place_gp.odb CHECK_SDC=checks.sdc \
+		RUN_SCRIPT=$(FLOW)/checks.tcl RUN_LOG_NAME_STEM=checks run
+	cat $(BAND)/gplace/reports/checks.txt
+
+ci-equivalence: $(BAND)/gplace/3_3_place_gp.odb
+	ODB_FILE=$(abspath $<) NETLIST_FILE=$(abspath $(BAND)/gplace/3_3_place_gp_no_scan_out.v) \
+		DROP_PORTS='scan_out*' $(call router_session,$(FLOW)/export_netlist.tcl)
+	$(call equivalence,$(BAND_DESIGN),$(BAND)/gplace/3_3_place_gp_no_scan_out.v,$(BAND)/synth/stages,$(BAND)/equivalence)
+
+clean:
+	rm -rf $(BAND) $(TOP)
+
+FORCE:

@@ -1,0 +1,86 @@
+# Top supply: M1 and M2 rails in every row, M5 straps wherever the top has
+# rows, M8 and M9 over the whole strip, joined by stacked vias to the M5
+# straps of the top and of the partitions
+source [file join [file dirname [info script]] .. strip.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr { double([[$block getDieArea] xMax]) / $dbu }]
+set die_height [expr { double([[$block getDieArea] yMax]) / $dbu }]
+set partition [$db findMaster $::env(PARTITION_MASTER)]
+set partition_width [expr { double([$partition getWidth]) / $dbu }]
+set layout [strip_layout $die_width $partition_width]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+
+# M5 straps
+# In the center region they keep the partition's pitch and phase, which
+# the north pins avoid. Each channel gets one pair in its middle. Under and
+# over each partition, pairs feed the margin rows but stay clear of the
+# lane wires, which run up on M5 from the ports to the partition pins.
+set strap_pitch $::env(STRAP_PITCH)
+set strap_offset $::env(STRAP_OFFSET)
+set pair 0.312
+lassign [dict get $layout center] center_min center_max
+set first [expr { $strap_offset + ceil(($center_min + 0.3 - $strap_offset) / $strap_pitch) * $strap_pitch }]
+set count [expr { int(floor(($center_max - 0.3 - $pair - $first) / $strap_pitch)) + 1 }]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+  -offset $first -number_of_straps $count
+foreach channel [dict get $layout channels] {
+  lassign $channel channel_min channel_max
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+    -offset [expr { ($channel_min + $channel_max - $pair) / 2 }] -number_of_straps 1
+}
+foreach inst [$block getInsts] {
+  if { [$inst getMaster] ne $partition } {
+    continue
+  }
+  set box [$inst getBBox]
+  set lane_min [$box xMax]
+  set lane_max [$box xMin]
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "SIGNAL" && [[$iterm getBBox] yMin] == [$box yMin] } {
+      set lane_min [expr { min($lane_min, [[$iterm getBBox] xMin]) }]
+      set lane_max [expr { max($lane_max, [[$iterm getBBox] xMax]) }]
+    }
+  }
+  set x_min [expr { double([$box xMin]) / $dbu + 1.0 }]
+  set x_max [expr { double([$box xMax]) / $dbu - 1.0 - $pair }]
+  set lane_min [expr { double($lane_min) / $dbu - 1.0 - $pair }]
+  set lane_max [expr { double($lane_max) / $dbu + 1.0 }]
+  foreach { from to } [list $x_min $lane_min $lane_max $x_max] {
+    for { set x $from } { $x <= $to } { set x [expr { $x + 4 * $::grid_y }] } {
+      add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+        -offset $x -number_of_straps 1
+    }
+  }
+}
+
+# M8 over the partitions and the south margin, M9 over the whole strip
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 \
+  -offset [expr { $::south_margin + 2.16 }] -number_of_straps 9
+add_pdn_stripe -grid top -layer M8 -width 0.5 -spacing 0.5 -pitch 10.8 -offset 0.33 -number_of_straps 1
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch [expr { 28 * $::grid_x }] -offset 2.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M8 M9}
+
+# Partitions: their M5 straps are their supply pins.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(PARTITION_MASTER)
+add_pdn_connect -grid partitions -layers {M5 M8}
+
+# SRAMs: M4 supply pins, crossed by M5 straps of their own
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $::env(SRAM_MASTER)
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M8}
