@@ -127,10 +127,29 @@ module brc_cordic (
         assign x_mid = g_chain.g_x.x_mid;
       end
 
+      logic signed [20:0] x_next;
+
+      assign x_next = y_mid >= 0 ? x_mid + (y_mid >>> (2 * s + 1)) : x_mid - (y_mid >>> (2 * s + 1));
+
       always_ff @(posedge gated_clk) begin
-        x_q <= y_mid >= 0 ? x_mid + (y_mid >>> (2 * s + 1)) : x_mid - (y_mid >>> (2 * s + 1));
         y_q <= y_mid >= 0 ? y_mid - (x_mid >>> (2 * s + 1)) : y_mid + (x_mid >>> (2 * s + 1));
         z_q <= y_mid >= 0 ? angle_up : angle_down;
+      end
+
+      // The last stage reads x only shifted right by 14, so its low bits
+      // are not stored.
+      if (s == STAGES - 2) begin : g_x_top
+        logic signed [20:14] x_top_q;
+
+        always_ff @(posedge gated_clk) begin
+          x_top_q <= x_next[20:14];
+        end
+
+        assign x_q = {x_top_q, 14'd0};
+      end else begin : g_x_full
+        always_ff @(posedge gated_clk) begin
+          x_q <= x_next;
+        end
       end
     end else begin : g_angle
       logic [15:0] phase_q;

@@ -174,10 +174,12 @@ module brc_derotator (
   // Gain multiply, partial products with the gain split at bit 8
   logic signed [8:0]  gain_high;
   logic signed [8:0]  gain_low;
+  logic signed [19:0] product_cos_low;
+  logic signed [19:0] product_sin_low;
   logic signed [19:0] scaled_cos_high;
-  logic signed [19:0] scaled_cos_low;
+  logic signed [11:0] scaled_cos_low;
   logic signed [19:0] scaled_sin_high;
-  logic signed [19:0] scaled_sin_low;
+  logic signed [11:0] scaled_sin_low;
   logic               scaled_valid;
   logic               scaled_clk;
 
@@ -191,11 +193,16 @@ module brc_derotator (
     .gated_clk (scaled_clk)
   );
 
+  assign product_cos_low = trig_cos * gain_low;
+  assign product_sin_low = trig_sin * gain_low;
+
+  // The low eight bits of the low partial products meet only zeros in the
+  // sum below, so they never carry into the coefficient and are not stored.
   always_ff @(posedge scaled_clk) begin
     scaled_cos_high <= trig_cos * gain_high;
-    scaled_cos_low <= trig_cos * gain_low;
+    scaled_cos_low <= product_cos_low[19:8];
     scaled_sin_high <= trig_sin * gain_high;
-    scaled_sin_low <= trig_sin * gain_low;
+    scaled_sin_low <= product_sin_low[19:8];
   end
 
   // Gain multiply, coefficient
@@ -212,8 +219,8 @@ module brc_derotator (
   );
 
   always_ff @(posedge coef_clk) begin
-    coef_re <= 14'(((28'(scaled_cos_high) <<< 8) + 28'(scaled_cos_low)) >>> 14);
-    coef_im <= 14'(((28'(scaled_sin_high) <<< 8) + 28'(scaled_sin_low)) >>> 14);
+    coef_re <= 14'((21'(scaled_cos_high) + 21'(scaled_cos_low)) >>> 6);
+    coef_im <= 14'((21'(scaled_sin_high) + 21'(scaled_sin_low)) >>> 6);
   end
 
   // Stage valids

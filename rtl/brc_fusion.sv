@@ -60,10 +60,11 @@ module brc_fusion (
   end
 
   // Partial products, each product split at bit 12 of the tone phase. The
-  // weights are those of the window, also when a commit lands with it.
+  // weights are those of the window, also when a commit lands with it. The
+  // sum is kept modulo 2**39, so the high product needs 27 of its 28 bits.
   logic               second_half;
   logic signed [28:0] product_low [4];
-  logic signed [27:0] product_high [4];
+  logic signed [26:0] product_high [4];
 
   assign second_half = stage_valid[0];
 
@@ -80,7 +81,7 @@ module brc_fusion (
 
     always_ff @(posedge gated_clk) begin
       product_low[lane] <= factor * phase_low;
-      product_high[lane] <= factor * phase_high;
+      product_high[lane] <= 27'(factor * phase_high);
     end
   end
 
