@@ -52,12 +52,14 @@ set read_options {-ignore_assertions -empty_blackboxes}
 foreach module $blackboxes {
   lappend read_options -blackbox $module
 }
-# Deep datapaths built apart
+# Deep datapaths built apart (SYNTH_APART, set by level)
 # In a flat build of this size the chained CORDIC iterations lose the
 # late-select adder forms and come out as ripple chains (partition missed by
 # 385 ps); built once on their own they meet (missed by 11 ps, at a port).
 # The names in the flat netlist stay as they were.
-set_keep_hierarchy -ports {brc_cordic brc_synth_filter brc_fusion brc_idft8}
+if { [info exists ::env(SYNTH_APART)] && $::env(SYNTH_APART) ne "" } {
+  set_keep_hierarchy -ports $::env(SYNTH_APART)
+}
 
 read_rtl -top $top {*}$read_options {*}$sources
 

@@ -10,7 +10,7 @@ EQCHECK := eqcheck
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1; $(LAYPNR) -version 2>&1; $(EQCHECK) --version 2>&1)
 
 # Synthesis: $(call synthesize,DESIGN_JSON,SDC,OUT_DIR,BLACK_BOXES)
-synthesize = SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(3)/synth.log 2>&1 \
+synthesize = SYNTH_APART='$(SYNTH_APART)' SYNTH_THREADS=$(THREADS) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) > $(3)/synth.log 2>&1 \
 	|| { tail -30 $(3)/synth.log; exit 1; }
 
 # The router runs the stock flow's stages and the project's own sessions.
