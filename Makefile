@@ -60,8 +60,15 @@ BAND_HOOKS := $(FLOW)/strip.tcl $(FLOW)/scan_swap.tcl $(wildcard $(FLOW)/brc_ban
 TOP_HOOKS := $(FLOW)/strip.tcl $(FLOW)/scan_swap.tcl $(wildcard $(FLOW)/brc_top/*)
 
 # Synthesis
-$(eval $(call key,brc_band,synth,$(BAND_DESIGN) $(call design_files,$(BAND_DESIGN)) tools/synth.tcl $(CONSTRAINTS),$(BAND_SDC)))
-$(eval $(call key,brc_top,synth,$(TOP_DESIGN) $(call design_files,$(TOP_DESIGN)) tools/synth.tcl $(CONSTRAINTS),$(TOP_SDC)))
+# Deep datapaths are built apart, which keeps their fast adder forms.
+BAND_APART := brc_cordic
+TOP_APART := brc_synth_filter brc_fusion brc_idft8
+
+$(eval $(call key,brc_band,synth,$(BAND_DESIGN) $(call design_files,$(BAND_DESIGN)) tools/synth.tcl $(CONSTRAINTS),$(BAND_SDC) $(BAND_APART)))
+$(eval $(call key,brc_top,synth,$(TOP_DESIGN) $(call design_files,$(TOP_DESIGN)) tools/synth.tcl $(CONSTRAINTS),$(TOP_SDC) $(TOP_APART)))
+
+$(BAND)/synth/brc_band.v: SYNTH_APART = $(BAND_APART)
+$(TOP)/synth/brc_top.v: SYNTH_APART = $(TOP_APART)
 
 $(BAND)/synth/brc_band.v: $(BAND)/keys/synth.key
 	rm -rf $(@D) && mkdir -p $(@D)
