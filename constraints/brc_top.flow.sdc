@@ -20,10 +20,17 @@ source [file join $here brc_top.ports.sdc]
 # test ports
 # scan_en and scan_mode stay free here, so the chains are timed on scan_clk
 # and get their hold repair. The sign-off modes hold both by case analysis.
-set shift_budget 4000
+set shift_budget 3000
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max $shift_budget $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max $shift_budget [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# scan links
+# A partition's scan inputs are read only while scan_en is 1, when every
+# register runs on scan_clk. Their setup on the functional clocks is left
+# out so that repair does not buffer them for a half cycle of core_clk; hold
+# stays for repair.
+set_false_path -setup -from [get_clocks {core_clk acq_clk band*_rx_clk}] -to [get_pins u_band*/scan_in*]

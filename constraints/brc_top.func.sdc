@@ -21,3 +21,11 @@ source [file join $here brc_top.ports.sdc]
 set_input_delay {*}$outside $cfg_budget [get_ports scan_in[*]]
 set_output_delay {*}$outside -max $cfg_budget [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# scan links
+# A partition's scan inputs reach only the scan inputs of its scan flops,
+# which scan_en (0 here) never selects, and scan_out only carries a chain's
+# last lockup latch. The partition's timing view cannot see the case value,
+# so these links would be timed as half-cycle core_clk paths.
+set_false_path -to [get_pins u_band*/scan_in*]
+set_false_path -to [get_ports scan_out[*]]

@@ -32,8 +32,10 @@ source /opt/signoff/sdc.tcl
 
 # ports
 # Every register is on scan_clk, so every data port is timed against it, with
-# 4 ns of the 10 ns cycle outside on each side.
-set shift_budget 4000
+# 3 ns of the 10 ns cycle outside on each side. The last partition's lockup
+# latch launches scan_out on the falling edge, 300 um from the port, which
+# leaves the half cycle minus this budget for the way out.
+set shift_budget 3000
 set shift_inputs [get_ports {band*_lane_data[*] band*_lane_valid comp_ready
   cfg_in_data[*] cfg_in_valid cfg_out_ready scan_in[*]}]
 set shift_outputs [get_ports {comp_data[*] comp_valid cfg_in_ready
