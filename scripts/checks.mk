@@ -1,0 +1,107 @@
+# The project's own checks, one target each, with reports in build/checks
+#
+# The defaults read the placed levels. For routed levels, set the netlists,
+# DEFs and per-corner SPEFs below to the routed results and CHECK_CLOCKS to
+# propagated. SIMULATOR and ROUTER come from the tools' make include.
+
+CHECKS := $(BUILD)/checks
+CHECK_PLACED := $(CHECKS)/placed
+CHECK_TOOLS = SIMULATOR='$(SIMULATOR)' ROUTER='$(ROUTER)'
+
+# Inputs
+BAND_CHECK_NETLIST ?= $(CHECK_PLACED)/brc_band.v
+TOP_CHECK_NETLIST ?= $(CHECK_PLACED)/brc_top.v
+BAND_CHECK_DEF ?= $(BAND)/place/3_place.def
+TOP_CHECK_DEF ?= $(TOP)/place/3_place.def
+BAND_CHECK_SPEF_SLOW ?= $(CHECK_PLACED)/brc_band.spef
+BAND_CHECK_SPEF_FAST ?= $(CHECK_PLACED)/brc_band.spef
+TOP_CHECK_SPEF_SLOW ?= $(CHECK_PLACED)/brc_top.spef
+TOP_CHECK_SPEF_FAST ?= $(CHECK_PLACED)/brc_top.spef
+BAND_CHAINS ?= $(BAND)/gplace/reports/scan_chains.txt
+TOP_CHAINS ?= $(TOP)/gplace/reports/scan_chains.txt
+
+# A placed level has no clock tree, so the timing and Gray spread checks
+# take ideal clocks there. The clock check always propagates.
+CHECK_CLOCKS ?= ideal
+
+FLAT_INPUTS = --top-netlist $(TOP_CHECK_NETLIST) --band-netlist $(BAND_CHECK_NETLIST) \
+	--top-spef slow=$(TOP_CHECK_SPEF_SLOW) --top-spef fast=$(TOP_CHECK_SPEF_FAST) \
+	--band-spef slow=$(BAND_CHECK_SPEF_SLOW) --band-spef fast=$(BAND_CHECK_SPEF_FAST)
+FLAT_FILES = $(TOP_CHECK_NETLIST) $(BAND_CHECK_NETLIST) $(sort $(TOP_CHECK_SPEF_SLOW) $(TOP_CHECK_SPEF_FAST) \
+	$(BAND_CHECK_SPEF_SLOW) $(BAND_CHECK_SPEF_FAST))
+
+.PHONY: checks checks-scan checks-reset checks-utilization checks-gray checks-clocks checks-timing checks-bad-inputs
+
+checks: checks-scan checks-reset checks-utilization checks-gray checks-clocks checks-timing
+
+# Placed levels: netlist and estimated parasitics
+$(CHECK_PLACED)/%.v: $(BUILD)/%/place/3_place.odb $(FLOW)/export_netlist.tcl
+	mkdir -p $(@D)
+	ODB_FILE=$(abspath $<) NETLIST_FILE=$(abspath $@) DROP_PORTS= \
+		$(call router_session,$(FLOW)/export_netlist.tcl) > $(@:.v=.netlist.log) 2>&1
+
+$(CHECK_PLACED)/%.spef: $(BUILD)/%/place/3_place.odb scripts/estimate_parasitics.py scripts/estimate_parasitics.tcl
+	$(CHECK_TOOLS) python3 scripts/estimate_parasitics.py $* --odb $< --spef $@
+
+$(CHECK_PLACED)/brc_top.spef: $(BAND)/final/brc_band.lef
+
+$(BAND)/place/3_place.def $(TOP)/place/3_place.def: %/3_place.def: %/3_place.odb ;
+
+# Scan shift through every chain of both levels
+checks-scan: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(BAND_CHAINS) $(TOP_CHAINS)
+	status=0; \
+	$(CHECK_TOOLS) python3 scripts/check_scan_shift.py brc_band --netlist $(BAND_CHECK_NETLIST) \
+		--chains $(BAND_CHAINS) --out $(CHECKS)/scan_brc_band || status=1; \
+	$(CHECK_TOOLS) python3 scripts/check_scan_shift.py brc_top --netlist $(TOP_CHECK_NETLIST) \
+		--chains $(TOP_CHAINS) --band-netlist $(BAND_CHECK_NETLIST) --band-chains $(BAND_CHAINS) \
+		--out $(CHECKS)/scan_brc_top || status=1; \
+	exit $$status
+
+# No unknown control output after reset: RTL, synthesis and layout netlists
+checks-reset: $(BAND)/synth/brc_band.v $(TOP)/synth/brc_top.v $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	status=0; \
+	for level in brc_band brc_top; do \
+		$(CHECK_TOOLS) python3 scripts/check_reset_x.py $$level rtl --out $(CHECKS)/reset_$${level}_rtl || status=1; \
+	done; \
+	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_band netlist --netlist $(BAND)/synth/brc_band.v \
+		--out $(CHECKS)/reset_brc_band_synth || status=1; \
+	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_top netlist --netlist $(TOP)/synth/brc_top.v \
+		--band-netlist $(BAND)/synth/brc_band.v --out $(CHECKS)/reset_brc_top_synth || status=1; \
+	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_band netlist --netlist $(BAND_CHECK_NETLIST) \
+		--out $(CHECKS)/reset_brc_band_layout || status=1; \
+	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_top netlist --netlist $(TOP_CHECK_NETLIST) \
+		--band-netlist $(BAND_CHECK_NETLIST) --out $(CHECKS)/reset_brc_top_layout || status=1; \
+	exit $$status
+
+# SLVT share and utilization of the whole strip
+checks-utilization: $(BAND_CHECK_DEF) $(TOP_CHECK_DEF) $(BAND)/final/brc_band.lef
+	python3 scripts/check_utilization.py --band-def $(BAND_CHECK_DEF) --top-def $(TOP_CHECK_DEF) \
+		--band-lef $(BAND)/final/brc_band.lef --out $(CHECKS)/utilization
+
+# Flat across both levels: Gray pointer spread, clock trees, timing
+checks-gray: $(FLAT_FILES)
+	$(CHECK_TOOLS) python3 scripts/check_gray_spread.py $(FLAT_INPUTS) --clocks $(CHECK_CLOCKS) --out $(CHECKS)/gray
+
+checks-clocks: $(FLAT_FILES)
+	$(CHECK_TOOLS) python3 scripts/check_clock_tree.py $(FLAT_INPUTS) --out $(CHECKS)/clocks
+
+checks-timing: $(FLAT_FILES)
+	$(CHECK_TOOLS) python3 scripts/check_flat_timing.py $(FLAT_INPUTS) --clocks $(CHECK_CLOCKS) --out $(CHECKS)/timing
+
+# Every check on its deliberately bad input, each of which must give FAIL
+# (exit code 1), not PASS and not a check that could not run
+BAD := tests/cases/checks
+BAD_FLAT = --top-netlist $(BAD)/flat_skewed/brc_top.v --band-netlist $(BAD)/flat_skewed/brc_band.v \
+	--top-spef slow=none --top-spef fast=none --band-spef slow=none --band-spef fast=none \
+	--sdc func=$(BAD)/flat_skewed/constraints.sdc --sdc shift=$(BAD)/flat_skewed/constraints.sdc
+
+checks-bad-inputs: $(BAND_CHECK_NETLIST)
+	$(CHECK_TOOLS) python3 scripts/check_scan_shift.py brc_band --netlist $(BAND_CHECK_NETLIST) \
+		--chains $(BAD)/scan_chains_wrong.txt --out $(CHECKS)/bad/scan; test $$? -eq 1
+	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_band netlist --netlist $(BAD)/reset_x_band_stub.v \
+		--out $(CHECKS)/bad/reset; test $$? -eq 1
+	python3 scripts/check_utilization.py --band-def $(BAD)/utilization_band.def --top-def $(BAD)/utilization_top.def \
+		--band-lef $(BAD)/utilization_band.lef --out $(CHECKS)/bad/utilization; test $$? -eq 1
+	$(CHECK_TOOLS) python3 scripts/check_gray_spread.py $(BAD_FLAT) --out $(CHECKS)/bad/gray; test $$? -eq 1
+	$(CHECK_TOOLS) python3 scripts/check_clock_tree.py $(BAD_FLAT) --out $(CHECKS)/bad/clocks; test $$? -eq 1
+	$(CHECK_TOOLS) python3 scripts/check_flat_timing.py $(BAD_FLAT) --out $(CHECKS)/bad/timing; test $$? -eq 1

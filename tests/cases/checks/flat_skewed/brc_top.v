@@ -1,0 +1,58 @@
+// Deliberately bad input: a top stand-in with one core_clk register behind
+// ten hold buffers and a register-to-register path through twenty, for the
+// flat clock and timing checks to fail on.
+module brc_top (core_clk, acq_clk, band0_rx_clk, band1_rx_clk, band2_rx_clk, band3_rx_clk, band4_rx_clk, band5_rx_clk, band6_rx_clk, band7_rx_clk);
+  input core_clk, acq_clk, band0_rx_clk, band1_rx_clk, band2_rx_clk, band3_rx_clk, band4_rx_clk, band5_rx_clk, band6_rx_clk, band7_rx_clk;
+  wire wg0_n, wg1_n, rg0_n, rg1_n, f0, f1, f2, f3, late_q, start_n, end_q;
+  wire c1, c2, c3, c4, c5, c6, c7, c8, c9, c10;
+  wire d1, d2, d3, d4, d5, d6, d7, d8, d9, d10, d11, d12, d13, d14, d15, d16, d17, d18, d19, d20;
+  brc_band u_band0 (.core_clk(core_clk), .rx_clk(band0_rx_clk));
+  brc_band u_band1 (.core_clk(core_clk), .rx_clk(band1_rx_clk));
+  brc_band u_band2 (.core_clk(core_clk), .rx_clk(band2_rx_clk));
+  brc_band u_band3 (.core_clk(core_clk), .rx_clk(band3_rx_clk));
+  brc_band u_band4 (.core_clk(core_clk), .rx_clk(band4_rx_clk));
+  brc_band u_band5 (.core_clk(core_clk), .rx_clk(band5_rx_clk));
+  brc_band u_band6 (.core_clk(core_clk), .rx_clk(band6_rx_clk));
+  brc_band u_band7 (.core_clk(core_clk), .rx_clk(band7_rx_clk));
+  DFFHQNx1_ASAP7_75t_L \u_out_fifo.write_gray[0]  (.CLK(core_clk), .D(wg0_n), .QN(wg0_n));
+  DFFHQNx1_ASAP7_75t_L \u_out_fifo.write_gray[1]  (.CLK(core_clk), .D(wg1_n), .QN(wg1_n));
+  DFFHQNx1_ASAP7_75t_L \u_out_fifo.read_gray[0]  (.CLK(acq_clk), .D(rg0_n), .QN(rg0_n));
+  DFFHQNx1_ASAP7_75t_L \u_out_fifo.read_gray[1]  (.CLK(acq_clk), .D(rg1_n), .QN(rg1_n));
+  DFFHQNx1_ASAP7_75t_L \u_out_fifo.u_write_gray_sync.stage1[0]  (.CLK(acq_clk), .D(wg0_n), .QN(f0));
+  DFFHQNx1_ASAP7_75t_L \u_out_fifo.u_write_gray_sync.stage1[1]  (.CLK(acq_clk), .D(wg1_n), .QN(f1));
+  DFFHQNx1_ASAP7_75t_L \u_out_fifo.u_read_gray_sync.stage1[0]  (.CLK(core_clk), .D(rg0_n), .QN(f2));
+  DFFHQNx1_ASAP7_75t_L \u_out_fifo.u_read_gray_sync.stage1[1]  (.CLK(core_clk), .D(rg1_n), .QN(f3));
+  HB4xp67_ASAP7_75t_L clock_delay_0 (.A(core_clk), .Y(c1));
+  HB4xp67_ASAP7_75t_L clock_delay_1 (.A(c1), .Y(c2));
+  HB4xp67_ASAP7_75t_L clock_delay_2 (.A(c2), .Y(c3));
+  HB4xp67_ASAP7_75t_L clock_delay_3 (.A(c3), .Y(c4));
+  HB4xp67_ASAP7_75t_L clock_delay_4 (.A(c4), .Y(c5));
+  HB4xp67_ASAP7_75t_L clock_delay_5 (.A(c5), .Y(c6));
+  HB4xp67_ASAP7_75t_L clock_delay_6 (.A(c6), .Y(c7));
+  HB4xp67_ASAP7_75t_L clock_delay_7 (.A(c7), .Y(c8));
+  HB4xp67_ASAP7_75t_L clock_delay_8 (.A(c8), .Y(c9));
+  HB4xp67_ASAP7_75t_L clock_delay_9 (.A(c9), .Y(c10));
+  DFFHQNx1_ASAP7_75t_L late_sink (.CLK(c10), .D(late_q), .QN(late_q));
+  DFFHQNx1_ASAP7_75t_L slow_start (.CLK(core_clk), .D(start_n), .QN(start_n));
+  HB4xp67_ASAP7_75t_L data_delay_0 (.A(start_n), .Y(d1));
+  HB4xp67_ASAP7_75t_L data_delay_1 (.A(d1), .Y(d2));
+  HB4xp67_ASAP7_75t_L data_delay_2 (.A(d2), .Y(d3));
+  HB4xp67_ASAP7_75t_L data_delay_3 (.A(d3), .Y(d4));
+  HB4xp67_ASAP7_75t_L data_delay_4 (.A(d4), .Y(d5));
+  HB4xp67_ASAP7_75t_L data_delay_5 (.A(d5), .Y(d6));
+  HB4xp67_ASAP7_75t_L data_delay_6 (.A(d6), .Y(d7));
+  HB4xp67_ASAP7_75t_L data_delay_7 (.A(d7), .Y(d8));
+  HB4xp67_ASAP7_75t_L data_delay_8 (.A(d8), .Y(d9));
+  HB4xp67_ASAP7_75t_L data_delay_9 (.A(d9), .Y(d10));
+  HB4xp67_ASAP7_75t_L data_delay_10 (.A(d10), .Y(d11));
+  HB4xp67_ASAP7_75t_L data_delay_11 (.A(d11), .Y(d12));
+  HB4xp67_ASAP7_75t_L data_delay_12 (.A(d12), .Y(d13));
+  HB4xp67_ASAP7_75t_L data_delay_13 (.A(d13), .Y(d14));
+  HB4xp67_ASAP7_75t_L data_delay_14 (.A(d14), .Y(d15));
+  HB4xp67_ASAP7_75t_L data_delay_15 (.A(d15), .Y(d16));
+  HB4xp67_ASAP7_75t_L data_delay_16 (.A(d16), .Y(d17));
+  HB4xp67_ASAP7_75t_L data_delay_17 (.A(d17), .Y(d18));
+  HB4xp67_ASAP7_75t_L data_delay_18 (.A(d18), .Y(d19));
+  HB4xp67_ASAP7_75t_L data_delay_19 (.A(d19), .Y(d20));
+  DFFHQNx1_ASAP7_75t_L slow_end (.CLK(core_clk), .D(d20), .QN(end_q));
+endmodule
