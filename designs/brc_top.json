@@ -158,7 +158,8 @@
       "+test=resets +skew=4",
       "+test=pending +skew=8",
       "+test=ready +skew=2",
-      "+test=overflow +skew=6"
+      "+test=overflow +skew=6",
+      "+test=scan_clocks"
     ]
   },
   "spec": "doc/specification.rst",
