@@ -5,8 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part
 in it and had only the requirements and the plan. Each finding below comes
 with the case that fails, the fix now in the specification, and the test or
 run that covers it. Rows R17 to R20 come from a second review of the same
-plan. Findings that name a testbench run refer to the runs listed in the
-Verification section of the specification.
+plan. A run named in the last column is one of the testbench runs listed
+in the design descriptions (``designs/brc_top.json`` and
+``designs/brc_band.json``).
 
 .. list-table::
    :header-rows: 1
@@ -21,12 +22,12 @@ Verification section of the specification.
      - serious
      - With 8 words of skew and a 32-word marker period, a write side that restarts just after the early lane's marker lets band 0 hold marker k+1 while band 7 holds marker k. The marker flags still coincide every period, so the 64-sample error is silent.
      - ``algn_go`` only when all eight ready flags rise within 22 core cycles of the earliest one; a band held longer gets ``algn_hunt``.
-     - top bench runs ``skew0`` and ``skew8`` (restart points swept over a marker period, bit-exact against the model), on RTL and netlist
+     - top bench runs ``align`` at skew 0 and 8 (restarts swept over a marker period, bit-exact against the model), on RTL and netlist
    * - R2
      - serious
      - The coefficient was ready 42 cycles after a window's first sample while that sample leaves the delay line at 48, so samples 10 to 15 of every window took the next window's correction.
      - Exactly 48 cycles from a window's first sample to its coefficient, with six alignment registers after the correction register, outside the loop.
-     - top bench run ``phase_step`` (bit-exact), partition bench run ``loop``, and the derotator's coefficient assertion
+     - top bench run ``phase_step`` (bit-exact), partition bench run ``lo_step``, and the partition's coefficient assertion
    * - R3
      - serious
      - A commit at the end of every packet let one target change per marker, so per-band settings landed over seven marker periods.
@@ -36,12 +37,12 @@ Verification section of the specification.
      - serious
      - A registered ``comp_ready`` loses a word when ready falls and repeats one when it rises.
      - ``comp_ready`` holds the output register directly, a registered copy throttles SRAM reads, and a two-entry skid stage covers the read in flight.
-     - top bench run ``ready_drops``
+     - top bench run ``ready``
    * - R5
      - serious
      - A pending commit held ``cfg_in_ready`` low. With a lane down no marker came and only a core reset freed the port.
      - While a commit is pending, reads and realign packets are served, and an unaligned commit lands at the marker that ``algn_go`` releases.
-     - top bench run ``commit_pending``
+     - top bench run ``pending``
    * - R6
      - serious
      - A 48 um center region put the top's cells and SRAMs at 90% utilization.
@@ -51,7 +52,7 @@ Verification section of the specification.
      - moderate
      - The latest band started 3 words from underflow, so drift was covered one way only.
      - A fixed wait of 16 core cycles after the last ready flag, so bands start with about 13 to 21 words and have about 10 words of drift either way.
-     - top bench run ``skew8`` with rx phase drift
+     - top bench runs ``workload`` and ``align`` with rx phase drift
    * - R8
      - moderate
      - Ready low 32, high 1, low 32 meets the ready rule on average yet fills 86 words, and the write pointer lapped the read pointer.
@@ -101,7 +102,7 @@ Verification section of the specification.
      - serious
      - Discarding words during a hunt never removes a backlog, because reads and writes run at the same rate. A band hunted with 11 words stored meets its next marker 11 words late, so the bands drift apart by 11 words every round and never align.
      - After a reset, ``algn_hunt`` or a realign request, the read side first drains the buffer at one word a cycle, markers included, until it is empty, and only then searches.
-     - top bench runs ``skew8`` and ``resets``
+     - top bench runs ``align`` at skew 8, ``align_lane`` and ``resets``
    * - R18
      - serious
      - A band tone near half a turn reads +0.499 at one start and -0.499 at the next. The unwrap keeps the whole turn, which moves band 8's correction by about 113 degrees with no error flagged.
@@ -111,7 +112,7 @@ Verification section of the specification.
      - serious
      - A write held at its header while a commit is pending blocks the reads and realign packets behind it on the single input stream.
      - A write packet is never held. While a commit is pending it is taken in whole, changes no shadow and sets ``WRITE_REFUSED``.
-     - top bench run ``commit_pending``
+     - top bench run ``pending``
    * - R20
      - serious
      - After a one-cycle ``acq_rst_n`` pulse the read side restarts at zero while the write side still holds 20, so stale words leave as valid and new ones are dropped. The elastic buffers have the same fault after a short core reset.

@@ -494,6 +494,48 @@ Requests that meet
    * - several requests on ``cfg_in``
      - Packets are served one after the other in arrival order. A read's answer leaves ``cfg_out`` before the next packet is taken.
 
+Further rules
+-------------
+
+These settle cases that the sections above leave open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - register address past 0xFF in a packet
+     - ``ADDR+i`` wraps modulo 256.
+   * - reserved header bits [14:8] not zero
+     - Ignored.
+   * - commit packet in the cycle in which the pending commit lands
+     - Counts as a commit while pending and has no effect.
+   * - W1C of ``STATUS`` while a commit is pending
+     - Refused with the rest of the write packet, and ``WRITE_REFUSED`` is set.
+   * - overflow in the cycle of a W1C of ``FIFO_OVERFLOW``
+     - The bit stays set and ``OVERFLOW_COUNT`` restarts at 1.
+   * - marker flags compared
+     - From sample 0 on, while aligned.
+   * - loss of alignment
+     - FIFO writes stop in the cycle in which the top leaves the aligned state. Words still in the pipeline are dropped and not counted as overflow.
+   * - go and hunt at a band in the same cycle
+     - Hunt wins. Go outside HOLD is ignored, and hunt is ignored in CLEAR, DRAIN and SEARCH.
+   * - buffer empty at a read in RUN
+     - The read pointer stays, the slot repeats the last word's samples without a marker flag, and ``BUF_ERROR`` is set.
+   * - the word that fills a marker slot
+     - The last non-marker word that the read side took out. It survives CLEAR and is cleared only by a core reset, so after a lane reset whose first word is a marker the slot holds a word from before the reset.
+   * - a window cut short by a hunt or a reset
+     - Gives no ``tone_valid``. A band's ``smp_data`` and ``smp_marker`` are 0 in cycles without a sample.
+   * - composite word in the output register at a core reset
+     - Stays until it is taken. The skid stage and the read in flight are discarded.
+   * - reset pin falls
+     - ``cfg_in_ready``, ``cfg_out_valid`` and ``comp_valid`` fall at once, so a read answer in progress is cut by a core reset.
+
+The pairing window holds lane skew plus drift of up to about 9 rx cycles.
+A band's read side sees about 11 to 19 words in its buffer at
+``algn_go``, because the write pointer reaches it through a synchronizer.
+
 Resets
 ------
 

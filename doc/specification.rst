@@ -313,9 +313,12 @@ that remain must cover insertion, clock-to-output and the port buffer.
 Resets and modes
 ----------------
 
-Every functional register takes a synchronous reset from its own domain's
-``brc_reset_sync``, because ASAP7's scan flip-flops have no asynchronous
-reset. The top synchronizes ``core_rst_n`` once and sends it to every
+Every control and status register takes a synchronous reset from its own
+domain's ``brc_reset_sync``, because ASAP7's scan flip-flops have no
+asynchronous reset. Data-path registers that the pipeline flushes before
+their contents are used (the delay line, the arithmetic stages, the
+partition's input registers) have none, which saves about 2,000 gates a
+partition. The top synchronizes ``core_rst_n`` once and sends it to every
 partition through the same number of registers. What each reset does alone
 is in the Interface document. Every clock gate's enable includes its
 domain's synchronous reset, so gated register groups are reset too.
