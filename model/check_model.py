@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Self-check of the reference model against floating-point references."""
+"""Self-check of the reference model against floating-point references and a half-turn case."""
 
+import argparse
 import json
 import math
 import pathlib
@@ -152,7 +153,108 @@ def check_stream():
     check(markers == [True, True, False, False, False, False], "marker flags")
 
 
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().splitlines() if line.strip() and not line.startswith("//")]
+
+
+def packet_settings(words):
+    """Settings that a run of write packets and a commit leave active."""
+    registers = {target: {} for target in range(brc_model.BANDS + 1)}
+    position = 0
+    while position < len(words):
+        header = words[position]
+        op, target, address, count = header >> 28, (header >> 24) & 0xF, (header >> 16) & 0xFF, header & 0xFF
+        if op == brc_model.OP_COMMIT:
+            break
+        check(op == brc_model.OP_WRITE and target <= brc_model.TARGET_TOP, f"packet header {header:08x}")
+        for offset, value in enumerate(words[position + 1:position + 1 + count]):
+            registers.get(target, {})[(address + offset) & 0xFF] = value
+        position += 1 + count
+    bands = []
+    for band in range(brc_model.BANDS):
+        values = [registers[band].get(address, reset) for address, reset in enumerate(brc_model.BandSettings().registers())]
+        bands.append(brc_model.BandSettings(values[0] & 0xFFFFFF, values[1] & 0xF, values[2] & 0xFFFF,
+                                            values[3] & 0xFFFF, values[4] & 0xFFFF))
+    weights = tuple(brc_model.wrap(registers[brc_model.TARGET_TOP].get(band, 0), 16) for band in range(brc_model.BANDS))
+    return brc_model.Settings(tuple(bands), weights)
+
+
+def check_half_turn(directory):
+    """Starts on different markers with a band tone near half a turn must agree on L and c."""
+    try:
+        info = read_hex(directory / "info.hex")
+        lanes = [read_hex(directory / f"lane{band}.hex") for band in range(brc_model.BANDS)]
+        settings = packet_settings(read_hex(directory / "cfg_init.hex"))
+    except (OSError, ValueError) as error:
+        failures.append(f"half-turn case: {error}")
+        return
+    words, period, first_marker, starts, taps, half_band = info[0], info[1], info[2], info[3], info[8], info[11]
+    check(info[5] == 0xFFFFFFFF, "half-turn case has a mid-run commit")
+    check((2 * period) % brc_model.WINDOW == 0, f"marker period {period} is not whole windows")
+    check(starts >= 2, f"half-turn case has {starts} start markers")
+
+    # First tone phase and the run from every start
+    first_tone = []
+    runs = []
+    for marker in range(starts):
+        start_word = first_marker + marker * period
+        count = 2 * (words - start_word) // brc_model.WINDOW * brc_model.WINDOW
+        runs.append(brc_model.run(lanes, start_word, count, [(0, settings)], taps))
+        phases = []
+        for band in range(brc_model.BANDS):
+            samples, markers = brc_model.sample_stream(lanes[band], start_word, brc_model.WINDOW)
+            phase = brc_model.cordic_phase(*brc_model.window_sums(samples, markers, [settings.bands[band].nco_freq])[0])
+            check(runs[-1].tone[band][0] == brc_model.wrap(phase - settings.bands[band].tone_cal, 16),
+                  f"U(0) of band {band} from marker {marker} is not T(0) - C")
+            phases.append(phase)
+        first_tone.append(phases)
+
+    near_half = [band for band in range(brc_model.BANDS)
+                 if all(abs(phases[band]) >= (1 << 15) - (1 << 11) for phases in first_tone)]
+    check(half_band in near_half, f"band {half_band} does not start within 1/32 turn of half a turn")
+    for band in near_half:
+        listed = " ".join(f"{phases[band] / 2 ** 16:+.4f}" for phases in first_tone)
+        print(f"check_model: half-turn case, band {band} T(0) by start marker {listed} turn")
+    signs = {first_tone[marker][half_band] < 0 for marker in range(starts)}
+    check(len(signs) == 2, f"T(0) of band {half_band} has the same sign at every start, so the case tests nothing")
+
+    # Same lane samples seen from different starts. A band that slips a whole turn moves L by
+    # 2*W[b] LSB, so the bound must stay below the smallest such step. 64 LSB (1/1024 turn)
+    # is about the rms of one window's tone phase from the noise alone.
+    lo_bound = 1 << 6
+    slips = [2 * abs(weight) for weight in settings.weights if weight]
+    check(slips and lo_bound < min(slips), f"bound {lo_bound} LSB does not separate a slip of {min(slips or [0])}")
+    lo_seen = {}
+    angle_seen = {}
+    lo_spread = 0
+    angle_spread = [0] * brc_model.BANDS
+    compared = 0
+    for marker, result in enumerate(runs):
+        offset = 2 * marker * period // brc_model.WINDOW
+        for window, lo in enumerate(result.lo):
+            angles = [(band.static_phase - band.harmonic * (lo & 0xFFFF)) & 0xFFFF for band in settings.bands]
+            compared += offset + window in lo_seen
+            reference = lo_seen.setdefault(offset + window, lo)
+            lo_spread = max(lo_spread, abs(brc_model.wrap(lo - reference, 24)))
+            reference_angles = angle_seen.setdefault(offset + window, angles)
+            for band in range(brc_model.BANDS):
+                angle_spread[band] = max(angle_spread[band], abs(brc_model.wrap(angles[band] - reference_angles[band], 16)))
+    check(lo_spread <= lo_bound, f"L differs by {lo_spread} LSB ({lo_spread / 2 ** 16:.4f} turn) between starts")
+    for band, spread in enumerate(angle_spread):
+        bound = max(1, settings.bands[band].harmonic) * lo_bound
+        check(spread <= bound, f"c of band {band} differs by {spread} LSB ({spread / 2 ** 16:.4f} turn) between starts")
+    check(compared > 0, "no window is seen from two starts")
+    print(f"check_model: half-turn case, {starts} starts, {compared} windows seen again from a later start")
+    print(f"check_model: half-turn case, L differs by at most {lo_spread} LSB (bound {lo_bound}), "
+          f"c by {' '.join(str(spread) for spread in angle_spread)} LSB per band (bound {lo_bound} times h)")
+
+
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--half-turn", type=pathlib.Path, default=ROOT / "tests" / "cases" / "half_turn",
+                        help="case with a band tone near half a turn")
+    args = parser.parse_args()
+
     generator = random.Random(1)
     check_tables()
     cordic = check_cordic(generator)
@@ -162,6 +264,7 @@ def main():
     check_rotation()
     check_packing()
     check_stream()
+    check_half_turn(args.half_turn)
     print(f"check_model: CORDIC worst {cordic:.2f} LSB, IDFT worst {idft:.2f} LSB")
     for message in failures[:20]:
         print(f"FAIL {message}")

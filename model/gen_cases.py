@@ -85,11 +85,16 @@ class Case:
         self.commit_marker = None
         self.notes = []
 
-    def band_signals(self, tone_words, lo_phase, tone_amplitude=700.0, other_tones=(350.0, 250.0, 150.0), noise=15.0):
+    def band_signals(self, tone_words, lo_phase, tone_amplitude=700.0, other_tones=(350.0, 250.0, 150.0), noise=15.0,
+                     marker_phases=None):
         """Reference tone, other tones and noise in every band, all under the LO phase times the harmonic."""
         t = np.arange(2 * self.words)
         signals = []
         tone_phases = self.rng.uniform(0.0, 1.0, BANDS)
+
+        # Tone phase at the markers, where the NCO starts
+        for band, turn in (marker_phases or {}).items():
+            tone_phases[band] = (turn - tone_words[band] / 2 ** 24 * 2 * self.first_marker) % 1.0
         for band in range(BANDS):
             harmonic = band + 1
             jitter = harmonic * lo_phase
@@ -211,11 +216,30 @@ def fullscale_case():
     return case
 
 
+def half_turn_case():
+    case = Case("half_turn", words=400, period=32, first_marker=24, partition_band=7, seed=23)
+    tones = case.tone_words()
+    lo_phase = lo_jitter(case.rng, 2 * case.words, sigma=0.0001)
+
+    # Harmonics 8 and 4 carry their tone just short of and just past half a turn, so noise
+    # and jitter put the first window's arctangent on either side of the wrap from start to start
+    marker_phases = {7: 0.498, 3: 0.5015}
+    signals, tone_phases = case.band_signals(tones, lo_phase, marker_phases=marker_phases)
+    case.lanes = [lane_words(signal, case.words, case.first_marker, case.period) for signal in signals]
+    case.initial = case.tuned_settings(tones, tone_phases)
+    for band in marker_phases:
+        tone_cal = case.initial.bands[band].tone_cal
+        case.notes.append(f"band {band}, harmonic {band + 1}: TONE_CAL {tone_cal:04x} "
+                          f"({brc_model.wrap(tone_cal, 16) / 2 ** 16:+.4f} turn)")
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "settings": settings_case,
     "phase_step": phase_step_case,
     "fullscale": fullscale_case,
+    "half_turn": half_turn_case,
 }
 
 
