@@ -61,6 +61,11 @@ golden_x: free
 coarse_cells: true
 clock: [$quoted_clocks]
 control_rule: off
+# Registers are matched by the prover, not paired by name. The kit's flops
+# store the complement of D, and pairing by name cannot be combined with
+# that polarity here, so a by-name job ends with no answer on the same
+# netlist that this job proves equal.
+mode: settled
 constants: {scan_en: 0}
 hints: ['in/stages']
 threads: 4
