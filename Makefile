@@ -1,13 +1,17 @@
 # Synthesis and layout of cappadocia-brc, the band partition first, then the top
 #
 #   make                  both levels to placement, with the partition's views
-#   make ci               partition to global placement, its checks and equivalence
+#   make ci               the landing checks (see CI below)
 #   make pictures         pictures of both placed levels
+#   make figures          the placed top for the documents
 #   make LEVEL-STAGE      one stage and those before it (brc_band-place, brc_top-floorplan)
 #
 # A stage runs again only when the content of its inputs changes. Each one
 # has a key file, the hash of its inputs and settings, which is rewritten
 # only when that hash changes, so that make's dates follow content.
+
+# The stock flow's install, where a machine does not say
+export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
@@ -29,7 +33,8 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc) $(BAND_SDC) $(BAND_VIEWS_SDC
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-.PHONY: all ci ci-place ci-equivalence clean FORCE
+.PHONY: all ci ci-signoff ci-signoff-band ci-signoff-top ci-place ci-early ci-early-band ci-early-top
+.PHONY: ci-floorplan ci-equivalence figures clean FORCE
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
@@ -148,6 +153,14 @@ $(TOP)/place/brc_top.png: $(TOP)/place/3_place.odb $(FLOW)/picture.tcl
 pictures: $(BAND)/place/brc_band.png $(TOP)/place/brc_top.png
 .PHONY: pictures
 
+# The placed top at document size
+doc/figures/brc_top_placed.png: $(TOP)/place/3_place.odb $(FLOW)/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_LEFS='$(CELL_LEFS) $(BAND)/final/brc_band.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef' \
+		PICTURE_DEF=$(TOP)/place/3_place.def PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1200 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(FLOW)/picture.tcl > $(TOP)/place/figure.log 2>&1
+figures: doc/figures/brc_top_placed.png
+
 # Stage names as targets
 brc_band-synth: $(BAND)/synth/brc_band.v
 brc_band-floorplan: $(BAND)/floorplan/2_floorplan.odb
@@ -161,9 +174,23 @@ brc_top-place: $(TOP)/place/3_place.odb
 .PHONY: brc_band-synth brc_band-floorplan brc_band-gplace brc_band-place brc_band-final
 .PHONY: brc_top-synth brc_top-floorplan brc_top-gplace brc_top-place
 
-# CI: the partition through global placement, then its checks and the
-# equivalence of its last netlist with the RTL
-ci: ci-place ci-equivalence
+# CI
+# Sign-off's checks that need no layout, the partition through global
+# placement with its checks, the early sign-off of both levels (the
+# partition on its placed DEF, the top on its netlist), the floorplan check
+# of the placed partition and the equivalence of its netlist with the RTL.
+# Every step fails the landing.
+CI := $(BUILD)/ci
+CI_CHECKS := lock,design,bench
+SIGNOFF := signoff
+
+ci: ci-signoff ci-place ci-early ci-floorplan ci-equivalence
+
+ci-signoff: ci-signoff-band ci-signoff-top
+ci-signoff-band:
+	$(SIGNOFF) run signoff/brc_band.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI)/so_band
+ci-signoff-top:
+	$(SIGNOFF) run signoff/brc_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI)/so_top
 
 ci-place: $(BAND)/gplace/3_3_place_gp.odb
 	echo 'source $(abspath $(BAND_SDC))' > $(BAND)/gplace/checks.sdc
@@ -171,12 +198,24 @@ ci-place: $(BAND)/gplace/3_3_place_gp.odb
 		RUN_SCRIPT=$(FLOW)/checks.tcl RUN_LOG_NAME_STEM=checks run
 	cat $(BAND)/gplace/reports/checks.txt
 
+$(BAND)/gplace/3_3_place_gp.def: $(BAND)/gplace/3_3_place_gp.odb $(FLOW)/write_def.tcl
+	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(call router_session,$(FLOW)/write_def.tcl)
+
+ci-early: ci-early-band ci-early-top
+ci-early-band: $(BAND)/gplace/3_3_place_gp.def
+	$(SIGNOFF) run signoff/brc_band.toml --early $< -j $(THREADS) --out $(CI)/early_band
+ci-early-top: $(TOP)/synth/brc_top.v
+	$(SIGNOFF) run signoff/brc_top.toml --early $< -j $(THREADS) --out $(CI)/early_top
+
+ci-floorplan: $(BAND)/gplace/3_3_place_gp.def
+	python3 scripts/check_floorplan.py brc_band $<
+
 ci-equivalence: $(BAND)/gplace/3_3_place_gp.odb
 	ODB_FILE=$(abspath $<) NETLIST_FILE=$(abspath $(BAND)/gplace/3_3_place_gp_no_scan_out.v) \
-		DROP_PORTS='scan_out*' $(call router_session,$(FLOW)/export_netlist.tcl)
+		DROP_PORTS='scan_out*' BYPASS_INSTS='scan_lockup_*' $(call router_session,$(FLOW)/export_netlist.tcl)
 	$(call equivalence,$(BAND_DESIGN),$(BAND)/gplace/3_3_place_gp_no_scan_out.v,$(BAND)/synth/stages,$(BAND)/equivalence)
 
 clean:
-	rm -rf $(BAND) $(TOP)
+	rm -rf $(BAND) $(TOP) $(CI) $(BUILD)/strip_height.txt
 
 FORCE:

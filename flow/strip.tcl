@@ -10,6 +10,16 @@ set ::grid_y 2.16
 set ::partition_utilization 0.58
 set ::top_utilization 0.52
 
+# Growth from synthesis to placement
+# The targets hold for the placed design, so the outlines are sized for the
+# synthesized area (flops counted as scan flops) times the growth that
+# placement showed. Run place_04 placed 3,513.5 um2 in the partition from
+# 3,324.6 um2 (taps, port buffers, lockup latches, repair), and 4,601.7 um2
+# in the top from 3,484.8 um2, since repair there also sizes up the center
+# logic and buffers the wires to the partitions.
+set ::partition_growth 1.057
+set ::top_growth 1.321
+
 # Margins and channels, rounded up to that grid
 set ::south_margin 2.16
 set ::north_margin 1.08

@@ -139,9 +139,9 @@ That is two CORDIC iterations in one cycle, each a 21-bit addition whose
 direction the one before decides. The CORDIC, the window sum, the mixer
 products, the NCO and the derotator's gain and coefficient products need
 more pipeline stages or a shorter carry, which is an RTL change. Synthesis
-saw the same path (FLOW-040: the clock of 889 ps is missed by 371 ps), and
-where one path misses so far it relaxes the whole clock, so the other paths
-may shrink once this one is fixed.
+saw the same path (its layout estimate missed the clock of 889 ps by
+371 ps), and where one path misses so far it relaxes the whole clock, so
+the other paths may shrink once this one is fixed.
 
 At the top, every path that misses is a scan link from the top's lockup
 latch to ``u_band0/scan_in``::
@@ -195,18 +195,16 @@ no lockup latch at that point.
 Equivalence
 -----------
 
-``make ci-equivalence`` ended with exit code 2::
-
-  Verdict: INCONCLUSIVE (exit 2): unmatched-registers a port or a register's pin rests on a register that has no partner
+``make ci-equivalence`` ended with exit code 2, no answer, because a port
+or register pin rested on a register that had no partner in the RTL.
 
 Synthesis removed 30 register bits of the partition that nothing reads
 (``removed_registers.txt``): 14 of ``u_tone_disc.u_cordic.g_stage[6].g_vector.x_q``
 and 8 each of ``u_derotator.scaled_sin_low`` and ``scaled_cos_low``. The top
 has 4 such bits in ``u_fusion.product_high``. The checker pairs registers one
 to one and finds no partner for them. The same job run by hand with the
-registers free (mode settled) passed::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode settled, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+registers left free, not paired one to one, proved the two equal (exit code
+0, with ``scan_en`` held at 0).
 
 So the stitched, placed netlist computes what the RTL does, but the CI
 target stays at the stricter pairing and fails until the RTL drops those

@@ -5,3 +5,7 @@ place_02,brc_band,place,-286.3,-43934.1,-6.5,0.0999,not run,3402.4
 place_02,brc_top,place,-501.4,-3723.5,-9.8,0.0989,not run,4621.6
 place_03,brc_band,place,-302.6,-44506.6,-7.8,0.1000,not run,3399.0
 place_03,brc_top,place,-234.4,-912.7,-10.6,0.0986,not run,4553.8
+place_04,brc_band,place,16.5,0.0,-9.5,0.0997,not run,3513.5
+place_04,brc_top,place,-15.2,-15.2,-10.4,0.0985,not run,4601.7
+place_05,brc_band,place,23.9,0.0,-2.9,0.0995,not run,3514.0
+place_05,brc_top,place,4.0,0.0,-10.4,0.0991,not run,4588.0

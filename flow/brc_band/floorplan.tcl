@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] .. strip.tcl]
 
 set block [ord::get_db_block]
-set partition_cells [scan_cell_area $block]
+set partition_cells [expr { [scan_cell_area $block] * $::partition_growth }]
 set partition_area [expr { $partition_cells / $::partition_utilization }]
 
 # The height comes from both levels' synthesis, the width from the area.
@@ -13,7 +13,7 @@ set height [string trim [read $handle]]
 close $handle
 set width [snap_up [expr { $partition_area / $height }] $::grid_x [expr { $::grid_x / 2 }]]
 
-puts [format "partition cells %.1f um2 at %.2f need %.1f um2" \
+puts [format "partition cells %.1f um2 after placement at %.2f need %.1f um2" \
   $partition_cells $::partition_utilization $partition_area]
 puts [format "partition %.3f x %.3f um, utilization %.3f" \
   $width $height [expr { $partition_cells / ($width * $height) }]]

@@ -56,4 +56,6 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export SCAN_CHAINS = 8
+# First stages of the synchronizers, which no lockup latch may follow
+export SCAN_SYNC_FIRST_STAGES = u_out_fifo.u_*_sync.stage1*
 export SKIP_REPORT_METRICS = 1

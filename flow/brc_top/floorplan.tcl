@@ -17,14 +17,14 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_area [expr { $sram_count * double([$sram getWidth]) * [$sram getHeight] / ($dbu * $dbu) }]
-set top_cells [scan_cell_area $block]
+set top_cells [expr { [scan_cell_area $block] * $::top_growth }]
 set center_area [expr { ($top_cells + $sram_area) / $::top_utilization }]
 set center_width [snap_up [expr { $center_area / $partition_height }] $::grid_x]
 
 set die_width [expr { 2 * $::end_margin + 8 * ($partition_width + $::channel) + $center_width }]
 set die_height [expr { $::south_margin + $partition_height + $::north_margin }]
 
-puts [format "top cells %.1f um2 and %d SRAMs of %.1f um2 at %.2f need %.1f um2" \
+puts [format "top cells %.1f um2 after placement and %d SRAMs of %.1f um2 at %.2f need %.1f um2" \
   $top_cells $sram_count [expr { $sram_area / max($sram_count, 1) }] $::top_utilization $center_area]
 puts [format "center region %.3f x %.3f um, die %.3f x %.3f um, aspect %.2f" \
   $center_width $partition_height $die_width $die_height [expr { $die_width / $die_height }]]

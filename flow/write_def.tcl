@@ -1,0 +1,3 @@
+# DEF of a saved stage
+read_db $::env(ODB_FILE)
+write_def $::env(DEF_FILE)
