@@ -26,6 +26,14 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # A partition's scan inputs reach only the scan inputs of its scan flops,
 # which scan_en (0 here) never selects, and scan_out only carries a chain's
 # last lockup latch. The partition's timing view cannot see the case value,
-# so these links would be timed as half-cycle core_clk paths.
-set_false_path -to [get_pins u_band*/scan_in*]
-set_false_path -to [get_ports scan_out[*]]
+# so these links would be timed as half-cycle core_clk paths. They are
+# bounded like crossings instead, since links between partitions change
+# clock, and a crossing must keep its bound.
+set_max_delay -ignore_clock_latency 888.888 -to [get_pins u_band*/scan_in*]
+# The same links have no hold relation in functional mode.
+set_false_path -hold -to [get_pins u_band*/scan_in*]
+# scan_out is read only while shifting, and its last lockup latch may sit
+# in any of the partition's clock domains, so it is bounded as a crossing.
+set_max_delay -ignore_clock_latency 888.888 -to [get_ports scan_out[*]]
+# The tester reads scan_out only while shifting, so it has no hold relation here.
+set_false_path -hold -to [get_ports scan_out[*]]

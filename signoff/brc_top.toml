@@ -45,8 +45,10 @@ output_ns = [0.0, 0.445]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+# 3 ns of the 10 ns shift cycle outside: the last lockup latch launches
+# scan_out on the falling edge, 300 um from its port
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "*"
