@@ -179,9 +179,10 @@ brc_top-place: $(TOP)/place/3_place.odb
 # placement with its checks, the early sign-off of both levels (the
 # partition on its placed DEF, the top on its netlist), the floorplan check
 # of the placed partition and the equivalence of its netlist with the RTL.
-# Every step fails the landing.
+# Every step fails the landing. The steps are independent but for the
+# placement, so .ci/run runs three at a time, four threads each.
 CI := $(BUILD)/ci
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,mutants
 SIGNOFF := signoff
 
 ci: ci-signoff ci-place ci-early ci-floorplan ci-equivalence
