@@ -50,8 +50,10 @@ $(BUILD)/$(1)/keys/$(2).key: $(3) FORCE
 endef
 
 # The stock flow in one stage's folder
+# Its steps run one after another even under make -j, whose jobs they would
+# otherwise share.
 # $(call orfs,LEVEL,STAGE)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW)/$(1)/config.mk \
+orfs = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW)/$(1)/config.mk \
 	WORK_HOME=$(STAGE_ROOT)/$(1) RESULTS_DIR=$(STAGE_ROOT)/$(1)/$(2) LOG_DIR=$(STAGE_ROOT)/$(1)/$(2)/logs \
 	REPORTS_DIR=$(STAGE_ROOT)/$(1)/$(2)/reports OBJECTS_DIR=$(STAGE_ROOT)/$(1)/objects \
 	NUM_CORES=$(THREADS) $(ORFS_TOOLS) \
