@@ -20,3 +20,8 @@ router_session = $(LAYPNR) -exit -no_init -threads $(THREADS) $(1)
 # Equivalence of a placed netlist with the RTL:
 # $(call equivalence,DESIGN_JSON,NETLIST,STAGES_DIR,WORK_DIR,BLACK_BOXES)
 equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)"
+
+# The project's own checks: the simulator compiles and runs a file list
+# ({files}) with a top ({top}), and the router runs a Tcl script
+SIMULATOR = poppy sim -nospecify --threads $(THREADS) --seed 1 -f {files} --top {top}
+ROUTER = $(LAYPNR) -exit -no_init -threads $(THREADS)
