@@ -17,9 +17,14 @@ source [file join $here brc_band.context.sdc]
 source [file join $here brc_band.ports.sdc]
 
 # scan chain ends
-# The chains run through core_clk registers, and the top drives and reads them
-# from its own, so they keep the core budget here.
-set_input_delay {*}$outside -max $boundary_budget [get_ports scan_in[*]]
-set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max $boundary_budget [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+# With scan_en at 0 no flop takes scan_in, and scan_out only shows a chain's
+# last lockup latch, which the tester reads while shifting. A chain's first
+# and last stages may sit in either clock domain, so both ports are bounded
+# as asynchronous ports rather than timed against core_clk.
+set_max_delay -ignore_clock_latency 888.888 -from [get_ports scan_in[*]]
+# Nothing takes scan_in in this mode, so it has no hold relation.
+set_false_path -hold -from [get_ports scan_in[*]]
+# scan_out is bounded like the chain's input.
+set_max_delay -ignore_clock_latency 888.888 -to [get_ports scan_out[*]]
+# The tester reads scan_out only while shifting, so it has no hold relation here.
+set_false_path -hold -to [get_ports scan_out[*]]

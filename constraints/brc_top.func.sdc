@@ -16,11 +16,13 @@ source [file join $here brc_top.environment.sdc]
 source [file join $here brc_top.ports.sdc]
 
 # scan chain ends
-# The chain ends sit beside the configuration port and pass through core_clk
-# registers, so they take its budget and stay constrained.
-set_input_delay {*}$outside $cfg_budget [get_ports scan_in[*]]
-set_output_delay {*}$outside -max $cfg_budget [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+# With scan_en at 0 no flop takes scan_in, and scan_out only shows a chain's
+# last lockup latch. A chain's first stage may sit in the acq_clk domain, so
+# scan_in is bounded as an asynchronous port at the faster clock's period
+# rather than timed against core_clk.
+set_max_delay -ignore_clock_latency 800 -from [get_ports scan_in[*]]
+# Nothing takes scan_in in this mode, so it has no hold relation.
+set_false_path -hold -from [get_ports scan_in[*]]
 
 # scan links
 # A partition's scan inputs reach only the scan inputs of its scan flops,

@@ -69,12 +69,6 @@ from = ["rx_rst_n"]
 reason = "the lane reset comes straight from a top pin and is asserted asynchronously, released through its synchronizer"
 
 # scan
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["scan_out*"]
-reason = "a chain that ends in the rx domain leaves through its lockup latch, and scan_out carries data only in shift mode, where every register takes scan_clk"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
