@@ -152,7 +152,7 @@
       "+test=align +skew=0",
       "+test=align +skew=8 +shift=3",
       "+test=align_lane +skew=8",
-      "+test=phase_step +skew=8",
+      "+test=phase_step +skew=8 +reverse",
       "+test=settings +skew=0",
       "+test=fullscale +skew=4",
       "+test=resets +skew=4",

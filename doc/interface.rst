@@ -95,7 +95,8 @@ Top-level ports
      - eight scan chains
 
 Both streams use valid/ready: a word moves at a rising clock edge at which
-valid and ready are both 1. A source holds its word and valid until it moves.
+valid and ready are both 1. A source holds its word and valid until it moves,
+and never waits for ready before it raises valid.
 In functional use ``scan_mode`` and ``scan_en`` are 0.
 
 Lane word

@@ -103,6 +103,10 @@ module brc_band_tb;
   // Clock generators
   // Pins are sampled just before the rising edge and inputs change at the
   // falling edge, so "the value in cycle c" is the one sampled at sample c.
+  // In the scan test the rx clock stops and scan_clk follows the core clock
+  bit rx_stopped = 1'b0;
+  bit scan_follows_core = 1'b0;
+
   initial begin : core_clock
     wait (setup_done);
     forever begin
@@ -111,15 +115,20 @@ module brc_band_tb;
       ->core_sample;
       #(SAMPLE_LEAD_NS);
       core_clk = 1'b1;
+      if (scan_follows_core)
+        scan_clk = 1'b1;
       #(core_half_ns);
       core_clk = 1'b0;
+      if (scan_follows_core)
+        scan_clk = 1'b0;
     end
   end
 
   initial begin : scan_clock
     forever begin
       #5.0;
-      scan_clk = ~scan_clk;
+      if (!scan_follows_core)
+        scan_clk = ~scan_clk;
     end
   end
 
@@ -138,24 +147,29 @@ module brc_band_tb;
     #(rx_phase_ps / 1000.0);
     forever begin
       #(rx_half_ns);
-      rx_clk = 1'b1;
+      rx_clk = !rx_stopped;
       #(rx_half_ns);
       rx_clk = 1'b0;
-      if (lane_running) begin
-        lane_index = lane_next;
-        lane_next++;
-        lane_valid = 1'b1;
-        lane_data = band_lane_word(lane_index);
-        if (is_marker_index(lane_index) && marker_number(lane_index) < MAX_MARKERS) begin
-          marker_sent_cycle[marker_number(lane_index)] = core_cycle;
-          marker_sent[marker_number(lane_index)] = 1'b1;
-        end
-      end else begin
-        lane_valid = 1'b0;
-        lane_data = 48'h0;
-      end
+      if (!rx_stopped)
+        lane_step();
     end
   end
+
+  task automatic lane_step();
+    if (lane_running) begin
+      lane_index = lane_next;
+      lane_next++;
+      lane_valid = 1'b1;
+      lane_data = band_lane_word(lane_index);
+      if (is_marker_index(lane_index) && marker_number(lane_index) < MAX_MARKERS) begin
+        marker_sent_cycle[marker_number(lane_index)] = core_cycle;
+        marker_sent[marker_number(lane_index)] = 1'b1;
+      end
+    end else begin
+      lane_valid = 1'b0;
+      lane_data = 48'h0;
+    end
+  endtask
 
   // A synthetic lane carries one tone whose phase against the NCO turns
   // 1/37 of a turn a window while its amplitude swings between 2 and 1950
@@ -164,11 +178,20 @@ module brc_band_tb;
   bit synthetic_lane = 1'b0;
   real synthetic_frequency = 0.0;
 
+  // A window lane carries one constant sample in every word of window w
+  // after marker 0
+  bit window_lane = 1'b0;
+  logic [23:0] window_sample [MAX_WINDOWS];
+
   function automatic logic [47:0] band_lane_word(int index);
     logic [47:0] word;
     real angle;
     real amplitude;
     int time_index;
+    int offset;
+    offset = index - marker_word_index(0);
+    if (window_lane && !is_marker_index(index) && offset > 0)
+      return {2{window_sample[(offset / (WINDOW / 2)) % MAX_WINDOWS]}};
     if (!synthetic_lane || is_marker_index(index))
       return lane_word(active_band, index);
     for (int half = 0; half < 2; half++) begin
@@ -458,6 +481,77 @@ module brc_band_tb;
   int core_reset_samples = 0;
   bit monitors_on = 1'b0;
 
+  // Cycles that may carry samples and tone phases
+  // A stream runs from its algn_go until a hunt or a reset stops it, and the
+  // one before may still be leaving the pipeline when the next one starts.
+  // In every other cycle smp_data, smp_marker and tone_valid must be 0. The
+  // stop is the last cycle in which the sample register may hold a sample of
+  // the stream. A lane reset stops it within LANE_STOP cycles, through the
+  // clear handshake, and STOP_SLACK leaves the hunt's exact cycle open.
+  localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+  localparam int LANE_STOP = 16;
+  localparam int STOP_SLACK = 2;
+  longint stream_go [2] = '{NEVER, NEVER};
+  longint stream_stop [2] = '{NEVER, NEVER};
+
+  // A hunt in RUN leaves the samples before it checked, and the windows
+  // whose samples are all checked must still give their tone_valid.
+  int required_windows = 0;
+
+  // The core reset pin is registered like every other partition input, so
+  // the outputs clear one cycle after the cycle that samples it.
+  longint reset_settles = -1;
+
+  function automatic bit sample_allowed(longint cycle);
+    for (int stream = 0; stream < 2; stream++)
+      if (stream_go[stream] != NEVER && cycle >= stream_go[stream] + SAMPLE_OUT &&
+          cycle <= stream_stop[stream] + SAMPLE_OUT - SAMPLE_REGISTER + STOP_SLACK)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A window's tone_valid leaves 14 cycles after its last sample was in the
+  // sample register, so a window cut short by the stop gives none.
+  function automatic bit tone_allowed(longint cycle);
+    for (int stream = 0; stream < 2; stream++)
+      if (stream_go[stream] != NEVER && cycle >= stream_go[stream] + TONE_OUT &&
+          (cycle - stream_go[stream] - TONE_OUT) % WINDOW == 0 &&
+          cycle <= stream_stop[stream] + TONE_OUT - SAMPLE_REGISTER - WINDOW + 1 + STOP_SLACK)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic stop_stream(longint cycle);
+    if (stream_go[0] != NEVER && stream_stop[0] == NEVER)
+      stream_stop[0] = cycle;
+  endtask
+
+  initial begin : lane_reset_watch
+    forever begin
+      @(negedge rx_rst_n);
+      stop_stream(core_cycle + LANE_STOP);
+    end
+  end
+
+  task automatic check_quiet(longint relative);
+    bit sample_checked;
+    if (core_cycle <= reset_settles)
+      return;
+    sample_checked = checking && relative - SAMPLE_OUT >= 0 && relative - SAMPLE_OUT < check_samples;
+    if (!sample_checked && !sample_allowed(core_cycle) && (smp_data !== 24'h0 || smp_marker !== 1'b0))
+      report_error($sformatf("smp_data %06h smp_marker %0b in a cycle without a sample", smp_data, smp_marker));
+    if (!tone_judged(relative) && tone_valid !== 1'b0 && !(tone_valid === 1'b1 && tone_allowed(core_cycle)))
+      report_error($sformatf("tone_valid %0b in a cycle without a window", tone_valid));
+  endtask
+
+  function automatic bit tone_due(longint relative);
+    return relative >= TONE_OUT && (relative - TONE_OUT) % WINDOW == 0;
+  endfunction
+
+  function automatic bit tone_judged(longint relative);
+    return checking && relative >= 0 && !(tone_due(relative) && (relative - TONE_OUT) / WINDOW >= required_windows);
+  endfunction
+
   // In the lo_step test every fourth window gets its LO phase moved by
   // LO_STEP, so its samples take a coefficient that the case does not hold.
   localparam logic [23:0] LO_STEP = 24'h000800;
@@ -509,12 +603,12 @@ module brc_band_tb;
     int window;
     bit expected_valid;
     bit expected_commit;
-    expected_valid = relative >= TONE_OUT && (relative - TONE_OUT) % WINDOW == 0;
-    if (tone_valid !== expected_valid) begin
+    expected_valid = tone_due(relative);
+    if (tone_judged(relative) && tone_valid !== expected_valid) begin
       report_error($sformatf("tone_valid %0b at cycle g+%0d", tone_valid, relative));
       return;
     end
-    if (!tone_valid)
+    if (tone_valid !== 1'b1)
       return;
     window = (relative - TONE_OUT) / WINDOW;
     last_tone = tone_phase;
@@ -531,8 +625,6 @@ module brc_band_tb;
     tone_latency = relative - (SAMPLE_REGISTER + WINDOW * window);
     if (tone_latency != TONE_OUT - SAMPLE_REGISTER)
       report_error($sformatf("tone_valid %0d cycles after the window's first sample", tone_latency));
-    if (tone_commit)
-      commit_seen_cycle = core_cycle;
     lo_due = core_cycle + LO_AFTER_TONE;
     lo_window = window;
     lo_value = driven_lo(window);
@@ -546,12 +638,20 @@ module brc_band_tb;
         core_reset_samples++;
         if (core_reset_samples >= 3 && (cfg_rvalid !== 1'b0 || tone_valid !== 1'b0 || algn_ready !== 1'b0 || stat_error !== 1'b0))
           report_error("cfg_rvalid, tone_valid, algn_ready or stat_error is not 0 during the core reset");
+        if (core_reset_samples >= 3 && (smp_data !== 24'h0 || smp_marker !== 1'b0))
+          report_error("smp_data or smp_marker is not 0 during the core reset");
         read_due = -1;
+        reset_settles = core_cycle + 1;
+        stream_go = '{NEVER, NEVER};
+        stream_stop = '{NEVER, NEVER};
       end else begin
         core_reset_samples = 0;
         if (monitors_on) begin
+          relative = core_cycle - go_cycle;
+          check_quiet(relative);
+          if (tone_valid === 1'b1 && tone_commit === 1'b1)
+            commit_seen_cycle = core_cycle;
           if (checking) begin
-            relative = core_cycle - go_cycle;
             if (lo_valid && lo_window < MAX_WINDOWS) begin
               lo_seen_cycle[lo_window] = core_cycle;
               lo_seen_value[lo_window] = lo_phase;
@@ -697,15 +797,25 @@ module brc_band_tb;
     end
     algn_go = 1'b1;
     go_cycle = core_cycle + 1;
+    stream_go[1] = stream_go[0];
+    stream_stop[1] = stream_stop[0];
+    stream_go[0] = go_cycle;
+    stream_stop[0] = NEVER;
     checking = samples > 0;
+    required_windows = 1 << 30;
     @(negedge core_clk);
     algn_go = 1'b0;
     $display("%s: algn_go on marker %0d at core cycle %0d", what, held, go_cycle);
   endtask
 
   task automatic hunt();
-    checking = 1'b0;
+    int last_count;
+    last_count = int'(core_cycle + 1 - go_cycle) - SAMPLE_REGISTER - STOP_SLACK + 1;
+    if (checking && check_samples > last_count)
+      check_samples = last_count;
+    required_windows = check_samples / WINDOW;
     algn_hunt = 1'b1;
+    stop_stream(core_cycle + 1);
     @(negedge core_clk);
     algn_hunt = 1'b0;
     repeat (8) begin
@@ -854,7 +964,7 @@ module brc_band_tb;
     if (latest_marker() != 0)
       report_error($sformatf("the band holds marker %0d, expected 0", latest_marker()));
     hunt();
-    go(96, 1, "after algn_hunt in HOLD");
+    go(long_count, 1, "after algn_hunt in HOLD");
     if (start_marker != 1)
       report_error($sformatf("holds marker %0d after algn_hunt in HOLD, expected 1", start_marker));
     wait_checked(96, "after algn_hunt in HOLD");
@@ -883,6 +993,8 @@ module brc_band_tb;
       report_error($sformatf("STATUS %08h with the lane in reset, expected CLEAR only", value));
     wait_cycles(32);
     rx_rst_n = 1'b1;
+    expect_settings(0, 8'h08, "active settings in the first cycle after the lane reset");
+    expect_settings(0, 8'h00, "shadow settings after the lane reset");
     hunt();
     go(320, -1, "after the lane reset");
     wait_checked(320, "after the lane reset");
@@ -893,18 +1005,29 @@ module brc_band_tb;
   // Core reset in mid-traffic: settings return to their reset values
   task automatic run_core_reset();
     logic [31:0] value;
+    int samples;
     bring_up(0, long_count);
     wait_checked(64, "before the core reset");
     wait_lane_offset(marker_period / 2);
     checking = 1'b0;
+
+    // A read in the cycle in which the reset pin falls is not answered
+    cfg_valid = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr = 8'h03;
     core_rst_n = 1'b0;
-    wait_cycles(8);
+    @(negedge core_clk);
+    cfg_valid = 1'b0;
+    wait_cycles(7);
     core_rst_n = 1'b1;
     register_write(write_address[0][0], write_value[0][0], write_bad[0][0]);
     expect_register(write_address[0][0], settings[0][write_address[0][0]] & band_register_mask(write_address[0][0]),
                     "register written in the first cycle after the core reset");
-    for (int address = 0; address < 5; address++)
+    for (int address = 0; address < 5; address++) begin
+      if (address != write_address[0][0])
+        expect_register(address, band_register_reset(address), "shadow settings after the core reset");
       expect_register(8'h08 + address, band_register_reset(address), "active settings after the core reset");
+    end
     register_read(8'h10, value);
     if (value[1:0] !== 2'b00 || value[9] !== 1'b0)
       report_error($sformatf("STATUS %08h after the core reset", value));
@@ -965,6 +1088,64 @@ module brc_band_tb;
     lane_running = 1'b1;
     go(160, 0, "after a one-cycle core reset");
     wait_checked(160, "after a one-cycle core reset");
+
+    // The settings in use inside the band return to their reset values too,
+    // so an alignment without a commit runs with F = 0, unit gain and no
+    // correction. The window lane gives full-scale window sums first.
+    samples = 2048;
+    wait_lane_offset(marker_period / 2);
+    checking = 1'b0;
+    lane_running = 1'b0;
+    cfg_commit = 1'b0;
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    check_reset_values("before the alignment with reset settings");
+    wait_clear_done();
+    for (int address = 0; address < 5; address++)
+      settings[0][address] = band_register_reset(address);
+    choose_window_samples(samples / WINDOW);
+    window_lane = 1'b1;
+    start_marker = 0;
+    mid_window = -1;
+    model_band(samples / WINDOW);
+    model_expectations = 1'b1;
+    lane_next = 0;
+    lane_running = 1'b1;
+    go(samples, 0, "reset settings");
+    wait_checked(samples, "reset settings");
+    $display("checked %0d samples and %0d tone phases with the reset settings", samples_checked, tones_checked);
+    if (tones_checked < samples / WINDOW - 1)
+      report_error($sformatf("only %0d tone phases checked with the reset settings", tones_checked));
+    expect_settings(0, 8'h08, "active settings without a commit");
+  endtask
+
+  // Constant samples for the window lane: full-scale corners and axes,
+  // whose window sums come within 0.1% of 2**26, then samples of every size
+  // and angle. Both fields at -2048 would make the word a marker.
+  function automatic int clip12(int value);
+    return value > 2047 ? 2047 : (value < -2048 ? -2048 : value);
+  endfunction
+
+  task automatic choose_window_samples(int windows);
+    int corner_i [8] = '{2047, -2048, -2048, 2047, -2048, 0, 0, 2047};
+    int corner_q [8] = '{-2048, -2047, 2047, 2047, 0, 2047, -2048, 0};
+    int sample_i;
+    int sample_q;
+    real magnitude;
+    real angle;
+    for (int window = 0; window < windows; window++) begin
+      if (window < 8) begin
+        sample_i = corner_i[window];
+        sample_q = corner_q[window];
+      end else begin
+        magnitude = 2.0 ** (11.0 * (next_random() % 1024) / 1024.0);
+        angle = 2.0 * 3.14159265358979323846 * (next_random() % 65536) / 65536.0;
+        sample_i = clip12(round_away(magnitude * $cos(angle)));
+        sample_q = clip12(round_away(magnitude * $sin(angle)));
+      end
+      window_sample[window] = {12'(sample_q), 12'(sample_i)};
+    end
   endtask
 
   // Parity, commit rules, W1C and buffer errors
@@ -1026,6 +1207,22 @@ module brc_band_tb;
     expect_register(8'h10, 32'h0000_0300, "STATUS after clearing PARITY_ERROR");
     wait_checked(slot + 6 * marker_period, "after the parity commits");
 
+    // Each register's parity on its own, the same value written with bad
+    // parity and committed, then good parity again
+    checking = 1'b0;
+    commit_follows_tone = 1'b1;
+    for (int address = 0; address < 5; address++) begin
+      register_write(address, settings[0][address], 1'b1);
+      commit_and_wait();
+      if (stat_error !== 1'b1)
+        report_error($sformatf("stat_error is 0 after committing bad parity in register %02h", address));
+      expect_register(8'h10, 32'h0000_0302, $sformatf("STATUS after committing bad parity in register %02h", address));
+      register_write(address, settings[0][address], 1'b0);
+      commit_and_wait();
+      register_write(8'h10, 32'h2, 1'b0);
+      expect_register(8'h10, 32'h0000_0300, $sformatf("STATUS after good parity in register %02h", address));
+    end
+
     // Starve the buffer in RUN
     checking = 1'b0;
     lane_running = 1'b0;
@@ -1044,6 +1241,20 @@ module brc_band_tb;
     if (stat_error !== 1'b0)
       report_error("stat_error still 1 after clearing BUF_ERROR");
     expect_register(8'h10, 32'h0000_0300, "STATUS after clearing BUF_ERROR");
+  endtask
+
+  // The top's commit: cfg_commit until tone_commit has come back
+  task automatic commit_and_wait();
+    longint started;
+    started = core_cycle;
+    commit_seen_cycle = -1;
+    cfg_commit = 1'b1;
+    while (cfg_commit) begin
+      @(negedge core_clk);
+      if (core_cycle - started > 4 * marker_period + 100)
+        bench_fail("a commit did not come back as tone_commit");
+    end
+    wait_cycles(2);
   endtask
 
   task automatic wait_clear_done();
@@ -1083,22 +1294,80 @@ module brc_band_tb;
       go(48, 0, $sformatf("marker %0d words after the lane start", distance));
       wait_checked(48, "entry sweep");
     end
+    scan_search();
   endtask
 
-  // A band left in HOLD fills its buffer. The words already held must come
-  // out unchanged, and the first read in RUN sees too many words.
+  // In scan mode scan_clk runs both sides of the buffer at the core rate, so
+  // words arrive every cycle and SEARCH meets several at once. The read side
+  // must still stop exactly at the marker. Each pass writes two words, the
+  // marker and two more, and over 32 passes the marker visits every entry.
+  // In HOLD the buffer then holds the marker and the two words behind it.
+  task automatic scan_search();
+    logic [31:0] value;
+    int index;
+    checking = 1'b0;
+    lane_running = 1'b0;
+    hunt();
+    wait_cycles(16);
+    @(negedge rx_clk);
+    rx_stopped = 1'b1;
+    @(negedge core_clk);
+    scan_follows_core = 1'b1;
+    scan_mode = 1'b1;
+    wait_cycles(8);
+    index = 0;
+    for (int pass = 0; pass < 32; pass++) begin
+      for (int word = 0; word < 5; word++) begin
+        lane_valid = 1'b1;
+        lane_data = (word == 2) ? MARKER_WORD : filler_word(active_band, index);
+        index++;
+        @(negedge core_clk);
+      end
+      lane_valid = 1'b0;
+      lane_data = 48'h0;
+      wait_cycles(12);
+      register_read(8'h11, value);
+      if (algn_ready !== 1'b1 || value !== 32'd3)
+        report_error($sformatf("scan pass %0d: algn_ready %0b and OCCUPANCY %0d, expected 1 and 3 in HOLD",
+                               pass, algn_ready, value));
+      hunt();
+      wait_cycles(8);
+    end
+    scan_mode = 1'b0;
+    $display("marker held at the word rate in scan mode over 32 passes");
+  endtask
+
+  // A band left in HOLD fills its buffer. The 32 words held, the marker and
+  // the 31 behind it, must come out unchanged as samples 0 to 63, and the
+  // first read in RUN sees too many words. The write side sees the held read
+  // pointer through a synchronizer, so the marker is held at four entries in
+  // turn, one word apart after a lane reset.
   task automatic run_overfill();
     logic [31:0] value;
     bring_up(0, -1);
-    wait_ready(8 * marker_period + 400, "overfill");
-    wait_cycles(100);
-    go(48, 0, "with a full buffer");
-    wait_checked(48, "full buffer");
-    checking = 1'b0;
-    register_read(8'h10, value);
-    if (value[0] !== 1'b1 || stat_error !== 1'b1)
-      report_error($sformatf("STATUS %08h and stat_error %0b after starting with a full buffer", value, stat_error));
-    hunt();
+    for (int distance = 1; distance <= 4; distance++) begin
+      if (distance > 1) begin
+        lane_running = 1'b0;
+        @(negedge rx_clk);
+        rx_rst_n = 1'b0;
+        repeat (2) @(negedge rx_clk);
+        rx_rst_n = 1'b1;
+        wait_clear_done();
+        lane_next = first_marker - distance;
+        lane_running = 1'b1;
+      end
+      wait_ready(8 * marker_period + 400, "overfill");
+      wait_cycles(100);
+      go(64, 0, $sformatf("with a full buffer, pass %0d", distance));
+      wait_checked(64, "full buffer");
+      checking = 1'b0;
+      register_read(8'h10, value);
+      if (value[0] !== 1'b1 || stat_error !== 1'b1)
+        report_error($sformatf("STATUS %08h and stat_error %0b after starting with a full buffer", value, stat_error));
+      hunt();
+      wait_cycles(8);
+      register_write(8'h10, 32'h1, 1'b0);
+    end
     go(0, -1, "after the full buffer");
     wait_cycles(40);
     register_write(8'h10, 32'h1, 1'b0);
@@ -1191,6 +1460,45 @@ module brc_band_tb;
     wait_checked(samples, "synthetic tone");
     if (tones_checked < samples / WINDOW - 1)
       report_error($sformatf("only %0d tone phases checked with the synthetic tone", tones_checked));
+
+    // A marker period of 36 words puts marker slots inside windows. The
+    // commit sent after algn_go lands at marker 1, samples 72 and 73 in
+    // window 4, and applies from window 5.
+    samples = 640;
+    checking = 1'b0;
+    lane_running = 1'b0;
+    wait_cycles(4);
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    marker_period = 36;
+    settings[1][0] = (settings[0][0] + 32'h012345) & 32'hffffff;
+    settings[1][1] = (settings[0][1] + 32'h3) & 32'hf;
+    settings[1][2] = (settings[0][2] + 32'h1234) & 32'hffff;
+    settings[1][3] = 32'h3c00;
+    settings[1][4] = (settings[0][4] + 32'h0800) & 32'hffff;
+    start_marker = 0;
+    mid_window = (2 * marker_period + WINDOW - 1) / WINDOW;
+    model_band(samples / WINDOW);
+    wait_clear_done();
+    write_settings(0);
+    cfg_commit = 1'b1;
+    lane_next = 0;
+    lane_running = 1'b1;
+    go(samples, 0, "marker period 36");
+    mid_window = (2 * marker_period + WINDOW - 1) / WINDOW;
+    commit_window = mid_window;
+    for (int address = 0; address < 5; address++)
+      register_write(address, settings[1][address], 1'b0);
+    while (cfg_commit)
+      @(negedge core_clk);
+    if (core_cycle > go_cycle + SAMPLE_REGISTER + 2 * marker_period - 8)
+      bench_fail("too late for the commit at marker 1");
+    cfg_commit = 1'b1;
+    wait_checked(samples, "marker period 36");
+    expect_settings(1, 8'h08, "active settings after the commit inside a window");
+    if (tones_checked < samples / WINDOW - 1)
+      report_error($sformatf("only %0d tone phases checked with a marker period of 36", tones_checked));
   endtask
 
   // Setup

@@ -6,6 +6,7 @@ module brc_top_tb;
   localparam int MAX_STARTS = 64;
   localparam int MAX_EXPECTED = 32768;
   localparam int MAX_WINDOWS = 256;
+  localparam int WINDOW = 16;
   localparam int DELAY_DEPTH = 16;
   localparam int MAX_TAIL = 160;
   localparam int MAX_GAP = 400;
@@ -24,6 +25,7 @@ module brc_top_tb;
   localparam int READY_BURST = 2;
   localparam int READY_MIXED = 3;
   localparam int READY_LOW = 4;
+  localparam int READY_FOLLOW = 5;
 
   // Clocks and resets
   real core_half_ns = 0.444;
@@ -522,6 +524,7 @@ module brc_top_tb;
           ready_phase = (ready_phase + 1) % burst_period;
         end
         READY_LOW: comp_ready = 1'b0;
+        READY_FOLLOW: comp_ready = comp_valid;
         default: comp_ready = 1'b1;
       endcase
     end
@@ -1062,6 +1065,7 @@ module brc_top_tb;
     wait_cycles(cycles);
     lanes_running = 1'b0;
     core_rst_n = 1'b1;
+    check_reset_registers($sformatf("after the %0d-cycle core reset", cycles));
     cfg_send(cfg_init, 0, init_count);
     if (rewind) begin
       wait_cycles(2 * DELAY_DEPTH + 4);
@@ -1078,12 +1082,17 @@ module brc_top_tb;
 
   task automatic reset_acquisition(int cycles);
     int previous;
+    logic [31:0] status;
     gap_words = -1;
     @(negedge acq_clk);
     acq_rst_n = 1'b0;
     gap_allowed = 1'b1;
     repeat (cycles) @(negedge acq_clk);
     acq_rst_n = 1'b1;
+    @(negedge core_clk);
+    read_register(TARGET_TOP, 8'h10, status);
+    if (status[4:0] !== 5'b0 || status[STATUS_ALIGNED] !== 1'b1)
+      report_error($sformatf("top STATUS %08h right after the acquisition reset, expected aligned and no sticky bit", status));
     previous = stream_checked;
     wait_checked(previous + 96, 4000, "after the acquisition reset");
     if (gap_words <= 0)
@@ -1092,9 +1101,86 @@ module brc_top_tb;
     gap_allowed = 1'b0;
   endtask
 
+  // Every register holds its reset value after a core reset. The band
+  // registers are read last, so that a band that has run windows since the
+  // reset would show one in TONE_PHASE.
+  task automatic check_reset_registers(string what);
+    logic [31:0] values [16];
+    cfg_read(TARGET_TOP, 8'h10, 3, values);
+    if (values[0][4:0] !== 5'b0 || values[0][STATUS_ALIGNED] !== 1'b0 || values[0][STATUS_PENDING] !== 1'b0 ||
+        values[0][STATUS_BAND_ERROR] !== 1'b0)
+      report_error($sformatf("%s: top STATUS %08h", what, values[0]));
+    if (values[1] !== 32'h0 || values[2] !== 32'h0)
+      report_error($sformatf("%s: OVERFLOW_COUNT %08h and LO_PHASE %08h, expected 0", what, values[1], values[2]));
+    cfg_read(TARGET_TOP, 8'h00, 16, values);
+    for (int address = 0; address < 16; address++)
+      if (values[address] !== 32'h0)
+        report_error($sformatf("%s: top register %02h reads %08h, expected 0", what, address, values[address]));
+    for (int band = 0; band < BANDS; band++) begin
+      for (int base = 0; base < 16; base += 8) begin
+        cfg_read(band, base, 5, values);
+        for (int address = 0; address < 5; address++)
+          if (values[address] !== band_register_reset(address))
+            report_error($sformatf("%s: band %0d register %02h reads %08h, expected %08h", what, band,
+                                   base + address, values[address], band_register_reset(address)));
+      end
+    end
+    for (int band = 0; band < BANDS; band++) begin
+      cfg_read(band, 8'h10, 3, values);
+      if (values[0][1:0] !== 2'b00 || values[0][9] !== 1'b0 || values[2] !== 32'h0)
+        report_error($sformatf("%s: band %0d STATUS %08h and TONE_PHASE %08h", what, band, values[0], values[2]));
+    end
+  endtask
+
+  // A one-cycle core reset that meets a window in the fusion must leave no
+  // fused phase behind, so LO_PHASE reads 0 right after it. The rx clocks are
+  // locked to the core clock, so a window's phase against the arrival of its
+  // held marker is the same at every alignment, and resets at sixteen
+  // successive offsets from that arrival meet every cycle of the window.
+  task automatic sweep_window_resets();
+    logic [31:0] value;
+    longint first;
+    longint target;
+    int previous;
+    int marker;
+    for (int offset = 0; offset < WINDOW; offset++) begin
+      wait_checked(64, 4000, "before a window reset");
+      read_register(TARGET_TOP, 8'h12, value);
+      if (value === 32'h0)
+        report_error("LO_PHASE is 0 before a window reset, so the reset meets no fused phase");
+      first = marker_sent_cycle[0][stream_marker] + offset;
+      target = first + WINDOW * ((core_cycle + 4 - first + WINDOW - 1) / WINDOW);
+      while (core_cycle < target - 1)
+        @(negedge core_clk);
+      restart_expected = 1'b1;
+      previous = streams_started;
+      core_rst_n = 1'b0;
+      @(negedge core_clk);
+      core_rst_n = 1'b1;
+      read_register(TARGET_TOP, 8'h12, value);
+      if (value !== 32'h0)
+        report_error($sformatf("LO_PHASE %08h after a core reset at offset %0d from the marker", value, offset));
+
+      // Lanes again from 20 words ahead of a marker with an expectation
+      marker = 1 + offset % (start_markers - 1);
+      lanes_running = 1'b0;
+      cfg_send(cfg_init, 0, init_count);
+      wait_cycles(2 * DELAY_DEPTH + 16);
+      for (int band = 0; band < BANDS; band++)
+        source_next[band] = marker_word_index(marker) - 20;
+      lanes_running = 1'b1;
+      wait_stream(previous, 8 * marker_period + 800, $sformatf("window reset %0d", offset));
+      if (stream_marker != marker)
+        report_error($sformatf("aligned on marker %0d after window reset %0d, expected %0d", stream_marker, offset, marker));
+    end
+    wait_checked(64, 4000, "after the window resets");
+    $display("%0d one-cycle core resets over the cycles of a window", WINDOW);
+  endtask
+
   // Each reset alone in mid-traffic
   task automatic run_resets();
     int previous;
+    logic [31:0] values [16];
     bring_up(-1);
     wait_checked(96, 4000, "before the core reset");
 
@@ -1109,10 +1195,15 @@ module brc_top_tb;
     check_status(5'b0, "after the acquisition reset");
     expect_register(TARGET_TOP, 8'h11, 32'h0, "OVERFLOW_COUNT after the acquisition reset");
 
-    // Lane reset of one band
+    // Lane reset of one band, its settings read as soon as it ends
     wait_lane_offset(2, marker_period / 4, 4 * marker_period);
     previous = streams_started;
     reset_lane(2, 6);
+    cfg_read(2, 8'h08, 5, values);
+    for (int address = 0; address < 5; address++)
+      if (values[address] !== band_shadow[2][address])
+        report_error($sformatf("band 2 register %02h reads %08h right after its lane reset, expected %08h",
+                               8'h08 + address, values[address], band_shadow[2][address]));
     wait_stream(previous, 8 * marker_period + 800, "after the lane reset");
     $display("lane reset: aligned again on marker %0d", stream_marker);
     wait_checked(96, 4000, "after the lane reset");
@@ -1124,6 +1215,8 @@ module brc_top_tb;
     wait_cycles(53);
     reset_acquisition(1);
     check_status(5'b0, "after the one-cycle resets");
+    sweep_window_resets();
+    check_status(5'b0, "after the window resets");
   endtask
 
   // Commit pending while a lane is down
@@ -1225,12 +1318,27 @@ module brc_top_tb;
     check_status(5'b0, "pending test end");
   endtask
 
-  // Ready drops
+  // Ready drops. A consumer may also wait for comp_valid before it raises
+  // comp_ready, and must then be served all the same. It takes only about
+  // two words in three cycles, so it runs for 96 cycles, short of filling
+  // the FIFO.
   task automatic run_ready();
+    longint delivered;
     bring_up(-1);
+    wait_checked(64, 4000, "before ready follows valid");
+    delivered = delivered_total;
+    ready_mode = READY_FOLLOW;
+    repeat (96) @(negedge acq_clk);
+    ready_mode = READY_HIGH;
+    $display("ready following valid: %0d words in 96 acquisition cycles", delivered_total - delivered);
+    if (delivered_total - delivered < 48)
+      report_error($sformatf("only %0d words in 96 cycles with comp_ready following comp_valid",
+                             delivered_total - delivered));
     for (int marker = 0; marker < 4 && marker < start_markers; marker++) begin
+      // The stream pauses for a restart and the FIFO runs empty, so the
+      // first word after the restart finds the consumer waiting for valid.
       if (marker > 0) begin
-        ready_mode = READY_HIGH;
+        ready_mode = (marker == 1) ? READY_FOLLOW : READY_HIGH;
         restart_at_marker(marker);
       end
       if (marker < 2) begin
@@ -1323,6 +1431,11 @@ module brc_top_tb;
     scan_follows_core = 1'b1;
     scan_mode = 1'b1;
     wait_cycles(8);
+    // The reset synchronizers hold their outputs released in scan mode, so
+    // the lanes are taken with every lane reset pin low.
+    for (int band = 0; band < BANDS; band++)
+      rx_rst_n[band] = 1'b0;
+    wait_cycles(4);
     for (int index = 0; index <= first_marker + 4; index++) begin
       for (int band = 0; band < BANDS; band++) begin
         lane_valid[band] = 1'b1;
@@ -1333,16 +1446,20 @@ module brc_top_tb;
     for (int band = 0; band < BANDS; band++)
       lane_valid[band] = 1'b0;
     wait_cycles(16);
+    for (int band = 0; band < BANDS; band++)
+      rx_rst_n[band] = 1'b1;
     read_register(TARGET_TOP, 8'h10, value);
     if (value[23:16] !== 8'hff)
       report_error($sformatf("STATUS %08h in scan mode, expected every band ready on marker 0", value));
   endtask
 
   // Setup
-  task automatic choose_skews(int most);
+  // With +reverse the pattern is mirrored, so that band 7, otherwise among
+  // the latest, leads and waits longest for the others.
+  task automatic choose_skews(int most, bit reverse);
     int pattern [BANDS] = '{0, 4, 8, 2, 6, 1, 7, 8};
     for (int band = 0; band < BANDS; band++)
-      skew[band] = (pattern[band] * most + 4) / 8;
+      skew[band] = ((reverse ? 8 - pattern[band] : pattern[band]) * most + 4) / 8;
   endtask
 
   initial begin : host
@@ -1378,7 +1495,7 @@ module brc_top_tb;
     acq_half_ns = $rtoi(acq_ns * 500.0 + 0.5) / 1000.0;
     for (int band = 0; band < BANDS; band++)
       rx_phase_ps[band] = 37 + ((band * 5 + phase) % BANDS) * $rtoi(rx_half_ns * 250.0);
-    choose_skews(most_skew);
+    choose_skews(most_skew, $test$plusargs("reverse"));
     for (int band = 0; band < BANDS; band++) begin
       source_next[band] = 0;
       delay_position[band] = 0;
