@@ -1,6 +1,6 @@
 # Synthesis and layout of cappadocia-brc, the band partition first, then the top
 #
-#   make                  both levels to placement, with the partition's views
+#   make                  the partition routed with its views, and the top to placement
 #   make ci               the landing checks (see CI below)
 #   make pictures         pictures of both placed levels
 #   make figures          the placed top for the documents
@@ -97,7 +97,6 @@ $(BUILD)/strip_height.txt: $(BAND)/synth/brc_band.v $(TOP)/synth/brc_top.v $(FLO
 $(eval $(call key,brc_band,floorplan,$(BAND)/keys/synth.key $(BUILD)/strip_height.txt $(BAND_HOOKS)))
 $(eval $(call key,brc_band,gplace,$(BAND)/keys/floorplan.key $(FLOW)/scan_stitch.tcl))
 $(eval $(call key,brc_band,place,$(BAND)/keys/gplace.key $(FLOW)/place_report.tcl))
-$(eval $(call key,brc_band,final,$(BAND)/keys/place.key $(BAND_VIEWS_SDC)))
 
 $(BAND)/floorplan/2_floorplan.odb: $(BAND)/keys/floorplan.key $(BAND)/synth/brc_band.v
 	rm -rf $(@D)
@@ -113,14 +112,8 @@ $(BAND)/place/3_place.odb: $(BAND)/keys/place.key $(BAND)/gplace/3_3_place_gp.od
 	$(call fresh,$(@D),$(BAND)/gplace/3_3_place_gp.odb $(BAND)/floorplan/2_floorplan.sdc)
 	$(call orfs,brc_band,place) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# Views of the placed partition for the top, one session a corner, from
-# constraints without driving cells
-$(BAND)/final/brc_band.lef: $(BAND)/keys/final.key $(BAND)/place/3_place.odb
-	$(call fresh,$(@D),$(BAND)/place/3_place.odb)
-	echo 'source $(abspath $(BAND_VIEWS_SDC))' > $(@D)/3_place.sdc
-	for corner in slow fast typical; do \
-		$(call orfs,brc_band,final) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
-	done
+# Partition after placement, to the routed layout and its views
+include flow/route.mk
 
 # Top
 $(eval $(call key,brc_top,floorplan,$(TOP)/keys/synth.key $(BAND)/keys/final.key $(TOP_HOOKS)))
@@ -142,6 +135,9 @@ $(TOP)/place/3_place.odb: $(TOP)/keys/place.key $(TOP)/gplace/3_3_place_gp.odb
 	$(call fresh,$(@D),$(TOP)/gplace/3_3_place_gp.odb $(TOP)/floorplan/2_floorplan.sdc)
 	$(call orfs,brc_top,place) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final \
 		do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Top after placement, to the routed layout and its hand-off files
+include flow/route_top.mk
 
 # Pictures of the placed levels, drawn by OpenROAD from the DEF
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

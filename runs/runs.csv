@@ -9,3 +9,14 @@ place_04,brc_band,place,16.5,0.0,-9.5,0.0997,not run,3513.5
 place_04,brc_top,place,-15.2,-15.2,-10.4,0.0985,not run,4601.7
 place_05,brc_band,place,23.9,0.0,-2.9,0.0995,not run,3514.0
 place_05,brc_top,place,4.0,0.0,-10.4,0.0991,not run,4588.0
+top_route_01,brc_top,cts,13.9,0.0,-15.7,not run,not run,4521.9
+top_route_01,brc_top,grt,11.4,0.0,-20.1,54,not run,4897.5
+top_route_01,brc_top,route,14.2,0.0,-18.8,54,not run,4897.5
+top_route_02,brc_top,cts,12.2,0.0,-25.4,not run,not run,4601.8
+top_route_02,brc_top,grt,18.3,0.0,-26.0,81,not run,5143.6
+top_route_02,brc_top,route,13.8,0.0,-27.1,81,not run,5143.6
+route_01,brc_band,final,-498.7,-3253.6,-30.0,0,0,3678.5
+route_02,brc_band,final,-430.5,-2415.0,3.6,0,0,3744.3
+top_route_03,brc_top,cts,17.4,0.0,0.1,not run,not run,4595.2
+top_route_03,brc_top,grt,20.8,0.0,-8.0,80,not run,5426.6
+top_route_03,brc_top,route,-0.2,-0.3,-2.7,80,not run,5530.6

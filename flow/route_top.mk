@@ -1,0 +1,97 @@
+# Top from placement to the routed layout and its hand-off files, included
+# by the project's Makefile
+
+# Clock tree
+# The tree builder sees the top's own flops only. Our first hook buffers the
+# clock ports and sizes the clock gates as the partition does, and takes the
+# partitions' and SRAMs' clock pins off. The second builds spines of core_clk
+# and scan_clk to the partitions, hangs the SRAMs on the register trees,
+# moves the synchronizers' first stages onto early taps, balances the trees
+# in both modes and then repairs timing, once the port budgets can be read
+# from the built trees. The input registers get no early taps here, since
+# the configuration inputs pass logic on their way in and need their setup.
+# The leaves aim at 60 ps of slew at the slow corner, which keeps sign-off's
+# limit of 60 ps at the typical one. The builder aimed at 75 ps by itself,
+# and two flops read 61.5 ps at the typical corner.
+TOP_CTS_SETTINGS := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl \
+	PRE_CTS_TCL=$(FLOW)/brc_top/clock_prepare.tcl CLOCK_PORT_BUFFER=BUFx12f_ASAP7_75t_SL \
+	CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL \
+	CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_slew 60 \
+	-buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}" \
+	CLOCK_TAP_CELL=BUFx12f_ASAP7_75t_SL CLOCK_TAP_SKIP="scan_* cfg_* comp_*" \
+	SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(FLOW)/brc_top/clock_spine.tcl FLOW_SDC_FILE=$(abspath $(TOP_SDC)) \
+	HOLD_SLACK_MARGIN=10 STAGE_REPORT_TCL=$(FLOW)/stage_report.tcl
+
+# Repair in the sign-off modes, as in the partition
+# $(call top_mode_repair,STAGE,ODB,MODE,OPTIONS,HOLD_MARGIN,SETTINGS)
+top_mode_repair = $(call orfs,brc_top,$(1)) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final \
+	LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl REPAIR_ODB=$(2) REPAIR_ROUTED=$(if $(filter route,$(1)),1,0) \
+	MODE=$(3) MODE_SDC_FILE=$(abspath constraints/brc_top.$(3).sdc) REPAIR_ARGS="$(4)" \
+	REPAIR_HOLD_MARGIN=$(5) $(6) RUN_SCRIPT=$(FLOW)/mode_repair.tcl RUN_LOG_NAME_STEM=repair_$(3) run > /dev/null
+
+# Shift mode times every data input against scan_clk from 0 ps, which says
+# nothing of the functional budgets. Its repair pads the lanes and the
+# configuration data, which have room to spare, but leaves alone the three
+# control inputs whose logic already fills their functional budget.
+TOP_CONTROL_INPUTS := comp_ready cfg_in_valid cfg_out_ready
+TOP_SHIFT_REPAIR := REPAIR_KEEP_INPUTS="$(TOP_CONTROL_INPUTS)" REPAIR_KEEP_SYNCHRONIZERS=1
+
+# Global route
+# Setup repair removes no buffers here, since those may be hold cells of the
+# shift mode, which this stage does not see.
+TOP_GRT_SETTINGS := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl HOLD_SLACK_MARGIN=10 SKIP_BUFFER_REMOVAL=1 \
+	POST_GLOBAL_ROUTE_TCL=$(FLOW)/stage_report.tcl
+
+# Detailed route, fill, the final report and the GDS with the partitions'
+# layout merged in
+TOP_FINISH_SETTINGS := PRE_FINAL_REPORT_TCL=$(FLOW)/brc_top/supply_rc.tcl \
+	POST_FINAL_REPORT_TCL=$(FLOW)/final_report.tcl STAGE_REPORT_TCL=$(FLOW)/stage_report.tcl \
+	ADDITIONAL_GDS=$(STAGE_ROOT)/brc_band/final/brc_band.gds
+
+# Keys
+# This file holds the settings of all these stages, so it is an input of the
+# first one.
+TOP_ROUTE_HOOKS := $(addprefix $(FLOW)/,route_top.mk wire_rc.tcl pre_cts.tcl clock_taps.tcl mode_repair.tcl \
+	stage_report.tcl)
+$(eval $(call key,brc_top,cts,$(TOP)/keys/place.key $(TOP_ROUTE_HOOKS)))
+$(eval $(call key,brc_top,grt,$(TOP)/keys/cts.key))
+$(eval $(call key,brc_top,route,$(TOP)/keys/grt.key))
+$(eval $(call key,brc_top,finish,$(TOP)/keys/route.key $(FLOW)/final_report.tcl))
+
+$(TOP)/cts/4_cts.odb: $(TOP)/keys/cts.key $(TOP)/place/3_place.odb
+	$(call fresh,$(@D),$(TOP)/place/3_place.odb $(TOP)/place/3_place.sdc)
+	$(call orfs,brc_top,cts) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final $(TOP_CTS_SETTINGS) do-4_1_cts
+	$(call top_mode_repair,cts,4_1_cts.odb,shift,-hold,10,$(TOP_SHIFT_REPAIR))
+	$(call top_mode_repair,cts,4_1_cts.odb,func,-skip_buffer_removal,10)
+	$(call orfs,brc_top,cts) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final $(TOP_CTS_SETTINGS) do-4_cts
+
+$(TOP)/grt/5_1_grt.odb: $(TOP)/keys/grt.key $(TOP)/cts/4_cts.odb
+	$(call fresh,$(@D),$(TOP)/cts/4_cts.odb $(TOP)/cts/4_cts.sdc)
+	$(call orfs,brc_top,grt) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final $(TOP_GRT_SETTINGS) do-5_1_grt
+
+$(TOP)/route/5_route.odb: $(TOP)/keys/route.key $(TOP)/grt/5_1_grt.odb
+	$(call fresh,$(@D),$(TOP)/grt/5_1_grt.odb $(TOP)/grt/5_1_grt.sdc $(TOP)/grt/route.guide)
+	$(call orfs,brc_top,route) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final do-5_2_route
+	$(call top_mode_repair,route,5_2_route.odb,shift,-hold,2,$(TOP_SHIFT_REPAIR))
+	$(call top_mode_repair,route,5_2_route.odb,func,-skip_buffer_removal,4)
+	$(call orfs,brc_top,route) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP)/finish/6_final.gds: $(TOP)/keys/finish.key $(TOP)/route/5_route.odb
+	$(call fresh,$(@D),$(TOP)/route/5_route.odb $(TOP)/route/5_route.sdc)
+	$(call orfs,brc_top,finish) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final $(TOP_FINISH_SETTINGS) \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Hand-off files at the paths that sign-off reads
+$(TOP)/final/brc_top.gds: $(TOP)/finish/6_final.gds
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(TOP)/finish/6_final.gds $@
+	cp $(TOP)/finish/6_final.def $(@D)/brc_top.def
+	cp $(TOP)/finish/6_final.v $(@D)/brc_top.v
+	cp $(TOP)/finish/6_final.spef $(@D)/brc_top.spef
+
+brc_top-cts: $(TOP)/cts/4_cts.odb
+brc_top-grt: $(TOP)/grt/5_1_grt.odb
+brc_top-route: $(TOP)/route/5_route.odb
+brc_top-finish: $(TOP)/finish/6_final.gds
+brc_top-final: $(TOP)/final/brc_top.gds
+.PHONY: brc_top-cts brc_top-grt brc_top-route brc_top-finish brc_top-final
