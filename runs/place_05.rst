@@ -153,3 +153,15 @@ Not run
 Clock tree synthesis, routing, sign-off beyond the checks named above, flat
 timing and a scan shift simulation were not run. On 4 threads, ``make all
 pictures`` took 125 s from the floorplans on, with synthesis unchanged.
+
+Synthesis taps
+--------------
+
+``SYNTH_TAPS`` stays at 2. At 2 taps the placed design holds 203,977
+standard cells (eight partitions of 21,612 and the top's 31,081), already
+4.6% above the planned 195,000. A third tap adds one constant product a
+branch and part (16 shift-and-add products and their sums) to the top,
+so 3 taps can only move the total further from the plan. The top's own
+logic is 64% over its planned 19,000 cells after placement, mostly repair
+buffers on the long wires to the partitions (its synthesized count is
+20,799), and the partition is 2% under its planned 22,000.
