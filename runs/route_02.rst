@@ -1,10 +1,10 @@
 route_02: repair in the sign-off modes
 ======================================
 
-This run adds the fixes that route_01 called for and is the partition's
-current routed database and views. Hold now passes in both modes at every
-corner. The only misses left are the scan ports in the functional mode,
-which the layout cannot mend.
+This run adds the fixes that route_01 called for. Hold now passes in both
+modes at every corner. The only misses left are the scan ports in the
+functional mode, which the layout cannot mend, and route_03 takes up the
+constraints that bound them.
 
 Changes
 -------
