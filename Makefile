@@ -218,3 +218,6 @@ clean:
 	rm -rf $(BAND) $(TOP) $(CI) $(BUILD)/strip_height.txt
 
 FORCE:
+
+# The project's own checks
+include scripts/checks.mk
