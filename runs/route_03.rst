@@ -64,3 +64,46 @@ hold inside a partition a few picoseconds lower than the partition alone.
 From synthesis to the views took 3 min 56 s on 4 threads, sign-off's
 slack, electrical, clocks and sdc checks 6 min 33 s, and the whole run
 23 min 25 s.
+
+Recorded sign-off
+-----------------
+
+A whole run with ``--record`` wrote runs/signoff.csv; its record check failed
+only on its own pending row. With the row removed, the next whole run on the
+same layout (commit ``5ae1ffc``) gave this, in 24 minutes on four threads::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   macros       the layout holds no macro
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 29 s
+  PASS  design       14 of 14 items passed, 58 s
+  PASS  size         2 of 2 items passed, 61 s
+  PASS  structure    7 of 7 items passed, 65 s
+  PASS  grid         7 of 7 items passed, 153 s
+  PASS  lvs          7 of 7 items passed, 177 s
+  PASS  equiv        5 of 5 items passed, 246 s
+  PASS  crossings    6 of 6 items passed, 282 s
+  PASS  routing      6 of 6 items passed, 462 s
+  PASS  parasitics   3 of 3 items passed, 564 s
+  PASS  electrical   19 of 19 items passed, 564 s
+  PASS  slack        36 of 36 items passed, 565 s
+  PASS  corners      11 of 11 items passed, 565 s
+  PASS  rtl          6 of 6 items passed, 816 s
+  PASS  bench        17 of 17 items passed, 897 s
+  PASS  power        5 of 5 items passed, 945 s
+  PASS  coverage     3 of 3 items passed, 1052 s
+  PASS  ir           2 of 2 items passed, 1060 s
+  PASS  constrained  19 of 19 items passed, 1062 s
+  PASS  clocks       13 of 13 items passed, 1063 s
+  PASS  exceptions   3 of 3 items passed, 1063 s
+  PASS  sdc          24 of 24 items passed, 1063 s
+  PASS  gatesim      24 of 24 items passed, 1321 s
+  PASS  drc          3 of 3 items passed, 1395 s
+  PASS  mutants      2 of 2 items passed, 1472 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS brc_band: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
