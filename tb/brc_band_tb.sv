@@ -848,6 +848,16 @@ module brc_band_tb;
     end
   endtask
 
+  // Assertion start
+  // The design's assertions look back with $past, and a random start state
+  // has no history, so they are switched on only once the reset, which every
+  // run holds from time 0, has reached every register.
+  initial begin : assertion_control
+    $assertoff;
+    repeat (12) @(posedge core_clk);
+    $asserton;
+  end
+
   // Bring-up
   // The first register write goes in the first cycle after the core reset.
   task automatic bring_up(int first_word, int samples);

@@ -745,6 +745,16 @@ module brc_top_tb;
       expect_register(TARGET_TOP, 8'h08 + band, top_weight[band], what);
   endtask
 
+  // Assertion start
+  // The design's assertions look back with $past, and a random start state
+  // has no history, so they are switched on only once the reset, which every
+  // run holds from time 0, has reached every register.
+  initial begin : assertion_control
+    $assertoff;
+    repeat (16) @(posedge core_clk);
+    $asserton;
+  end
+
   // Bring-up
   // The lanes stay paused until cfg_init has been sent, so that its commit
   // is pending when algn_go comes and lands at the held marker.
