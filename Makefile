@@ -1,7 +1,8 @@
 # Synthesis and layout of cappadocia-brc, the band partition first, then the top
 #
-#   make                  the partition routed with its views, and the top to placement
+#   make                  both levels routed, with their hand-off views
 #   make ci               the landing checks (see CI below)
+#   make signoff          both levels to GDS, the sign-off command and our own checks
 #   make pictures         pictures of both placed levels
 #   make figures          the placed top for the documents
 #   make LEVEL-STAGE      one stage and those before it (brc_band-place, brc_top-floorplan)
@@ -29,7 +30,11 @@ TOP_DESIGN ?= designs/brc_top.json
 BAND_SDC ?= constraints/brc_band.flow.sdc
 BAND_VIEWS_SDC ?= constraints/brc_band.views.sdc
 TOP_SDC ?= constraints/brc_top.flow.sdc
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc) $(BAND_SDC) $(BAND_VIEWS_SDC) $(TOP_SDC))
+TOP_VIEWS_SDC ?= constraints/brc_top.views.sdc
+# Each level's stages follow its own constraints only, so that an edit of the
+# top's constraints leaves the routed partition alone.
+BAND_CONSTRAINTS := $(sort $(wildcard constraints/brc_band.*.sdc) $(BAND_SDC) $(BAND_VIEWS_SDC))
+TOP_CONSTRAINTS := $(sort $(wildcard constraints/brc_top.*.sdc) $(TOP_SDC) $(TOP_VIEWS_SDC))
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
@@ -38,7 +43,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
-all: $(TOP)/place/3_place.odb $(BAND)/final/brc_band.lef
+all: $(BAND)/final/brc_band.lef $(TOP)/final/brc_top.gds
 
 # Keys
 # $(call key,LEVEL,STAGE,INPUTS,SETTINGS)
@@ -71,8 +76,8 @@ TOP_HOOKS := $(FLOW)/strip.tcl $(FLOW)/scan_swap.tcl $(wildcard $(FLOW)/brc_top/
 BAND_APART := brc_cordic
 TOP_APART := brc_synth_filter brc_fusion brc_idft8
 
-$(eval $(call key,brc_band,synth,$(BAND_DESIGN) $(call design_files,$(BAND_DESIGN)) tools/synth.tcl $(CONSTRAINTS),$(BAND_SDC) $(BAND_APART)))
-$(eval $(call key,brc_top,synth,$(TOP_DESIGN) $(call design_files,$(TOP_DESIGN)) tools/synth.tcl $(CONSTRAINTS),$(TOP_SDC) $(TOP_APART)))
+$(eval $(call key,brc_band,synth,$(BAND_DESIGN) $(call design_files,$(BAND_DESIGN)) tools/synth.tcl $(BAND_CONSTRAINTS),$(BAND_SDC) $(BAND_APART)))
+$(eval $(call key,brc_top,synth,$(TOP_DESIGN) $(call design_files,$(TOP_DESIGN)) tools/synth.tcl $(TOP_CONSTRAINTS),$(TOP_SDC) $(TOP_APART)))
 
 $(BAND)/synth/brc_band.v: SYNTH_APART = $(BAND_APART)
 $(TOP)/synth/brc_top.v: SYNTH_APART = $(TOP_APART)
@@ -213,6 +218,22 @@ ci-equivalence: $(BAND)/gplace/3_3_place_gp.odb
 	ODB_FILE=$(abspath $<) NETLIST_FILE=$(abspath $(BAND)/gplace/3_3_place_gp_no_scan_out.v) \
 		DROP_PORTS='scan_out*' BYPASS_INSTS='scan_lockup_*' $(call router_session,$(FLOW)/export_netlist.tcl)
 	$(call equivalence,$(BAND_DESIGN),$(BAND)/gplace/3_3_place_gp_no_scan_out.v,$(BAND)/synth/stages,$(BAND)/equivalence)
+
+# Sign-off
+# Both levels from their sources to GDS, the sign-off command on each, the
+# partition first because the top reads its verdict, and then our own checks
+# on the routed data. Every step runs, so that one pass shows all that fails.
+# It takes a few hours and runs outside CI. The bump feed points in the
+# top's configuration are committed, and must match the layout at hand.
+signoff: $(BAND)/final/brc_band.lef $(TOP)/final/brc_top.gds
+	python3 scripts/bump_sources.py $(TOP)/final/brc_top.def --out $(BUILD)/brc_top.bumps.toml
+	cmp $(BUILD)/brc_top.bumps.toml signoff/brc_top.bumps.toml
+	status=0; \
+	$(SIGNOFF) run signoff/brc_band.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/brc_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks-routed || status=1; \
+	exit $$status
+.PHONY: signoff
 
 clean:
 	rm -rf $(BAND) $(TOP) $(CI) $(BUILD)/strip_height.txt

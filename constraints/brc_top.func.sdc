@@ -13,6 +13,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_clk]
 
 source [file join $here brc_top.environment.sdc]
+source [file join $here brc_top.context.sdc]
 source [file join $here brc_top.ports.sdc]
 
 # scan chain ends

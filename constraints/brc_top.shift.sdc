@@ -28,6 +28,7 @@ set_max_delay -ignore_clock_latency 888.888 -to [get_pins u_band*/rx_rst_n]
 set_false_path -hold -to [get_pins u_band*/rx_rst_n]
 
 source [file join $here brc_top.environment.sdc]
+source [file join $here brc_top.context.sdc]
 source /opt/signoff/sdc.tcl
 
 # ports

@@ -37,4 +37,4 @@ foreach corner $::env(CORNERS) {
 }
 
 # The mode's constraints as one file, for the hand-off
-write_sdc -no_timestamp $::env(RESULTS_DIR)/brc_band_$mode.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$mode.sdc

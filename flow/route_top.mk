@@ -81,13 +81,31 @@ $(TOP)/finish/6_final.gds: $(TOP)/keys/finish.key $(TOP)/route/5_route.odb
 	$(call orfs,brc_top,finish) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final $(TOP_FINISH_SETTINGS) \
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# Hand-off files at the paths that sign-off reads
-$(TOP)/final/brc_top.gds: $(TOP)/finish/6_final.gds
-	rm -rf $(@D) && mkdir -p $(@D)
-	cp $(TOP)/finish/6_final.gds $@
+# Hand-off views
+# As for the partition: Liberty in one session a corner, from constraints
+# without drivers and derates, and the SPEF of the one set of extraction
+# rules under both corners' names. The GDS holds the partitions' layout.
+$(eval $(call key,brc_top,final,$(TOP)/keys/finish.key $(TOP_VIEWS_SDC) $(FLOW)/mode_timing.tcl))
+
+$(TOP)/final/brc_top.gds: $(TOP)/keys/final.key $(TOP)/finish/6_final.gds
+	$(call fresh,$(@D),$(TOP)/finish/6_final.odb $(TOP)/finish/6_final.spef)
+	echo 'set ::clock_tree_built 1' > $(@D)/6_final.sdc
+	echo 'source $(abspath $(TOP_VIEWS_SDC))' >> $(@D)/6_final.sdc
+	for corner in slow fast typical; do \
+		$(call orfs,brc_top,final) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final ABSTRACT_SOURCE=6_final \
+			CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
 	cp $(TOP)/finish/6_final.def $(@D)/brc_top.def
 	cp $(TOP)/finish/6_final.v $(@D)/brc_top.v
-	cp $(TOP)/finish/6_final.spef $(@D)/brc_top.spef
+	cp $(TOP)/finish/6_final.spef $(@D)/brc_top_slow.spef
+	cp $(TOP)/finish/6_final.spef $(@D)/brc_top_fast.spef
+	for mode in func shift; do \
+		$(call orfs,brc_top,final) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final MODE=$$mode \
+			MODE_SDC_FILE=$(abspath constraints/brc_top.$$mode.sdc) RUN_SCRIPT=$(FLOW)/mode_timing.tcl \
+			RUN_LOG_NAME_STEM=timing_$$mode run > /dev/null || exit 1; \
+	done
+	cat $(@D)/reports/timing_func.txt $(@D)/reports/timing_shift.txt
+	cp $(TOP)/finish/6_final.gds $@
 
 brc_top-cts: $(TOP)/cts/4_cts.odb
 brc_top-grt: $(TOP)/grt/5_1_grt.odb
