@@ -24,7 +24,11 @@ that cannot run never passes.
    * - ``checks-reset``
      - unknown samples of the control outputs after reset
      - none
-     - RTL, synthesized netlists and layout netlists of both levels
+     - the layout netlists of both levels
+   * - ``checks-reset-early``
+     - the same on the RTL and the synthesized netlists
+     - none
+     - RTL and synthesized netlists of both levels
    * - ``checks-utilization``
      - SLVT share over all nine pieces, utilization of the strip
      - 35%, area-weighted target within 0.05
@@ -41,15 +45,22 @@ that cannot run never passes.
      - setup and hold WNS per clock, flat
      - no negative slack
      - both netlists and SPEFs at both corners, ``func`` and ``shift``
+   * - ``checks-bench``
+     - the top's testbench on both netlists, alignment and the correction loop
+     - every run passes, 6 core cycles from ``tone_valid`` to ``lo_valid``
+     - both netlists
 
-The targets live in ``scripts/checks.mk``, and reports go to
-``build/checks/NAME/report.txt`` beside the logs of each run. The simulator
-and the router are taken from ``SIMULATOR`` and ``ROUTER``, which the team
-tools' make include in ``tools/`` sets. ``SIMULATOR`` holds ``{files}``
-(a file list) and ``{top}``. ``ROUTER`` is the command that runs a Tcl
-script in a session of the router. The flat scripts use only timer
-commands, and OpenROAD's ``sta`` ran them too, on the small bad input
-only.
+The targets live in ``scripts/checks.mk``. ``CHECK_STAGE`` picks the
+inputs, ``placed`` (the default) or ``routed``, and reports go to
+``build/checks/STAGE/NAME/report.txt`` beside the logs of each run.
+``make checks`` runs every check on the chosen stage, and
+``make checks-routed``, which ``make signoff`` calls, runs them all on the
+routed levels and goes on past a failing one. The simulator and the router
+are taken from ``SIMULATOR`` and ``ROUTER``, which the team tools' make
+include in ``tools/`` sets. ``SIMULATOR`` holds ``{files}`` (a file list)
+and ``{top}``. ``ROUTER`` is the command that runs a Tcl script in a
+session of the router. The flat scripts use only timer commands, and
+OpenROAD's ``sta`` ran them too, on the small bad input only.
 
 Scan shift
 ----------
@@ -69,19 +80,9 @@ A chain of an odd number of flops therefore returns the pattern inverted,
 and the check expects exactly that polarity. The expected lengths come
 from the stitching's chain report, and the script also checks that the
 reports account for every SDFH in the netlist. Lockup latches pass their
-bit in the low half of the cycle and add no shift cycle.
-
-The placed netlists gave these lengths.
-
-.. list-table::
-   :header-rows: 1
-
-   * - level
-     - chains 0 to 7 (shift cycles)
-   * - ``brc_band``
-     - 617, 617, 617, 617, 617, 617, 617, 618
-   * - ``brc_top``
-     - 5501, 5502, 5502, 5502, 5501, 5502, 5502, 5510
+bit in the low half of the cycle and add no shift cycle. The chains are
+stitched after the first global placement and keep their order through
+routing, so the routed netlists are compared with the same reports.
 
 Control outputs after reset
 ---------------------------
@@ -98,12 +99,14 @@ and reads ``STATUS`` once. At the top it reads the top's ``STATUS`` through
 
 The control outputs are ``algn_ready``, ``tone_valid``, ``cfg_rvalid``,
 ``stat_error``, ``tone_commit`` and ``smp_marker`` at the partition, and
-``comp_valid``, ``cfg_in_ready`` and ``cfg_out_valid`` at the top. The run
-covers the RTL, the synthesized netlist and the layout's netlist of each
-level, with the kit's cell models and the project's SRAM model. Note that
-the kit ships RVT models only, so the script writes LVT and SLVT copies
-into the check's build folder at every run. The report also counts the
-samples at 1, which shows that the outputs toggled (``tone_commit`` and
+``comp_valid``, ``cfg_in_ready`` and ``cfg_out_valid`` at the top.
+``checks-reset`` runs the layout netlists of the chosen stage, and
+``checks-reset-early`` the RTL and the synthesized netlists, which no
+layout stage changes, so only the placed set runs it. Every run uses the
+kit's cell models and the project's SRAM model. Note that the kit ships
+RVT models only, so the script writes LVT and SLVT copies into the
+check's build folder at every run. The report also counts the samples at
+1, which shows that the outputs toggled (``tone_commit`` and
 ``stat_error`` stay low, since the bench commits nothing and raises no
 error).
 
@@ -117,9 +120,10 @@ the floorplan check's (``scripts/check_floorplan.py``). This check sums
 both levels over the whole strip: eight times the partition's cells over
 eight partition cores, plus the top's own cells (channel repeaters
 included) and its SRAMs over the center region. The target is the two
-levels' targets weighted by those areas, about 0.569 for the placed
-layouts, and the figure must lie within the floorplan check's band of
-0.05 of it. The script uses that check's DEF reader and constants.
+levels' targets weighted by those areas, about 0.569, and the figure must
+lie within the floorplan check's band of 0.05 of it. The script uses that
+check's DEF reader and constants. On routed DEFs the count includes the
+clock tree and the buffers of timing repair.
 
 Flat checks
 -----------
@@ -129,8 +133,18 @@ timer: the top's netlist with the partition's netlist linked for each
 copy, the top's SPEF, and the partition's SPEF read once for each copy
 with ``read_spef -path``. The SDC is the top's for the mode
 (``constraints/brc_top.func.sdc`` or ``brc_top.shift.sdc``), read before
-the parasitics. With propagated clocks the port budgets follow the mean
-clock arrival, as in sign-off.
+the parasitics.
+
+With propagated clocks the port budgets follow the mean clock arrival, as
+in sign-off. The SDC's procedure takes that mean over every register it
+finds, and in the top's own sign-off the partitions are macros that add
+none. ``scripts/flat_design.tcl`` therefore hides the partition copies
+from ``all_registers`` while the SDC is read, so that the top's ports
+count from the same mean as in sign-off. Without this, at the fast
+corner of the routed build below, the 26,288 partition registers, about
+25 ps later on the tree than the top's 3,719, set the reference, and
+``cfg_out_data[27]`` read -8.9 ps of hold slack where the top alone reads
+41.2 ps.
 
 Gray pointer spread
 ~~~~~~~~~~~~~~~~~~~
@@ -148,12 +162,13 @@ minus the earliest arrival over the bus.
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A sink is the clock pin of a register, a latch or an SRAM. Clock gates are
-not sinks. For every clock the script takes the latest arrival of the
-rising edge at each sink, at the slow corner with the SDC's late derate.
-Insertion is the largest of these, and skew is the largest minus the
-smallest. ``core_clk`` is counted over the top and all eight partition
-copies, and each ``band<i>_rx_clk`` over its own partition.
+A sink is the clock pin of a register, a latch or an SRAM, each counted
+once. Clock gates are not sinks. For every clock the script takes the
+latest arrival of the rising edge at each sink, at the slow corner with
+the SDC's late derate. Insertion is the largest of these, and skew is the
+largest minus the smallest. ``core_clk`` is counted over the top and all
+eight partition copies, and each ``band<i>_rx_clk`` over its own
+partition.
 
 Flat timing
 ~~~~~~~~~~~
@@ -162,19 +177,193 @@ The timer reports the worst setup and hold slack of every path group at
 the slow and fast corners in both modes, four sessions in all. Any
 negative slack fails.
 
+Netlist bench
+-------------
+
+``scripts/check_netlist_bench.py`` runs the top's testbench
+(``tb/brc_top_tb.sv``) on the top's netlist with the partition's netlist
+linked into all eight copies, the kit's cell models and the project's SRAM
+model, in the simulator without timing. The bench holds ``scan_mode``,
+``scan_en`` and ``scan_in`` at 0. Three runs cover the alignment at both
+skew extremes and the correction loop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - run
+     - plusargs
+     - shows
+   * - ``align_skew0``
+     - ``+test=align +skew=0``
+     - realignment restarts over the marker period, lanes without skew
+   * - ``align_skew8``
+     - ``+test=align +skew=8 +shift=3``
+     - the same with lane skews up to 8 rx cycles
+   * - ``phase_step``
+     - ``+test=phase_step +skew=8 +reverse``
+     - every window bit-exact against the model across a phase step, skews mirrored
+
+A run passes only on the bench's ``BENCH PASS`` with exit code 0. The
+script also binds ``scripts/loop_probe.sv`` into every partition copy. The
+probe counts the core cycles from each window's ``tone_valid`` at the
+partition's pins to the ``lo_valid`` that answers it, which the
+specification's partition pin timing puts at exactly 6. With the
+partition's own five cycles (output register, input register, two of
+harmonic multiply and add, correction register) that makes the loop 11
+cycles against its bound of 13, and the phase step's bit-exact windows
+show that those inner cycles kept their count. Every copy must see at least one
+window, and every window exactly 6 cycles.
+
 Inputs
 ------
 
-The defaults in ``scripts/checks.mk`` read the placed levels. Their
-netlists are written from the placed databases by ``flow/export_netlist.tcl``,
-and their parasitics are estimated from placement by
-``scripts/estimate_parasitics.py``. ASAP7 has one set of RC rules, so one
-estimate serves both corners. A placed level has no clock tree, so
-``CHECK_CLOCKS`` is ``ideal`` for the timing and Gray spread checks there.
-For routed levels, set ``BAND_CHECK_NETLIST``, ``TOP_CHECK_NETLIST``,
-``BAND_CHECK_DEF``, ``TOP_CHECK_DEF``, the four ``*_CHECK_SPEF_SLOW`` and
-``*_CHECK_SPEF_FAST`` files and ``CHECK_CLOCKS = propagated``. The clock
-check always propagates the clocks.
+For ``CHECK_STAGE = placed`` the netlists are written from the placed
+databases by ``flow/export_netlist.tcl``, and the parasitics are estimated
+from placement by ``scripts/estimate_parasitics.py``. ASAP7 has one set of
+RC rules, so one estimate serves both corners. A placed level has no clock
+tree, so ``CHECK_CLOCKS`` is ``ideal`` for the timing and Gray spread
+checks there. The clock check always propagates the clocks.
+
+For ``CHECK_STAGE = routed`` every check reads the hand-off files of both
+levels, and ``CHECK_CLOCKS`` is ``propagated``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - partition
+     - top
+   * - netlist
+     - ``build/brc_band/final/brc_band.v``
+     - ``build/brc_top/final/brc_top.v``
+   * - DEF
+     - ``build/brc_band/final/brc_band.def``
+     - ``build/brc_top/final/brc_top.def``
+   * - SPEF, slow and fast
+     - ``brc_band_slow.spef``, ``brc_band_fast.spef``
+     - ``brc_top_slow.spef``, ``brc_top_fast.spef``
+   * - chain report
+     - ``build/brc_band/gplace/reports/scan_chains.txt``
+     - ``build/brc_top/gplace/reports/scan_chains.txt``
+
+Each input can also be set alone (``BAND_CHECK_NETLIST``,
+``TOP_CHECK_DEF``, ``TOP_CHECK_SPEF_FAST`` and so on).
+
+Routed results
+--------------
+
+These figures come from the routed build of 20 December 2026 (commit
+c176f67), with the scripts run directly on its hand-off files. Every check
+ran to its verdict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 15 15
+
+   * - check
+     - figure
+     - limit
+     - verdict
+   * - scan shift, partition
+     - chains 617, 617, 617, 617, 617, 617, 617, 618 cycles, polarity as expected
+     - stitched length
+     - PASS
+   * - scan shift, top
+     - chains 5501, 5502, 5502, 5502, 5501, 5502, 5502, 5510 cycles, polarity as expected
+     - stitched length
+     - PASS
+   * - reset, partition
+     - 0 unknown of 800 samples on each of 6 outputs
+     - none
+     - PASS
+   * - reset, top
+     - 0 unknown of 888 (``comp_valid``) and 800 samples
+     - none
+     - PASS
+   * - SLVT share
+     - 12.0% (28,384 of 237,080 cells)
+     - 35%
+     - PASS
+   * - strip utilization
+     - 0.618 (partition core 0.621, center region 0.605)
+     - 0.519 to 0.619
+     - PASS
+   * - Gray spread
+     - 12.4 ps worst (partition read pointer), FIFO 5.5 and 3.6 ps
+     - 150 ps
+     - PASS
+   * - ``core_clk``
+     - insertion 459.8 ps, skew 86.9 ps over 30,066 sinks
+     - 595, 100 ps
+     - PASS
+   * - ``acq_clk``
+     - insertion 220.1 ps, skew 66.1 ps over 817 sinks
+     - 350, 80 ps
+     - PASS
+   * - ``band<i>_rx_clk``
+     - insertion 218.2 ps, skew 43.8 ps over 1,656 sinks each
+     - 350, 80 ps
+     - PASS
+   * - flat timing
+     - setup -390.9 ps (``func``, slow), hold -26.6 ps (``shift``, fast)
+     - 0 ps
+     - FAIL
+   * - netlist bench
+     - all three runs pass, 724 windows bit-exact in the phase step, loop 6 cycles at every copy's pins
+     - every run
+     - PASS
+
+The two flat misses are explained under known limits. With both kinds of
+exception written with ``-through`` and the spine's taps held at 0 in
+``shift``, on copies of the constraints, the same build passes flat
+timing with a worst setup slack of 1.5 ps (``comp_data[143]``, slow
+``func``) and a worst hold slack of 10.1 ps (``u_out_fifo.u_read_gray_sync``,
+fast ``shift``). In the bench, realignment reached the output at most 219
+core cycles after the request without skew and 261 cycles with it. The
+simulations took seconds each (the three bench runs 25 s together), and
+the four timer sessions of flat timing about 50 s.
+
+The top was routed again the same day (final files of 12:50 UTC) with a
+changed power grid, on the same partition. The same scripts gave these
+figures where they moved, and the others as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 15 15
+
+   * - check
+     - figure
+     - limit
+     - verdict
+   * - SLVT share
+     - 11.2% (26,503 of 237,646 cells)
+     - 35%
+     - PASS
+   * - strip utilization
+     - 0.620 (center region 0.614)
+     - 0.519 to 0.619
+     - FAIL
+   * - ``core_clk``
+     - insertion 471.3 ps, skew 89.4 ps
+     - 595, 100 ps
+     - PASS
+   * - ``acq_clk``
+     - insertion 223.9 ps, skew 72.4 ps
+     - 350, 80 ps
+     - PASS
+   * - Gray spread
+     - 12.4 ps worst, FIFO 3.3 and 6.0 ps
+     - 150 ps
+     - PASS
+   * - flat timing
+     - setup -471.8 ps (``func``, slow), hold -34.9 ps (``shift``, slow)
+     - 0 ps
+     - FAIL
+
+Its flat misses have the same two causes, and with the constraint copies
+described above it passes flat timing at 9.3 ps of setup and 5.7 ps of
+hold slack.
 
 Bad inputs
 ----------
@@ -201,25 +390,43 @@ Bad inputs
    * - Gray, clocks, timing
      - ``flat_skewed/``, a small two-level netlist with delay chains, without parasitics
      - a spread of 486 ps, ``core_clk`` insertion of 630 ps, setup slack of -800 ps
+   * - netlist bench
+     - ``bench_cut_band5.sed``, which ties ``lo_valid`` of ``u_band5`` low in a copy of the top's netlist
+     - the phase step fails from its first composite word, and ``u_band5`` sees no ``lo_valid``
+
+The bench's bad input is an edit rather than a netlist, so it follows the
+netlist of the chosen stage. The target checks that the edit changed the
+copy, so a netlist whose format it no longer matches cannot pass unseen.
+All these inputs gave FAIL (exit code 1) with the routed netlists of the
+build above.
 
 Known limits
 ------------
 
-* The clock check has run only on placed layouts, where the clock nets are
-  still unbuffered (``core_clk`` insertion about 19 ns). It has not met a
-  real clock tree yet.
-* The Gray spread and flat timing have run on placed layouts with
-  estimated parasitics and ideal clocks. Routed SPEFs and propagated clocks
-  are untried.
 * Flat timing reads only the top's SDC. Exceptions there that end at a
-  partition pin (``set_false_path -to`` the ``scan_in`` pins and the
-  ``rx_rst_n`` bounds) end at no path in the flat design, so the timer
-  warns about them and times those paths. On the placed layouts this shows
-  as a ``func`` setup miss of about 270 ps from the top's last lockup latch
-  into the first flop of ``u_band0``'s chain 0. The partition's own
-  120 ps bound on its Gray pointers is not applied flat either, which the
-  Gray spread check covers.
+  partition pin (``-to [get_pins u_band*/scan_in*]`` in ``func`` and
+  ``-to [get_pins u_band*/rx_rst_n]`` in both modes) end at no path in the
+  flat design, where those pins are hierarchical. The scan links are then
+  timed as half cycles of ``core_clk``, which gives the routed ``func``
+  setup miss of -390.9 ps from the top's ``scan_lockup_4`` into
+  ``u_band0``, and the lane resets are not bounded at all.
+* In ``shift`` the top's ``core_clk`` spine carries ``scan_clk`` into
+  every partition's ``core_clk`` pin. The partition's clock muxes take
+  ``scan_clk`` from its own ``scan_clk`` pin, and its own shift
+  constraints hold ``core_clk`` at 0, but the flat design sees both
+  routes. The early one through the spine launches the read pointer of
+  each elastic buffer, which gives the hold miss of -24.4 ps (slow) and
+  -26.6 ps (fast) into ``u_sync_rd_gray.stage1``, where the two clock
+  paths share so little that only 2.6 ps of pessimism is removed.
+* The routed strip sits at the top of its utilization band (0.618, and
+  0.620 after the later routing of the top). The clock trees and the
+  repair buffers raise the center region from 0.516 when placed to 0.605,
+  against the top's target of 0.52.
+* The partition's own 120 ps bound on its Gray pointers is not applied
+  flat, which the Gray spread check covers.
 * Skew is taken between late arrivals. With the early derate on the
   earliest sink it would read larger.
 * The reset check drives one traffic pattern with aligned lanes and no
   configuration writes, so it shows unknown outputs on those paths only.
+* The netlist bench runs without timing, so it shows function and cycle
+  counts of the netlists. Their timing is the flat and sign-off checks'.

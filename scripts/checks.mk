@@ -1,14 +1,19 @@
-# The project's own checks, one target each, with reports in build/checks
+# The project's own checks, one target each, with reports in build/checks/STAGE
 #
-# The defaults read the placed levels. For routed levels, set the netlists,
-# DEFs and per-corner SPEFs below to the routed results and CHECK_CLOCKS to
-# propagated. SIMULATOR and ROUTER come from the tools' make include.
+# CHECK_STAGE picks the inputs: the placed levels (the default) or the routed
+# ones with their extracted parasitics. checks-routed runs every check on the
+# routed levels. SIMULATOR and ROUTER come from the tools' make include.
 
 CHECKS := $(BUILD)/checks
 CHECK_PLACED := $(CHECKS)/placed
+CHECK_STAGE ?= placed
+CHECK_OUT := $(CHECKS)/$(CHECK_STAGE)
 CHECK_TOOLS = SIMULATOR='$(SIMULATOR)' ROUTER='$(ROUTER)'
 
 # Inputs
+# A placed level has no clock tree, so the timing and Gray spread checks
+# take ideal clocks there. The clock check always propagates.
+ifeq ($(CHECK_STAGE),placed)
 BAND_CHECK_NETLIST ?= $(CHECK_PLACED)/brc_band.v
 TOP_CHECK_NETLIST ?= $(CHECK_PLACED)/brc_top.v
 BAND_CHECK_DEF ?= $(BAND)/place/3_place.def
@@ -17,12 +22,25 @@ BAND_CHECK_SPEF_SLOW ?= $(CHECK_PLACED)/brc_band.spef
 BAND_CHECK_SPEF_FAST ?= $(CHECK_PLACED)/brc_band.spef
 TOP_CHECK_SPEF_SLOW ?= $(CHECK_PLACED)/brc_top.spef
 TOP_CHECK_SPEF_FAST ?= $(CHECK_PLACED)/brc_top.spef
+CHECK_CLOCKS ?= ideal
+else ifeq ($(CHECK_STAGE),routed)
+BAND_CHECK_NETLIST ?= $(BAND)/final/brc_band.v
+TOP_CHECK_NETLIST ?= $(TOP)/final/brc_top.v
+BAND_CHECK_DEF ?= $(BAND)/final/brc_band.def
+TOP_CHECK_DEF ?= $(TOP)/final/brc_top.def
+BAND_CHECK_SPEF_SLOW ?= $(BAND)/final/brc_band_slow.spef
+BAND_CHECK_SPEF_FAST ?= $(BAND)/final/brc_band_fast.spef
+TOP_CHECK_SPEF_SLOW ?= $(TOP)/final/brc_top_slow.spef
+TOP_CHECK_SPEF_FAST ?= $(TOP)/final/brc_top_fast.spef
+CHECK_CLOCKS ?= propagated
+else
+$(error CHECK_STAGE is placed or routed, not '$(CHECK_STAGE)')
+endif
+
+# The chains are stitched after the first global placement and kept from
+# there on, so both stages compare with the stitching's reports.
 BAND_CHAINS ?= $(BAND)/gplace/reports/scan_chains.txt
 TOP_CHAINS ?= $(TOP)/gplace/reports/scan_chains.txt
-
-# A placed level has no clock tree, so the timing and Gray spread checks
-# take ideal clocks there. The clock check always propagates.
-CHECK_CLOCKS ?= ideal
 
 FLAT_INPUTS = --top-netlist $(TOP_CHECK_NETLIST) --band-netlist $(BAND_CHECK_NETLIST) \
 	--top-spef slow=$(TOP_CHECK_SPEF_SLOW) --top-spef fast=$(TOP_CHECK_SPEF_FAST) \
@@ -30,9 +48,21 @@ FLAT_INPUTS = --top-netlist $(TOP_CHECK_NETLIST) --band-netlist $(BAND_CHECK_NET
 FLAT_FILES = $(TOP_CHECK_NETLIST) $(BAND_CHECK_NETLIST) $(sort $(TOP_CHECK_SPEF_SLOW) $(TOP_CHECK_SPEF_FAST) \
 	$(BAND_CHECK_SPEF_SLOW) $(BAND_CHECK_SPEF_FAST))
 
-.PHONY: checks checks-scan checks-reset checks-utilization checks-gray checks-clocks checks-timing checks-bad-inputs
+.PHONY: checks checks-routed checks-scan checks-reset checks-reset-early checks-utilization checks-gray checks-clocks
+.PHONY: checks-timing checks-bench checks-bad-inputs
 
-checks: checks-scan checks-reset checks-utilization checks-gray checks-clocks checks-timing
+checks: checks-scan checks-reset checks-utilization checks-gray checks-clocks checks-timing checks-bench \
+	$(if $(filter placed,$(CHECK_STAGE)),checks-reset-early)
+
+# Every check on the routed levels, all of them run even when one fails
+BAND_ROUTED := $(addprefix $(BAND)/final/brc_band,.v .def _slow.spef _fast.spef)
+TOP_ROUTED := $(addprefix $(TOP)/final/brc_top,.v .def _slow.spef _fast.spef)
+
+checks-routed: $(BAND_ROUTED) $(TOP_ROUTED) $(BAND)/final/brc_band.lef
+	$(MAKE) --no-print-directory -k CHECK_STAGE=routed checks
+
+$(BAND_ROUTED): $(BAND)/final/brc_band.lef ;
+$(TOP_ROUTED): $(TOP)/final/brc_top.gds ;
 
 # Placed levels: netlist and estimated parasitics
 $(CHECK_PLACED)/%.v: $(BUILD)/%/place/3_place.odb $(FLOW)/export_netlist.tcl
@@ -51,14 +81,24 @@ $(BAND)/place/3_place.def $(TOP)/place/3_place.def: %/3_place.def: %/3_place.odb
 checks-scan: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(BAND_CHAINS) $(TOP_CHAINS)
 	status=0; \
 	$(CHECK_TOOLS) python3 scripts/check_scan_shift.py brc_band --netlist $(BAND_CHECK_NETLIST) \
-		--chains $(BAND_CHAINS) --out $(CHECKS)/scan_brc_band || status=1; \
+		--chains $(BAND_CHAINS) --out $(CHECK_OUT)/scan_brc_band || status=1; \
 	$(CHECK_TOOLS) python3 scripts/check_scan_shift.py brc_top --netlist $(TOP_CHECK_NETLIST) \
 		--chains $(TOP_CHAINS) --band-netlist $(BAND_CHECK_NETLIST) --band-chains $(BAND_CHAINS) \
-		--out $(CHECKS)/scan_brc_top || status=1; \
+		--out $(CHECK_OUT)/scan_brc_top || status=1; \
 	exit $$status
 
-# No unknown control output after reset: RTL, synthesis and layout netlists
-checks-reset: $(BAND)/synth/brc_band.v $(TOP)/synth/brc_top.v $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+# No unknown control output after reset
+checks-reset: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	status=0; \
+	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_band netlist --netlist $(BAND_CHECK_NETLIST) \
+		--out $(CHECK_OUT)/reset_brc_band || status=1; \
+	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_top netlist --netlist $(TOP_CHECK_NETLIST) \
+		--band-netlist $(BAND_CHECK_NETLIST) --out $(CHECK_OUT)/reset_brc_top || status=1; \
+	exit $$status
+
+# The same on the RTL and the synthesized netlists, which no layout stage
+# changes
+checks-reset-early: $(BAND)/synth/brc_band.v $(TOP)/synth/brc_top.v
 	status=0; \
 	for level in brc_band brc_top; do \
 		$(CHECK_TOOLS) python3 scripts/check_reset_x.py $$level rtl --out $(CHECKS)/reset_$${level}_rtl || status=1; \
@@ -67,26 +107,28 @@ checks-reset: $(BAND)/synth/brc_band.v $(TOP)/synth/brc_top.v $(BAND_CHECK_NETLI
 		--out $(CHECKS)/reset_brc_band_synth || status=1; \
 	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_top netlist --netlist $(TOP)/synth/brc_top.v \
 		--band-netlist $(BAND)/synth/brc_band.v --out $(CHECKS)/reset_brc_top_synth || status=1; \
-	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_band netlist --netlist $(BAND_CHECK_NETLIST) \
-		--out $(CHECKS)/reset_brc_band_layout || status=1; \
-	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_top netlist --netlist $(TOP_CHECK_NETLIST) \
-		--band-netlist $(BAND_CHECK_NETLIST) --out $(CHECKS)/reset_brc_top_layout || status=1; \
 	exit $$status
 
 # SLVT share and utilization of the whole strip
 checks-utilization: $(BAND_CHECK_DEF) $(TOP_CHECK_DEF) $(BAND)/final/brc_band.lef
 	python3 scripts/check_utilization.py --band-def $(BAND_CHECK_DEF) --top-def $(TOP_CHECK_DEF) \
-		--band-lef $(BAND)/final/brc_band.lef --out $(CHECKS)/utilization
+		--band-lef $(BAND)/final/brc_band.lef --out $(CHECK_OUT)/utilization
 
 # Flat across both levels: Gray pointer spread, clock trees, timing
 checks-gray: $(FLAT_FILES)
-	$(CHECK_TOOLS) python3 scripts/check_gray_spread.py $(FLAT_INPUTS) --clocks $(CHECK_CLOCKS) --out $(CHECKS)/gray
+	$(CHECK_TOOLS) python3 scripts/check_gray_spread.py $(FLAT_INPUTS) --clocks $(CHECK_CLOCKS) --out $(CHECK_OUT)/gray
 
 checks-clocks: $(FLAT_FILES)
-	$(CHECK_TOOLS) python3 scripts/check_clock_tree.py $(FLAT_INPUTS) --out $(CHECKS)/clocks
+	$(CHECK_TOOLS) python3 scripts/check_clock_tree.py $(FLAT_INPUTS) --out $(CHECK_OUT)/clocks
 
 checks-timing: $(FLAT_FILES)
-	$(CHECK_TOOLS) python3 scripts/check_flat_timing.py $(FLAT_INPUTS) --clocks $(CHECK_CLOCKS) --out $(CHECKS)/timing
+	$(CHECK_TOOLS) python3 scripts/check_flat_timing.py $(FLAT_INPUTS) --clocks $(CHECK_CLOCKS) --out $(CHECK_OUT)/timing
+
+# The top's bench on both levels' netlists, for alignment at both skew
+# extremes and the correction loop after a phase step
+checks-bench: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+	$(CHECK_TOOLS) python3 scripts/check_netlist_bench.py --netlist $(TOP_CHECK_NETLIST) \
+		--band-netlist $(BAND_CHECK_NETLIST) --out $(CHECK_OUT)/bench
 
 # Every check on its deliberately bad input, each of which must give FAIL
 # (exit code 1), not PASS and not a check that could not run
@@ -95,7 +137,7 @@ BAD_FLAT = --top-netlist $(BAD)/flat_skewed/brc_top.v --band-netlist $(BAD)/flat
 	--top-spef slow=none --top-spef fast=none --band-spef slow=none --band-spef fast=none \
 	--sdc func=$(BAD)/flat_skewed/constraints.sdc --sdc shift=$(BAD)/flat_skewed/constraints.sdc
 
-checks-bad-inputs: $(BAND_CHECK_NETLIST)
+checks-bad-inputs: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	$(CHECK_TOOLS) python3 scripts/check_scan_shift.py brc_band --netlist $(BAND_CHECK_NETLIST) \
 		--chains $(BAD)/scan_chains_wrong.txt --out $(CHECKS)/bad/scan; test $$? -eq 1
 	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_band netlist --netlist $(BAD)/reset_x_band_stub.v \
@@ -105,3 +147,8 @@ checks-bad-inputs: $(BAND_CHECK_NETLIST)
 	$(CHECK_TOOLS) python3 scripts/check_gray_spread.py $(BAD_FLAT) --out $(CHECKS)/bad/gray; test $$? -eq 1
 	$(CHECK_TOOLS) python3 scripts/check_clock_tree.py $(BAD_FLAT) --out $(CHECKS)/bad/clocks; test $$? -eq 1
 	$(CHECK_TOOLS) python3 scripts/check_flat_timing.py $(BAD_FLAT) --out $(CHECKS)/bad/timing; test $$? -eq 1
+	mkdir -p $(CHECKS)/bad
+	sed -f $(BAD)/bench_cut_band5.sed $(TOP_CHECK_NETLIST) > $(CHECKS)/bad/brc_top_cut.v
+	! cmp -s $(TOP_CHECK_NETLIST) $(CHECKS)/bad/brc_top_cut.v
+	$(CHECK_TOOLS) python3 scripts/check_netlist_bench.py --netlist $(CHECKS)/bad/brc_top_cut.v \
+		--band-netlist $(BAND_CHECK_NETLIST) --run phase_step --out $(CHECKS)/bad/bench; test $$? -eq 1

@@ -150,12 +150,12 @@ def file_list(path, files):
     return path
 
 
-def simulate(work_dir, files, top, log_name, timeout):
+def simulate(work_dir, files, top, log_name, timeout, plusargs=()):
     """Compiles and runs a bench in the simulator (SIMULATOR takes {files} and {top})."""
     template = command_from("SIMULATOR", ("files", "top"))
     listing = file_list(Path(work_dir) / f"{log_name}.f", files)
     command = template.replace("{files}", shlex.quote(str(listing))).replace("{top}", top)
-    return run(command, Path(work_dir) / f"{log_name}.log", cwd=work_dir, timeout=timeout)
+    return run(shlex.split(command) + list(plusargs), Path(work_dir) / f"{log_name}.log", cwd=work_dir, timeout=timeout)
 
 
 def design_files(design_json):

@@ -11,6 +11,9 @@ foreach memory [get_cells -hierarchical -filter "is_memory == 1"] {
   }
 }
 
+# An SRAM's read clock is also among the registers' clock pins.
+set sinks [lsort -unique $sinks]
+
 set report [open $::env(REPORT_FILE) w]
 foreach pin $sinks {
   set clocks [get_property $pin clocks]

@@ -20,7 +20,25 @@ if { [llength $copies] != 8 } {
 if { $::env(CLOCKS) eq "propagated" } {
   set ::clock_tree_built 1
 }
+
+# That procedure averages over every register it finds. In the top's own
+# sign-off the partitions are macros and add none, so their copies are
+# hidden from all_registers while the SDC is read. The top's ports then
+# count from the same mean as in sign-off, which the partitions' registers,
+# seven times as many and later on the tree, would otherwise move.
+rename all_registers all_registers_of_strip
+proc all_registers { args } {
+  set found {}
+  foreach object [all_registers_of_strip {*}$args] {
+    if { ![string match u_band* [get_full_name $object]] } {
+      lappend found $object
+    }
+  }
+  return $found
+}
 read_sdc $::env(SDC_FILE)
+rename all_registers ""
+rename all_registers_of_strip all_registers
 if { $::env(CLOCKS) eq "propagated" } {
   set_propagated_clock [all_clocks]
 }
