@@ -74,7 +74,17 @@ holds the reset synchronizers released.
 Power
 -----
 
-The top's supply sources are bumps on M9. The static IR-drop limit of 3%
-is shared as 1.0% in a partition and 2.0% in the top, with the SRAMs taken
-at 4 mW each. The bump pitch that the top's figures assume is given in the
-sign-off configuration of the top.
+The top's supply sources are bumps on its M9 straps. Its IR-drop figures
+assume two rows of bumps, at a quarter and at three quarters of the die's
+height (25.65 um and 76.95 um), in columns 24.192 um apart and centered on
+the die, 25 to a row. The rails alternate along a row and between the
+rows, so each rail has a bump every 48.384 um in a row and the nearest
+bump of the same rail in the other row is 24.192 um to the side. Each bump
+is taken as a 16 um pad that feeds every M9 strap of its rail beneath it
+at three points. The chip's bump map must give each rail at least this
+density over the block. ``scripts/bump_sources.py`` writes these feed
+points from the top's DEF into the sign-off configuration.
+
+The static IR-drop limit of 3% is shared as 1.0% in a partition and 2.0%
+in the top, since the drops of the two levels add. The SRAMs are taken at
+4 mW each.

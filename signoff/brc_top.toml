@@ -1,4 +1,4 @@
-include = "signoff/brc_top.limits.toml"
+include = ["signoff/brc_top.limits.toml", "signoff/brc_top.bumps.toml"]
 design = "designs/brc_top.json"
 patience = 3
 

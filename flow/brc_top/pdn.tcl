@@ -64,23 +64,41 @@ foreach inst [$block getInsts] {
   }
 }
 
-# M8 over the partitions and the south margin, M9 over the whole strip
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 \
-  -offset [expr { $::south_margin + 2.16 }] -number_of_straps 9
+# M8 and M9 over the whole strip
+# Both layers carry supply only, so they are filled with straps at their
+# widest (2 um) and the spacing that this width needs, since at 0.4 ohm a
+# square the top's drop is mostly lateral in these two layers.
+set top_strap 2.0
+set top_gap 1.0
+set top_pitch [expr { 2 * ($top_strap + $top_gap) }]
+set m8_first [expr { $::south_margin + 1.0 }]
+set m8_count [expr { int(floor(($die_height - $::north_margin - $m8_first - $top_pitch + $top_gap) / $top_pitch)) + 1 }]
+add_pdn_stripe -grid top -layer M8 -width $top_strap -spacing $top_gap -pitch $top_pitch \
+  -offset $m8_first -number_of_straps $m8_count
 add_pdn_stripe -grid top -layer M8 -width 0.5 -spacing 0.5 -pitch 10.8 -offset 0.33 -number_of_straps 1
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch [expr { 28 * $::grid_x }] -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width $top_strap -spacing $top_gap -pitch [expr { 14 * $::grid_x }] -offset 2.0
+
+# Via stacks to M8
+# The cut pitches keep V6 and V8 at the deck's spacing, which pdngen's own
+# arrays break. A stack from M5 to M8 blocks every M6 track that it covers,
+# and M6 is the only east-west signal layer of the top, so each stack is
+# held to four rows of cuts instead of the whole width of the M8 strap.
+set stack_cuts {0.078 0.078}
+set stack_rows 4
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
-add_pdn_connect -grid top -layers {M8 M9}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $stack_cuts -max_rows $stack_rows
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions: their M5 straps are their supply pins.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(PARTITION_MASTER)
-add_pdn_connect -grid partitions -layers {M5 M8}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $stack_cuts -max_rows $stack_rows
 
 # SRAMs: M4 supply pins, crossed by M5 straps of their own
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $::env(SRAM_MASTER)
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.0
+# Each SRAM draws 4 mW through thin M4 pin stripes, so it gets M5 pairs at
+# three times the logic's density.
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch [expr { $strap_pitch / 3 }] -offset 0.48
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8}
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch $stack_cuts -max_rows $stack_rows
