@@ -55,7 +55,9 @@ set_max_delay -ignore_clock_latency $acq_period -from [get_ports acq_rst_n]
 # An asynchronous input has no hold relation.
 set_false_path -hold -from [get_ports {core_rst_n acq_rst_n}]
 # The lane resets pass straight to the partitions, whose synchronizers take
-# them, so the bound is set at the partition pins.
-set_max_delay -ignore_clock_latency $core_period -to [get_pins u_band*/rx_rst_n]
+# them, so the bound runs through the partition pins. A partition pin ends
+# the path only while the partition is a macro. In the flat design it is a
+# hierarchical pin, which -to would not match.
+set_max_delay -ignore_clock_latency $core_period -through [get_pins u_band*/rx_rst_n]
 # An asynchronous input has no hold relation.
-set_false_path -hold -to [get_pins u_band*/rx_rst_n]
+set_false_path -hold -through [get_pins u_band*/rx_rst_n]

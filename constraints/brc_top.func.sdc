@@ -31,10 +31,11 @@ set_false_path -hold -from [get_ports scan_in[*]]
 # last lockup latch. The partition's timing view cannot see the case value,
 # so these links would be timed as half-cycle core_clk paths. They are
 # bounded like crossings instead, since links between partitions change
-# clock, and a crossing must keep its bound.
-set_max_delay -ignore_clock_latency 888.888 -to [get_pins u_band*/scan_in*]
+# clock, and a crossing must keep its bound. The bound runs through the
+# partition pins, which are hierarchical pins in the flat design.
+set_max_delay -ignore_clock_latency 888.888 -through [get_pins u_band*/scan_in*]
 # The same links have no hold relation in functional mode.
-set_false_path -hold -to [get_pins u_band*/scan_in*]
+set_false_path -hold -through [get_pins u_band*/scan_in*]
 # scan_out is read only while shifting, and its last lockup latch may sit
 # in any of the partition's clock domains, so it is bounded as a crossing.
 set_max_delay -ignore_clock_latency 888.888 -to [get_ports scan_out[*]]

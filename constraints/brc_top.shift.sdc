@@ -15,6 +15,22 @@ set_case_analysis 1 [get_ports scan_en]
 # The functional clocks are held low while shifting. The clock muxes are built
 # from AND-OR gates that scan_mode alone does not block.
 set_case_analysis 0 [get_ports {core_clk acq_clk band*_rx_clk}]
+# The top's clock mux puts scan_clk on the core_clk spine, but each partition
+# takes scan_clk from its own scan_clk pin and holds its core_clk pin at 0 in
+# this mode. Once the tree is built, every partition has a spine tap of its
+# own, and the taps are held at 0 too, so that the flat design sees no
+# second, earlier scan_clk at the partition registers. Before the tree the
+# partitions share their clock net with the top's registers, which keep it.
+set core_taps {}
+foreach tap [get_pins -of_objects [get_nets -of_objects [get_pins u_band*/core_clk]] -filter "direction == output"] {
+  set loads [get_pins -of_objects [get_nets -of_objects $tap] -filter "direction == input"]
+  if { [lsearch -not -glob [lmap load $loads { get_full_name $load }] u_band*/core_clk] < 0 } {
+    lappend core_taps $tap
+  }
+}
+if { [llength $core_taps] } {
+  set_case_analysis 0 $core_taps
+}
 
 # resets
 # The resets still reach their synchronizers' clear pins, which shift on
@@ -22,10 +38,11 @@ set_case_analysis 0 [get_ports {core_clk acq_clk band*_rx_clk}]
 set_max_delay -ignore_clock_latency 888.888 -from [get_ports {core_rst_n acq_rst_n}]
 # An asynchronous input has no hold relation.
 set_false_path -hold -from [get_ports {core_rst_n acq_rst_n}]
-# The lane resets pass straight to the partitions' synchronizers.
-set_max_delay -ignore_clock_latency 888.888 -to [get_pins u_band*/rx_rst_n]
+# The lane resets pass straight to the partitions' synchronizers, and the
+# bound runs through the partition pins, as in functional mode.
+set_max_delay -ignore_clock_latency 888.888 -through [get_pins u_band*/rx_rst_n]
 # An asynchronous input has no hold relation.
-set_false_path -hold -to [get_pins u_band*/rx_rst_n]
+set_false_path -hold -through [get_pins u_band*/rx_rst_n]
 
 source [file join $here brc_top.environment.sdc]
 source [file join $here brc_top.context.sdc]

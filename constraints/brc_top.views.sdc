@@ -33,4 +33,4 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # register runs on scan_clk. Their setup on the functional clocks is left
 # out so that repair does not buffer them for a half cycle of core_clk; hold
 # stays for repair.
-set_false_path -setup -from [get_clocks {core_clk acq_clk band*_rx_clk}] -to [get_pins u_band*/scan_in*]
+set_false_path -setup -from [get_clocks {core_clk acq_clk band*_rx_clk}] -through [get_pins u_band*/scan_in*]

@@ -13,6 +13,13 @@
 # The leaves aim at 60 ps of slew at the slow corner, which keeps sign-off's
 # limit of 60 ps at the typical one. The builder aimed at 75 ps by itself,
 # and two flops read 61.5 ps at the typical corner.
+#
+# Hold is repaired once, on the extracted wires after detailed routing.
+# Before that only misses beyond 25 ps are repaired, because the estimates
+# of the tree and of global routing read hold on the short scan links
+# 20 to 40 ps worse than extraction does, and every stage that repaired to a
+# margin on them added buffers that the routed layout did not need (7,918
+# hold buffers against 5,165 with this setting).
 TOP_CTS_SETTINGS := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl \
 	PRE_CTS_TCL=$(FLOW)/brc_top/clock_prepare.tcl CLOCK_PORT_BUFFER=BUFx12f_ASAP7_75t_SL \
 	CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL \
@@ -20,9 +27,13 @@ TOP_CTS_SETTINGS := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl \
 	-buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}" \
 	CLOCK_TAP_CELL=BUFx12f_ASAP7_75t_SL CLOCK_TAP_SKIP="scan_* cfg_* comp_*" \
 	SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(FLOW)/brc_top/clock_spine.tcl FLOW_SDC_FILE=$(abspath $(TOP_SDC)) \
-	HOLD_SLACK_MARGIN=10 STAGE_REPORT_TCL=$(FLOW)/stage_report.tcl
+	HOLD_SLACK_MARGIN=-25 STAGE_REPORT_TCL=$(FLOW)/stage_report.tcl
 
 # Repair in the sign-off modes, as in the partition
+# After routing, shift mode repairs hold to 8 ps, because flat timing reads
+# the paths from the top's registers into the partitions' inputs a few
+# picoseconds worse than the partition's timing view does (-1.2 ps at the
+# fast corner with a margin of 2 ps).
 # $(call top_mode_repair,STAGE,ODB,MODE,OPTIONS,HOLD_MARGIN,SETTINGS)
 top_mode_repair = $(call orfs,brc_top,$(1)) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final \
 	LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl REPAIR_ODB=$(2) REPAIR_ROUTED=$(if $(filter route,$(1)),1,0) \
@@ -39,7 +50,7 @@ TOP_SHIFT_REPAIR := REPAIR_KEEP_INPUTS="$(TOP_CONTROL_INPUTS)" REPAIR_KEEP_SYNCH
 # Global route
 # Setup repair removes no buffers here, since those may be hold cells of the
 # shift mode, which this stage does not see.
-TOP_GRT_SETTINGS := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl HOLD_SLACK_MARGIN=10 SKIP_BUFFER_REMOVAL=1 \
+TOP_GRT_SETTINGS := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl HOLD_SLACK_MARGIN=-25 SKIP_BUFFER_REMOVAL=1 \
 	POST_GLOBAL_ROUTE_TCL=$(FLOW)/stage_report.tcl
 
 # Detailed route, fill, the final report and the GDS with the partitions'
@@ -61,8 +72,8 @@ $(eval $(call key,brc_top,finish,$(TOP)/keys/route.key $(FLOW)/final_report.tcl)
 $(TOP)/cts/4_cts.odb: $(TOP)/keys/cts.key $(TOP)/place/3_place.odb
 	$(call fresh,$(@D),$(TOP)/place/3_place.odb $(TOP)/place/3_place.sdc)
 	$(call orfs,brc_top,cts) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final $(TOP_CTS_SETTINGS) do-4_1_cts
-	$(call top_mode_repair,cts,4_1_cts.odb,shift,-hold,10,$(TOP_SHIFT_REPAIR))
-	$(call top_mode_repair,cts,4_1_cts.odb,func,-skip_buffer_removal,10)
+	$(call top_mode_repair,cts,4_1_cts.odb,shift,-hold,-25,$(TOP_SHIFT_REPAIR))
+	$(call top_mode_repair,cts,4_1_cts.odb,func,-skip_buffer_removal,-25)
 	$(call orfs,brc_top,cts) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final $(TOP_CTS_SETTINGS) do-4_cts
 
 $(TOP)/grt/5_1_grt.odb: $(TOP)/keys/grt.key $(TOP)/cts/4_cts.odb
@@ -72,7 +83,7 @@ $(TOP)/grt/5_1_grt.odb: $(TOP)/keys/grt.key $(TOP)/cts/4_cts.odb
 $(TOP)/route/5_route.odb: $(TOP)/keys/route.key $(TOP)/grt/5_1_grt.odb
 	$(call fresh,$(@D),$(TOP)/grt/5_1_grt.odb $(TOP)/grt/5_1_grt.sdc $(TOP)/grt/route.guide)
 	$(call orfs,brc_top,route) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final do-5_2_route
-	$(call top_mode_repair,route,5_2_route.odb,shift,-hold,2,$(TOP_SHIFT_REPAIR))
+	$(call top_mode_repair,route,5_2_route.odb,shift,-hold,8,$(TOP_SHIFT_REPAIR))
 	$(call top_mode_repair,route,5_2_route.odb,func,-skip_buffer_removal,4)
 	$(call orfs,brc_top,route) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final do-5_3_fillcell do-5_route do-5_route.sdc
 
