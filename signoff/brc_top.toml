@@ -81,7 +81,7 @@ reason = "each lane reset passes straight to its partition, which synchronizes i
 [[crossing]]
 scheme = "other"
 from = ["u_band*.scan_out*", "scan_lockup_*"]
-to = ["u_band*.scan_in*", "scan_out*"]
+to = ["u_band*.scan_in*"]
 reason = "the chains run from the top's segments through the partitions in turn, and carry data only in shift mode, where every register takes scan_clk"
 
 [[allow]]
@@ -90,7 +90,7 @@ names = ["scan_lockup_*"]
 reason = "each chain segment ends in a lockup latch that holds its last bit for half a cycle, so the next segment can take it on any clock tree"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_band*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flip-flops become scan flip-flops in the layout flow, and their eight chain segments are stitched in ahead of the partitions' chains"
+reason = "the top's flip-flops become scan flip-flops in the layout flow, and their eight chain segments are stitched in between the scan_in ports and the first partition's scan inputs"
