@@ -4,7 +4,7 @@
 #   make ci               the landing checks (see CI below)
 #   make signoff          both levels to GDS, the sign-off command and our own checks
 #   make pictures         pictures of both placed levels
-#   make figures          the placed top for the documents
+#   make figures          the routed top for the documents
 #   make LEVEL-STAGE      one stage and those before it (brc_band-place, brc_top-floorplan)
 #
 # A stage runs again only when the content of its inputs changes. Each one
@@ -76,8 +76,18 @@ TOP_HOOKS := $(FLOW)/strip.tcl $(FLOW)/scan_swap.tcl $(wildcard $(FLOW)/brc_top/
 BAND_APART := brc_cordic
 TOP_APART := brc_synth_filter brc_fusion brc_idft8
 
-$(eval $(call key,brc_band,synth,$(BAND_DESIGN) $(call design_files,$(BAND_DESIGN)) tools/synth.tcl $(BAND_CONSTRAINTS),$(BAND_SDC) $(BAND_APART)))
-$(eval $(call key,brc_top,synth,$(TOP_DESIGN) $(call design_files,$(TOP_DESIGN)) tools/synth.tcl $(TOP_CONSTRAINTS),$(TOP_SDC) $(TOP_APART)))
+# The design files less their bench lists, so that a new bench run leaves
+# the layout alone
+$(BUILD)/%/keys/design.json: designs/%.json FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design.pop("bench", None); \
+		print(json.dumps(design, indent=1, sort_keys=True))' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call key,brc_band,synth,$(BAND)/keys/design.json $(call design_files,$(BAND_DESIGN)) tools/synth.tcl \
+	$(BAND_CONSTRAINTS),$(BAND_SDC) $(BAND_APART)))
+$(eval $(call key,brc_top,synth,$(TOP)/keys/design.json $(call design_files,$(TOP_DESIGN)) tools/synth.tcl \
+	$(TOP_CONSTRAINTS),$(TOP_SDC) $(TOP_APART)))
 
 $(BAND)/synth/brc_band.v: SYNTH_APART = $(BAND_APART)
 $(TOP)/synth/brc_top.v: SYNTH_APART = $(TOP_APART)
@@ -156,13 +166,13 @@ $(TOP)/place/brc_top.png: $(TOP)/place/3_place.odb $(FLOW)/picture.tcl
 pictures: $(BAND)/place/brc_band.png $(TOP)/place/brc_top.png
 .PHONY: pictures
 
-# The placed top at document size
-doc/figures/brc_top_placed.png: $(TOP)/place/3_place.odb $(FLOW)/picture.tcl
+# The routed top at document size
+doc/figures/brc_top_routed.png: $(TOP)/final/brc_top.gds $(FLOW)/picture.tcl
 	mkdir -p $(@D)
 	PICTURE_LEFS='$(CELL_LEFS) $(BAND)/final/brc_band.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef' \
-		PICTURE_DEF=$(TOP)/place/3_place.def PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1200 \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(FLOW)/picture.tcl > $(TOP)/place/figure.log 2>&1
-figures: doc/figures/brc_top_placed.png
+		PICTURE_DEF=$(TOP)/final/brc_top.def PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1200 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(FLOW)/picture.tcl > $(TOP)/final/figure.log 2>&1
+figures: doc/figures/brc_top_routed.png
 
 # Stage names as targets
 brc_band-synth: $(BAND)/synth/brc_band.v
@@ -185,7 +195,7 @@ brc_top-place: $(TOP)/place/3_place.odb
 # Every step fails the landing. The steps are independent but for the
 # placement, so .ci/run runs three at a time, four threads each.
 CI := $(BUILD)/ci
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 SIGNOFF := signoff
 
 ci: ci-signoff ci-place ci-early ci-floorplan ci-equivalence

@@ -349,15 +349,71 @@ registers sit between the SRAMs and the composite ports, the inverse DFT
 and synthesis filter below them, and the fusion and alignment control at
 mid-height between the two input sides.
 
-The sizes are derived from the first synthesis in the Floorplan sizes
-section of the runs record.
+Die size
+--------
+
+The outline follows from the measured cell areas and the two utilization
+targets. The floorplan scripts size it from the synthesized netlists, with
+every flip-flop counted as the scan flip-flop that replaces it and the
+growth that placement showed (``flow/strip.tcl``). The figures below are
+those of the placed levels of the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - cell area (um2)
+     - utilization
+     - outline (um)
+   * - partition core
+     - 3,514.0
+     - 57.9% (target 58%)
+     - 61.128 x 99.360
+   * - top center region, SRAMs included
+     - 5,516.4
+     - 51.6% (target 52%)
+     - 107.568 x 99.360
+
+A partition needs 3,514.0 / 0.58 = 6,058.6 um2, and the center region
+5,516.4 / 0.52 = 10,608.5 um2. With a common height h, the eight
+partitions and the center region take 6 h\ :sup:`2` of the strip to
+within a few tenths of a micron, so h = sqrt((8 x 6,058.6 + 10,608.5) / 6)
+= 99.2 um, rounded up to 99.36 um (46 rows of 2.16 um). The widths are
+then 61.128 um and 107.568 um, on the strip's 0.432 um grid. Eight
+channels of 2.16 um, two end margins of 0.864 um, a south margin of
+2.16 um for the lane port buffers and a north margin of 1.08 um give a die
+of 615.6 x 102.6 um (63,160.6 um2), a ratio of 6.0 to 1. The channels
+stay well under the 12 um limit.
+
+The clock trees, hold repair and the routing repair add cells after
+placement. The routed partition holds 3,771.3 um2 (62.1% of its core) and
+the routed center region 6,407.8 um2 (59.9%), most of the growth in the top
+being hold buffers on the scan chains and repeaters on the long wires to
+the partitions. The routed figures are recorded in the runs record.
 
 Power grid
 ----------
 
 A partition has M1 and M2 rails and M5 straps, which are its supply pins.
 The top adds M8 and M9 over the whole strip, with stacked vias down to the
-partitions' and its own M5 straps, and leaves M6 and M7 to signals. The
+partitions' and its own M5 straps, and leaves M6 and M7 to signals. M8 and
+M9 carry supply only, so both hold 2 um straps (the widest that the layers
+allow) at a 6 um pitch, since at 0.4 ohm a square most of the top's drop is
+lateral in these two layers. Each via stack from M5 to M8 has four rows of
+cuts, because it blocks the M6 tracks that it covers. The SRAMs get M5
+pairs at three times the logic's density over their M4 pin stripes. The top
+is fed from bumps on M9, whose positions the integration notes give. The
 static IR-drop limit of 3% is shared as 1.0% in a partition and 2.0% in the
 top, since the drops of the two levels add. The SRAMs are taken at 4 mW
 each.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that adds this section. Its last change
+was "Store no register bits that nothing reads" (``892394a``), and the
+benches then cover 99.6% of the partition's lines and 99.5% of its branches
+in sign-off's coverage check, which runs in CI from now on. The die size
+above is the one derived at freeze. A later change of the RTL needs a
+reason from a report, a review finding or a failing test, and its commit
+names it.
