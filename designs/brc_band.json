@@ -62,7 +62,7 @@
       "+test=lo_step",
       "+test=settings",
       "+test=phase_step",
-      "+test=fullscale",
+      "+test=fullscale +then=half_turn",
       "+test=hunt",
       "+test=lane_reset",
       "+test=core_reset",

@@ -154,7 +154,7 @@
       "+test=align_lane +skew=8",
       "+test=phase_step +skew=8 +reverse",
       "+test=settings +skew=0",
-      "+test=fullscale +skew=4",
+      "+test=fullscale +skew=4 +then=half_turn",
       "+test=resets +skew=4",
       "+test=pending +skew=8",
       "+test=ready +skew=2",

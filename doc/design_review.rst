@@ -52,7 +52,7 @@ in the design descriptions (``designs/brc_top.json`` and
      - moderate
      - The latest band started 3 words from underflow, so drift was covered one way only.
      - A fixed wait of 16 core cycles after the last ready flag, so bands start with about 13 to 21 words and have about 10 words of drift either way.
-     - top bench runs ``workload`` and ``align`` with rx phase drift
+     - top bench runs ``workload`` (start fill of every buffer, then rx phase drift) and ``align`` with rx phase drift
    * - R8
      - moderate
      - Ready low 32, high 1, low 32 meets the ready rule on average yet fills 86 words, and the write pointer lapped the read pointer.
@@ -67,7 +67,7 @@ in the design descriptions (``designs/brc_top.json`` and
      - moderate
      - FIFO writes started at alignment while the delay line and filters still held old samples, so about 55 wrong words were written.
      - The write enable is the aligned state delayed by the fixed latency of the data path, and the filter inputs are zero until the first aligned sample.
-     - the first-word comparison in every top bench run
+     - the first-word comparison after every alignment whose composite words the top bench compares
    * - R11
      - moderate
      - The repeated samples in a marker slot carry the tone two samples late and bias the window's phase.
@@ -102,12 +102,12 @@ in the design descriptions (``designs/brc_top.json`` and
      - serious
      - Discarding words during a hunt never removes a backlog, because reads and writes run at the same rate. A band hunted with 11 words stored meets its next marker 11 words late, so the bands drift apart by 11 words every round and never align.
      - After a reset, ``algn_hunt`` or a realign request, the read side first drains the buffer at one word a cycle, markers included, until it is empty, and only then searches.
-     - top bench runs ``align`` at skew 8, ``align_lane`` and ``resets``
+     - top bench runs ``align`` at skew 8, ``align_lane`` and ``resets``, and partition bench run ``lane_reset`` (lane running through the reset, first marker after CLEAR held)
    * - R18
      - serious
      - A band tone near half a turn reads +0.499 at one start and -0.499 at the next. The unwrap keeps the whole turn, which moves band 8's correction by about 113 degrees with no error flagged.
      - A calibrated tone phase ``TONE_CAL`` a band is taken out before the unwrap, and the unwrap starts from that difference wrapped to half a turn.
-     - model cases with tones near half a turn, bit-exact in both benches
+     - case ``half_turn``, bit-exact in the top bench run ``fullscale`` from all 8 start markers and in the partition bench run ``fullscale`` from its 4 partition starts
    * - R19
      - serious
      - A write held at its header while a commit is pending blocks the reads and realign packets behind it on the single input stream.
@@ -117,4 +117,4 @@ in the design descriptions (``designs/brc_top.json`` and
      - serious
      - After a one-cycle ``acq_rst_n`` pulse the read side restarts at zero while the write side still holds 20, so stale words leave as valid and new ones are dropped. The elastic buffers have the same fault after a short core reset.
      - A clear handshake on every two-clock buffer. Each side holds its pointer at zero until the other side has acknowledged, through a synchronizer, that its own pointer is cleared.
-     - top bench run ``resets`` with one-cycle reset pulses
+     - top bench run ``resets`` with one-cycle reset pulses, and partition bench runs ``core_reset`` (one-cycle core resets) and ``entries`` (lane resets down to a 300 ps pulse)

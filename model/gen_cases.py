@@ -163,16 +163,19 @@ def settings_case():
     case.lanes = [lane_words(signal, case.words, case.first_marker, case.period) for signal in signals]
     case.initial = case.tuned_settings(tones, tone_phases)
 
-    # New value in every register, each band its own
+    # New value in every register, each band its own. TONE_CAL moves by 0.19
+    # to 0.39 turn, alternately up and down, so the unwrapped phases after the
+    # commit are large and every bit of every weight shows in the fused phase.
     harmonics = [BANDS - band for band in range(BANDS)]
     bands = []
     for band, old in enumerate(case.initial.bands):
+        cal_move = (1 - 2 * (band % 2)) * (0x3000 + 0x0800 * band) + 97 * (band + 1)
         bands.append(BandSettings(
             nco_freq=(old.nco_freq + (band + 1) * 1024) & 0xFFFFFF,
             harmonic=harmonics[band],
             static_phase=(old.static_phase + 4099 * (band + 1)) & 0xFFFF,
             gain=0x4000 - 96 * (band + 1),
-            tone_cal=(old.tone_cal + 97 * (band + 1)) & 0xFFFF,
+            tone_cal=(old.tone_cal + cal_move) & 0xFFFF,
         ))
     case.mid = Settings(tuple(bands), least_squares_weights(harmonics))
     case.commit_marker = 5

@@ -320,10 +320,13 @@ module brc_band_tb;
   int commit_window = -1;
 
   function automatic logic [23:0] rotate_with(int sample, int window, logic [23:0] lo);
-    int set;
     logic [47:0] word;
-    longint x_i;
-    longint x_q;
+    word = sample_word(sample);
+    return rotate_fields(field(word, (sample % 2) * 2), field(word, (sample % 2) * 2 + 1),
+                         (mid_window >= 0 && window >= mid_window) ? 1 : 0, lo);
+  endfunction
+
+  function automatic logic [23:0] rotate_fields(longint x_i, longint x_q, int set, logic [23:0] lo);
     longint angle;
     longint k_re;
     longint k_im;
@@ -331,10 +334,6 @@ module brc_band_tb;
     longint y_im;
     longint r_i;
     longint r_q;
-    word = sample_word(sample);
-    x_i = field(word, (sample % 2) * 2);
-    x_q = field(word, (sample % 2) * 2 + 1);
-    set = (mid_window >= 0 && window >= mid_window) ? 1 : 0;
     angle = (longint'(settings[set][2]) - longint'(settings[set][1]) * longint'(lo[15:0])) & 64'hffff;
     k_re = (longint'(cosine[angle >> 6]) * longint'(settings[set][3])) >>> 14;
     k_im = (longint'(sine[angle >> 6]) * longint'(settings[set][3])) >>> 14;
@@ -924,6 +923,55 @@ module brc_band_tb;
       report_loop();
   endtask
 
+  // A second case in the same run, from each of its partition starts. A
+  // one-cycle core reset clears the first case's settings, and each start
+  // is a hunt with the lane restarted 20 words ahead of its marker.
+  task automatic run_starts(string name);
+    checking = 1'b0;
+    hunt();
+    lane_running = 1'b0;
+    wait_cycles(4);
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    case_name = name;
+    case_dir = {"tests/cases/", name};
+    load_case();
+    load_expectations();
+    if (commit_marker >= 0)
+      bench_fail($sformatf("%s: a case with a mid-run commit cannot follow another", name));
+    active_band = partition_band;
+    model_expectations = 1'b0;
+    collect_writes(cfg_init, init_count, 0);
+    check_arithmetic();
+    $display("case %s, band %0d: %0d samples from each of %0d start markers",
+             case_name, partition_band, long_count, PARTITION_STARTS);
+    wait_clear_done();
+    write_settings(0);
+    cfg_commit = write_commit[0];
+
+    for (int start = 0; start < PARTITION_STARTS; start++) begin
+      if (start > 0) begin
+        wait_lane_offset(marker_period / 2);
+        checking = 1'b0;
+        hunt();
+        lane_running = 1'b0;
+        wait_cycles(40);
+      end
+      lane_next = marker_word_index(start) - 20;
+      lane_running = 1'b1;
+      go(long_count, start, $sformatf("%s from marker %0d", name, start));
+      wait_checked(long_count, $sformatf("%s from marker %0d", name, start));
+      $display("checked %0d samples and %0d tone phases of %s from marker %0d",
+               samples_checked, tones_checked, name, start);
+      if (tones_checked < window_count)
+        report_error($sformatf("only %0d of %0d tone phases checked from marker %0d", tones_checked, window_count, start));
+    end
+    expect_settings(0, 8'h08, $sformatf("active settings of %s", name));
+    expect_register(8'h10, 32'h0000_0300, $sformatf("STATUS after %s", name));
+  endtask
+
   // The commit of cfg_mid must reach the band between the slots of markers
   // J-1 and J, so cfg_commit rises half a marker period before J's slot.
   task automatic run_settings();
@@ -1010,6 +1058,27 @@ module brc_band_tb;
     wait_checked(320, "after the lane reset");
     expect_settings(0, 8'h08, "active settings after the lane reset");
     expect_register(8'h10, 32'h0000_0300, "STATUS after the lane reset");
+
+    // Lane running through a short reset
+    // Words that arrive in reset or in CLEAR are dropped, so the buffer is
+    // empty when CLEAR ends and the first marker after it is held. The lane
+    // restarts 4 words ahead of marker 1 as soon as STATUS shows CLEAR gone.
+    // The reset starts early in a marker period, so no marker arrives while
+    // CLEAR is polled.
+    checking = 1'b0;
+    hunt();
+    wait_lane_offset(8);
+    @(negedge rx_clk);
+    rx_rst_n = 1'b0;
+    repeat (3) @(negedge rx_clk);
+    rx_rst_n = 1'b1;
+    wait_clear_done();
+    if (lane_offset() < 8 || lane_offset() > marker_period - 8)
+      bench_fail($sformatf("lane at offset %0d when CLEAR ended, too close to a marker", lane_offset()));
+    lane_next = marker_word_index(1) - 4;
+    go(320, 1, "marker 1 right after CLEAR");
+    wait_checked(320, "marker 1 right after CLEAR");
+    expect_register(8'h10, 32'h0000_0300, "STATUS after the lane ran through its reset");
   endtask
 
   // Core reset in mid-traffic: settings return to their reset values
@@ -1161,6 +1230,10 @@ module brc_band_tb;
   // Parity, commit rules, W1C and buffer errors
   task automatic run_status();
     logic [31:0] value;
+    logic [47:0] last_word;
+    logic [23:0] repeated [2];
+    logic [1:0] seen;
+    int last_index;
     int slot;
     int slot_cycle;
     bring_up(0, long_count);
@@ -1234,14 +1307,40 @@ module brc_band_tb;
     end
 
     // Starve the buffer in RUN
-    checking = 1'b0;
+    // Once the buffer is empty every word slot repeats the two samples of
+    // the last word read, with no marker flag. The case's windows are over
+    // by now, so the monitor sends the case's last LO phase for every window
+    // and the coefficient stays. The two corrected samples are then known.
+    if (core_cycle < go_cycle + SAMPLE_OUT + WINDOW * window_count)
+      bench_fail("the buffer is starved inside the case's windows");
+    checking = 1'b1;
+    wait_cycles(4 * WINDOW);
     lane_running = 1'b0;
+    last_index = is_marker_index(lane_index) ? lane_index - 1 : lane_index;
+    last_word = band_lane_word(last_index);
+    for (int half = 0; half < 2; half++)
+      repeated[half] = rotate_fields(field(last_word, 2 * half), field(last_word, 2 * half + 1), 0,
+                                     driven_lo(window_count));
     wait_cycles(80);
     if (stat_error !== 1'b1)
       report_error("stat_error did not rise with the buffer run empty");
     register_read(8'h10, value);
     if (value[0] !== 1'b1)
       report_error($sformatf("STATUS %08h with the buffer run empty", value));
+    wait_cycles(20);
+    seen = 2'b00;
+    for (int cycle = 0; cycle < 32; cycle++) begin
+      for (int half = 0; half < 2; half++)
+        if (smp_data === repeated[half])
+          seen[half] = 1'b1;
+      if ((smp_data !== repeated[0] && smp_data !== repeated[1]) || smp_marker !== 1'b0)
+        report_error($sformatf("smp_data %06h smp_marker %0b with the buffer empty, expected %06h or %06h repeated from lane word %0d",
+                               smp_data, smp_marker, repeated[0], repeated[1], last_index));
+      @(negedge core_clk);
+    end
+    if (seen !== 2'b11)
+      report_error($sformatf("the slots with the buffer empty did not repeat both samples of lane word %0d", last_index));
+    checking = 1'b0;
     lane_running = 1'b1;
     hunt();
     go(0, -1, "after the buffer error");
@@ -1312,6 +1411,9 @@ module brc_band_tb;
   // must still stop exactly at the marker. Each pass writes two words, the
   // marker and two more, and over 32 passes the marker visits every entry.
   // In HOLD the buffer then holds the marker and the two words behind it.
+  // The lane reset pin is held low, which scan mode must ignore, and each
+  // word is on the pins only around the rising edge of scan_clk, so a lane
+  // register that took the falling edge would see no word.
   task automatic scan_search();
     logic [31:0] value;
     int index;
@@ -1325,16 +1427,21 @@ module brc_band_tb;
     scan_follows_core = 1'b1;
     scan_mode = 1'b1;
     wait_cycles(8);
+    rx_rst_n = 1'b0;
+    wait_cycles(4);
     index = 0;
     for (int pass = 0; pass < 32; pass++) begin
       for (int word = 0; word < 5; word++) begin
+        #0.1;
         lane_valid = 1'b1;
         lane_data = (word == 2) ? MARKER_WORD : filler_word(active_band, index);
         index++;
+        @(posedge core_clk);
+        #0.1;
+        lane_valid = 1'b0;
+        lane_data = 48'h0;
         @(negedge core_clk);
       end
-      lane_valid = 1'b0;
-      lane_data = 48'h0;
       wait_cycles(12);
       register_read(8'h11, value);
       if (algn_ready !== 1'b1 || value !== 32'd3)
@@ -1343,6 +1450,8 @@ module brc_band_tb;
       hunt();
       wait_cycles(8);
     end
+    rx_rst_n = 1'b1;
+    wait_cycles(4);
     scan_mode = 1'b0;
     $display("marker held at the word rate in scan mode over 32 passes");
   endtask
@@ -1515,6 +1624,7 @@ module brc_band_tb;
   initial begin : host
     real period_ns;
     int phase;
+    string next_case;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1568,6 +1678,8 @@ module brc_band_tb;
       "overfill": run_overfill();
       default: bench_fail({"unknown test ", test_name});
     endcase
+    if ($value$plusargs("then=%s", next_case))
+      run_starts(next_case);
     bench_finish();
   end
 

@@ -306,6 +306,7 @@ module brc_top_tb;
   int tail_differ = 0;
   longint delivered_total = 0;
   bit hold_check = 1'b0;
+  bit composites_unchecked = 1'b0;
   logic [255:0] held_data = '0;
   int acq_reset_samples = 0;
 
@@ -494,7 +495,7 @@ module brc_top_tb;
             report_error("comp_data or comp_valid changed while comp_ready was 0");
           hold_check = comp_valid && !comp_ready;
           held_data = comp_data;
-          if (comp_valid && comp_ready)
+          if (comp_valid && comp_ready && !composites_unchecked)
             deliver(comp_data);
         end
       end
@@ -792,6 +793,17 @@ module brc_top_tb;
     window_armed = 1'b1;
     void'($value$plusargs("window=%d", window_words));
     bring_up(-1);
+
+    // Start fill. Every band has at least the 8 words of the 16-cycle wait
+    // after the last ready flag, and 2 more of the round trip of algn_go.
+    wait_cycles(64);
+    for (int band = 0; band < BANDS; band++) begin
+      read_register(band, 8'h11, value);
+      $display("band %0d OCCUPANCY %0d after the start", band, value);
+      if (value < 9 || value > 23)
+        report_error($sformatf("band %0d OCCUPANCY %0d after the start, expected 9 to 23", band, value));
+    end
+
     wait_checked(window_start_word + 16, 4000, "workload start");
     check_phase_registers();
 
@@ -1005,11 +1017,25 @@ module brc_top_tb;
   // Whole expectations, with the mid-run commit when the case has one. Each
   // start marker gives other coefficients and so other composite words.
   task automatic run_compare_all();
-    int starts;
     int compared;
+    string next_case;
     bring_up(-1);
     if (commit_marker >= 0)
       send_mid_commit();
+    compare_starts(compared);
+
+    // Every window compared bit-exactly fixes the cycle of its coefficient change
+    $display("FIGURE exact_windows %0d", compared / 16);
+
+    if ($value$plusargs("then=%s", next_case)) begin
+      switch_case(next_case);
+      compare_starts(compared);
+    end
+  endtask
+
+  // From the stream that runs from marker 0, every start marker in turn
+  task automatic compare_starts(output int compared);
+    int starts;
     wait_checked(long_count, 8 * long_count + 4000, "comparison");
     compared = stream_checked;
     check_status(5'b0, $sformatf("%s end", case_name));
@@ -1024,10 +1050,93 @@ module brc_top_tb;
       compared += stream_checked;
     end
     check_status(5'b0, $sformatf("%s end", case_name));
-    $display("compared %0d composite words from %0d start markers", compared, starts);
+    $display("compared %0d composite words of case %s from %0d start markers", compared, case_name, starts);
+  endtask
 
-    // Every window compared bit-exactly fixes the cycle of its coefficient change
-    $display("FIGURE exact_windows %0d", compared / 16);
+  // A second case in the same run. The top realigns with the lanes paused,
+  // the old words leave the FIFO, and the new case's settings go in with a
+  // commit that lands at the held marker, as at bring-up. The lanes then
+  // start again 20 words ahead of the new case's marker 0.
+  task automatic switch_case(string name);
+    int previous;
+    wait_lane_offset(0, marker_period / 2, 4 * marker_period);
+    restart_expected = 1'b1;
+    previous = streams_started;
+    cfg_realign();
+    lanes_running = 1'b0;
+    wait_cycles(2 * DELAY_DEPTH + 64);
+
+    case_name = name;
+    case_dir = {"tests/cases/", name};
+    load_case();
+    load_expectations();
+    if (commit_marker >= 0)
+      bench_fail($sformatf("%s: a case with a mid-run commit cannot follow another", name));
+    model_packets(cfg_init, init_count);
+    $display("case %s: %0d lane words, marker period %0d, %0d start markers",
+             case_name, lane_count, marker_period, start_markers);
+    cfg_send(cfg_init, 0, init_count);
+    for (int band = 0; band < BANDS; band++)
+      source_next[band] = marker_word_index(0) - 20;
+    lanes_running = 1'b1;
+    wait_stream(previous, 8 * marker_period + 800, {"start of case ", name});
+    if (stream_marker != 0)
+      report_error($sformatf("case %s aligned on marker %0d, expected 0", name, stream_marker));
+    wait_commit_landed(2000);
+    check_active_settings({"settings of case ", name});
+  endtask
+
+  // Fusion at the ports
+  // Once the lanes pause after a realign, every band's TONE_PHASE and the
+  // top's LO_PHASE hold the values of the same last window, so LO_PHASE must
+  // be the weighted sum of the eight TONE_PHASE values. The settings case's
+  // second TONE_CAL leaves tone phases of a fifth to two fifths of a turn and
+  // more, so every weight bit moves the sum, and the weights take a pattern
+  // and then its complement. The composite words then no longer follow the
+  // case and are not compared.
+  task automatic check_fusion();
+    logic [31:0] tone [BANDS];
+    logic [31:0] lo;
+    logic [15:0] pattern;
+    longint sum;
+    composites_unchecked = 1'b1;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int band = 0; band < BANDS; band++) begin
+        pattern = 16'h5a3c ^ 16'(band * 16'h1111);
+        top_weight[band] = pass == 0 ? pattern : ~pattern;
+        cfg_write(TARGET_TOP, band, top_weight[band], 1'b0);
+      end
+      cfg_commit();
+
+      // The second pass starts the lanes again, and its commit lands at algn_go
+      if (pass > 0) begin
+        for (int band = 0; band < BANDS; band++)
+          source_next[band] = marker_word_index(2) - 20;
+        lanes_running = 1'b1;
+      end
+      wait_commit_landed(16 * marker_period);
+      wait_cycles(6 * WINDOW);
+
+      wait_lane_offset(0, marker_period / 2, 4 * marker_period);
+      cfg_realign();
+      lanes_running = 1'b0;
+      wait_cycles(2 * DELAY_DEPTH + 64);
+      sum = 0;
+      for (int band = 0; band < BANDS; band++) begin
+        read_register(band, 8'h12, tone[band]);
+        sum += longint'($signed(top_weight[band][15:0])) * longint'($signed(tone[band][23:0]));
+      end
+      read_register(TARGET_TOP, 8'h12, lo);
+      if (lo !== {8'h0, 24'(sum >>> 15)})
+        report_error($sformatf("pass %0d: LO_PHASE %08h, the weighted sum of the tone phases gives %06h",
+                               pass, lo, 24'(sum >>> 15)));
+      $display("fusion pass %0d: LO_PHASE %06h from tone phases %06h %06h %06h %06h %06h %06h %06h %06h", pass,
+               lo[23:0], tone[0][23:0], tone[1][23:0], tone[2][23:0], tone[3][23:0], tone[4][23:0],
+               tone[5][23:0], tone[6][23:0], tone[7][23:0]);
+    end
+    read_register(TARGET_TOP, 8'h10, lo);
+    if (lo[4:0] !== 5'b0)
+      report_error($sformatf("top STATUS %08h after the fusion passes", lo));
   endtask
 
   // The writes go in as soon as the first commit has landed. The commit
@@ -1231,9 +1340,11 @@ module brc_top_tb;
 
   // Commit pending while a lane is down
   task automatic run_pending();
+    longint started;
     logic [31:0] value;
     logic [31:0] values [16];
     logic [31:0] refused;
+    logic [31:0] actives [BANDS];
     bring_up(5);
     wait_cycles(120);
     cfg_send(cfg_init, 0, init_count);
@@ -1242,6 +1353,23 @@ module brc_top_tb;
     read_register(TARGET_TOP, 8'h10, value);
     if (value[STATUS_PENDING] !== 1'b1 || value[STATUS_ALIGNED] !== 1'b0 || value[16 + 5] !== 1'b0)
       report_error($sformatf("STATUS %08h with band 5 held in reset, expected a pending commit and no alignment", value));
+
+    // Each lane reset pin reaches its own band. While band 5 keeps the top
+    // unaligned, every other band is held in reset in turn and must show
+    // CLEAR, with its ready flag down at the top.
+    for (int band = 0; band < BANDS; band++) begin
+      if (band == 5)
+        continue;
+      rx_rst_n[band] = 1'b0;
+      wait_cycles(16);
+      read_register(band, 8'h10, value);
+      if (value[10:8] !== 3'b100)
+        report_error($sformatf("band %0d STATUS %08h with its lane in reset, expected CLEAR only", band, value));
+      read_register(TARGET_TOP, 8'h10, value);
+      if (value[16 + band] !== 1'b0)
+        report_error($sformatf("top STATUS %08h with the lane of band %0d in reset", value, band));
+      rx_rst_n[band] = 1'b1;
+    end
 
     // Refused write, then a read, a realign and a status read behind it
     refused = band_shadow[2][0] ^ 32'h00a5a5a5;
@@ -1315,6 +1443,18 @@ module brc_top_tb;
     // Lane back, commit lands at algn_go
     wait_lane_offset(5, 8, 4 * marker_period);
     rx_rst_n[5] = 1'b1;
+
+    // The top is aligned from the cycle in which it sends algn_go, so a band
+    // read behind the first STATUS that shows aligned finds the band in RUN
+    started = core_cycle;
+    do begin
+      read_register(TARGET_TOP, 8'h10, value);
+      if (core_cycle - started > 16 * marker_period + 800)
+        bench_fail("the top did not align after band 5 came back");
+    end while (value[STATUS_ALIGNED] !== 1'b1);
+    read_register(5, 8'h10, value);
+    if (value[9] !== 1'b1)
+      report_error($sformatf("band 5 STATUS %08h right after the top showed aligned, expected RUN", value));
     wait_stream(0, 16 * marker_period + 800, "after band 5 came back");
     $display("aligned on marker %0d after band 5 came back", stream_marker);
     wait_commit_landed(1000);
@@ -1325,6 +1465,54 @@ module brc_top_tb;
       report_error($sformatf("STATUS %08h, a second commit is pending", value));
     cfg_write(TARGET_TOP, 8'h10, (32'h1 << STATUS_WRITE_REFUSED) | (32'h1 << STATUS_BAD_PACKET), 1'b0);
     wait_checked(256, 4000, "after the pending commit");
+
+    // All sixteen weight registers in one read
+    cfg_read(TARGET_TOP, 8'h00, 16, values);
+    for (int address = 0; address < 16; address++)
+      if (values[address] !== top_weight[address % BANDS])
+        report_error($sformatf("top register %02h reads %08h in a sixteen-word read, expected %08h",
+                               address, values[address], top_weight[address % BANDS]));
+
+    // Packets of no words. The empty write leaves the port at once, and the
+    // empty read is answered by its header alone.
+    cfg_put(packet_header(OP_WRITE, 1, 8'h02, 0, 1'b0));
+    cfg_put(packet_header(OP_READ, 1, 8'h02, 0, 1'b0));
+    cfg_idle();
+    take_answer(value);
+    if (value !== packet_header(OP_READ, 1, 8'h02, 0, 1'b0))
+      report_error($sformatf("a read of no words answered %08h", value));
+    expect_register(1, 8'h02, band_shadow[1][2], "STATIC_PHASE after a write of no words");
+
+    // A write to every band from 0xFF wraps to NCO_FREQ and loads shadows only
+    for (int band = 0; band < BANDS; band++)
+      actives[band] = band_shadow[band][0];
+    cfg_put(packet_header(OP_WRITE, TARGET_ALL, 8'hff, 2, 1'b0));
+    cfg_put(32'h5a5a_5a5a);
+    cfg_put(32'h3ca5_96c3);
+    cfg_idle();
+    for (int band = 0; band < BANDS; band++) begin
+      band_shadow[band][0] = 32'h3ca596c3 & band_register_mask(8'h00);
+      expect_register(band, 8'h00, band_shadow[band][0], "NCO_FREQ after a write to every band");
+      expect_register(band, 8'h08, actives[band], "active NCO_FREQ after a write to every band");
+      expect_register(band, 8'hff, 32'h0, "unlisted address 0xFF after a write to every band");
+    end
+
+    // Data words with gaps between them
+    cfg_put(packet_header(OP_WRITE, 3, 8'h01, 2, 1'b0));
+    cfg_idle();
+    wait_cycles(3);
+    cfg_put(32'h0000_0005);
+    cfg_idle();
+    wait_cycles(5);
+    cfg_put(32'h0000_9abc);
+    cfg_idle();
+    band_shadow[3][1] = 32'h5;
+    band_shadow[3][2] = 32'h9abc;
+    cfg_read(3, 8'h00, 5, values);
+    for (int address = 0; address < 5; address++)
+      if (values[address] !== band_shadow[3][address])
+        report_error($sformatf("band 3 register %0d reads %08h after a write with gaps, expected %08h",
+                               address, values[address], band_shadow[3][address]));
     check_status(5'b0, "pending test end");
   endtask
 
@@ -1441,6 +1629,11 @@ module brc_top_tb;
     scan_follows_core = 1'b1;
     scan_mode = 1'b1;
     wait_cycles(8);
+
+    // The top aligns on these few words, and the composite words of so short
+    // a stream are not compared.
+    composites_unchecked = 1'b1;
+
     // The reset synchronizers hold their outputs released in scan mode, so
     // the lanes are taken with every lane reset pin low.
     for (int band = 0; band < BANDS; band++)
@@ -1461,6 +1654,19 @@ module brc_top_tb;
     read_register(TARGET_TOP, 8'h10, value);
     if (value[23:16] !== 8'hff)
       report_error($sformatf("STATUS %08h in scan mode, expected every band ready on marker 0", value));
+
+    // The bands ready together, so the top aligns. Each band then runs its
+    // five words out in RUN and sets BUF_ERROR, which the top shows live.
+    wait_cycles(64);
+    read_register(TARGET_TOP, 8'h10, value);
+    if (value[STATUS_ALIGNED] !== 1'b1 || value[STATUS_BAND_ERROR] !== 1'b1)
+      report_error($sformatf("STATUS %08h in scan mode with every buffer run empty, expected aligned and a band error", value));
+    for (int band = 0; band < BANDS; band++) begin
+      read_register(band, 8'h10, value);
+      if (value[0] !== 1'b1 || value[9] !== 1'b1)
+        report_error($sformatf("band %0d STATUS %08h in scan mode with its buffer run empty, expected RUN and BUF_ERROR",
+                               band, value));
+    end
   endtask
 
   // Setup
@@ -1533,7 +1739,11 @@ module brc_top_tb;
       "workload": run_workload();
       "align": run_align();
       "align_lane": run_align_lane_reset();
-      "settings", "phase_step", "fullscale": run_compare_all();
+      "settings": begin
+        run_compare_all();
+        check_fusion();
+      end
+      "phase_step", "fullscale": run_compare_all();
       "resets": run_resets();
       "pending": run_pending();
       "ready": run_ready();
