@@ -3,7 +3,7 @@ top_route_04: the top in the main build, its grid and its hold repair
 
 The top was built for the first time in the project's own flow on the
 routed partition's views, from synthesis to the merged GDS and its
-hand-off views. The partition was built again beside it and gave the same
+hand-off views. The partition was built again beside it (route_04) and gave the same
 layout as route_03, figure for figure, and a whole sign-off run of it gave
 SIGNOFF PASS again (27 passed). Every top build below took 4 to 6 minutes
 on four threads, so each fix was tried on the whole layout.
