@@ -253,9 +253,9 @@ Each input can also be set alone (``BAND_CHECK_NETLIST``,
 Routed results
 --------------
 
-These figures come from the routed build of 20 December 2026 (commit
-c176f67), with the scripts run directly on its hand-off files. Every check
-ran to its verdict.
+These figures come from ``make checks-routed`` on the routed build that
+was signed off (commit 5003d08, runs top_route_04 and signoff_02). Every
+check ran to its verdict and passed. The whole target took 1 min 30 s.
 
 .. list-table::
    :header-rows: 1
@@ -273,97 +273,49 @@ ran to its verdict.
      - chains 5501, 5502, 5502, 5502, 5501, 5502, 5502, 5510 cycles, polarity as expected
      - stitched length
      - PASS
-   * - reset, partition
-     - 0 unknown of 800 samples on each of 6 outputs
-     - none
-     - PASS
-   * - reset, top
-     - 0 unknown of 888 (``comp_valid``) and 800 samples
+   * - reset, partition and top
+     - 0 unknown samples on the 6 and 3 control outputs
      - none
      - PASS
    * - SLVT share
-     - 12.0% (28,384 of 237,080 cells)
+     - 11.6% (27,410 of 236,438 cells)
      - 35%
      - PASS
    * - strip utilization
-     - 0.618 (partition core 0.621, center region 0.605)
+     - 0.617 (partition core 0.621, center region 0.599)
      - 0.519 to 0.619
      - PASS
    * - Gray spread
-     - 12.4 ps worst (partition read pointer), FIFO 5.5 and 3.6 ps
+     - 12.4 ps worst over 18 buses
      - 150 ps
      - PASS
    * - ``core_clk``
-     - insertion 459.8 ps, skew 86.9 ps over 30,066 sinks
+     - insertion 462.2 ps, skew 94.8 ps over every sink of the nine pieces
      - 595, 100 ps
      - PASS
    * - ``acq_clk``
-     - insertion 220.1 ps, skew 66.1 ps over 817 sinks
+     - insertion 218.8 ps, skew 71.4 ps, earliest 147.5 ps (a synchronizer's first stage)
      - 350, 80 ps
      - PASS
    * - ``band<i>_rx_clk``
-     - insertion 218.2 ps, skew 43.8 ps over 1,656 sinks each
+     - insertion 218.1 ps, skew 43.8 ps over 1,656 sinks each
      - 350, 80 ps
      - PASS
    * - flat timing
-     - setup -390.9 ps (``func``, slow), hold -26.6 ps (``shift``, fast)
+     - worst setup +3.5 ps (``comp_ready``, slow ``func``), worst hold +2.5 ps, both modes at both corners
      - 0 ps
-     - FAIL
+     - PASS
    * - netlist bench
      - all three runs pass, 724 windows bit-exact in the phase step, loop 6 cycles at every copy's pins
      - every run
      - PASS
 
-The two flat misses are explained under known limits. With both kinds of
-exception written with ``-through`` and the spine's taps held at 0 in
-``shift``, on copies of the constraints, the same build passes flat
-timing with a worst setup slack of 1.5 ps (``comp_data[143]``, slow
-``func``) and a worst hold slack of 10.1 ps (``u_out_fifo.u_read_gray_sync``,
-fast ``shift``). In the bench, realignment reached the output at most 219
-core cycles after the request without skew and 261 cycles with it. The
-simulations took seconds each (the three bench runs 25 s together), and
-the four timer sessions of flat timing about 50 s.
-
-The top was routed again the same day (final files of 12:50 UTC) with a
-changed power grid, on the same partition. The same scripts gave these
-figures where they moved, and the others as above.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 45 15 15
-
-   * - check
-     - figure
-     - limit
-     - verdict
-   * - SLVT share
-     - 11.2% (26,503 of 237,646 cells)
-     - 35%
-     - PASS
-   * - strip utilization
-     - 0.620 (center region 0.614)
-     - 0.519 to 0.619
-     - FAIL
-   * - ``core_clk``
-     - insertion 471.3 ps, skew 89.4 ps
-     - 595, 100 ps
-     - PASS
-   * - ``acq_clk``
-     - insertion 223.9 ps, skew 72.4 ps
-     - 350, 80 ps
-     - PASS
-   * - Gray spread
-     - 12.4 ps worst, FIFO 3.3 and 6.0 ps
-     - 150 ps
-     - PASS
-   * - flat timing
-     - setup -471.8 ps (``func``, slow), hold -34.9 ps (``shift``, slow)
-     - 0 ps
-     - FAIL
-
-Its flat misses have the same two causes, and with the constraint copies
-described above it passes flat timing at 9.3 ps of setup and 5.7 ps of
-hold slack.
+Earlier builds of the same day failed flat timing (setup -390.9 ps,
+hold -26.6 ps) until the top's exceptions on partition pins were written
+with ``-through`` and the spine's taps into the partitions were held at 0
+in ``shift``. One build with hold repaired to 2 ps after routing read
+-1.2 ps of flat hold in ``shift`` at the fast corner, and the top's shift
+repair now works to 8 ps. The runs record (top_route_04) gives both.
 
 Bad inputs
 ----------
@@ -403,25 +355,9 @@ build above.
 Known limits
 ------------
 
-* Flat timing reads only the top's SDC. Exceptions there that end at a
-  partition pin (``-to [get_pins u_band*/scan_in*]`` in ``func`` and
-  ``-to [get_pins u_band*/rx_rst_n]`` in both modes) end at no path in the
-  flat design, where those pins are hierarchical. The scan links are then
-  timed as half cycles of ``core_clk``, which gives the routed ``func``
-  setup miss of -390.9 ps from the top's ``scan_lockup_4`` into
-  ``u_band0``, and the lane resets are not bounded at all.
-* In ``shift`` the top's ``core_clk`` spine carries ``scan_clk`` into
-  every partition's ``core_clk`` pin. The partition's clock muxes take
-  ``scan_clk`` from its own ``scan_clk`` pin, and its own shift
-  constraints hold ``core_clk`` at 0, but the flat design sees both
-  routes. The early one through the spine launches the read pointer of
-  each elastic buffer, which gives the hold miss of -24.4 ps (slow) and
-  -26.6 ps (fast) into ``u_sync_rd_gray.stage1``, where the two clock
-  paths share so little that only 2.6 ps of pessimism is removed.
-* The routed strip sits at the top of its utilization band (0.618, and
-  0.620 after the later routing of the top). The clock trees and the
-  repair buffers raise the center region from 0.516 when placed to 0.605,
-  against the top's target of 0.52.
+* The routed strip sits near the top of its utilization band (0.617).
+  The clock trees and the hold buffers raise the center region from 0.516
+  when placed to 0.599, against the top's target of 0.52.
 * The partition's own 120 ps bound on its Gray pointers is not applied
   flat, which the Gray spread check covers.
 * Skew is taken between late arrivals. With the early derate on the
