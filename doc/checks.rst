@@ -349,8 +349,8 @@ Bad inputs
 The bench's bad input is an edit rather than a netlist, so it follows the
 netlist of the chosen stage. The target checks that the edit changed the
 copy, so a netlist whose format it no longer matches cannot pass unseen.
-All these inputs gave FAIL (exit code 1) with the routed netlists of the
-routed build of commit c176f67.
+All these inputs gave FAIL (exit code 1) with the netlists of the routed
+build of commit c176f67.
 
 Known limits
 ------------
