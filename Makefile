@@ -102,21 +102,14 @@ $(TOP)/synth/brc_top.v: $(TOP)/keys/synth.key
 	$(call synthesize,$(TOP_DESIGN),$(TOP_SDC),$(@D),brc_band)
 	echo 'source $(abspath $(TOP_SDC))' > $(@D)/flow.sdc
 
-# Strip height, from both levels' synthesis
-# The partition's floorplan follows its content, so that an edit of the
-# top's RTL reaches the partition only when the height moves.
-$(BUILD)/strip_height.txt: $(BAND)/synth/brc_band.v $(TOP)/synth/brc_top.v $(FLOW)/strip.tcl $(FLOW)/strip_height.tcl
-	tclsh $(FLOW)/strip_height.tcl $(BAND)/synth/summary.txt $(TOP)/synth/summary.txt > $@
-
 # Partition
-$(eval $(call key,brc_band,floorplan,$(BAND)/keys/synth.key $(BUILD)/strip_height.txt $(BAND_HOOKS)))
+$(eval $(call key,brc_band,floorplan,$(BAND)/keys/synth.key $(BAND_HOOKS)))
 $(eval $(call key,brc_band,gplace,$(BAND)/keys/floorplan.key $(FLOW)/scan_stitch.tcl))
 $(eval $(call key,brc_band,place,$(BAND)/keys/gplace.key $(FLOW)/place_report.tcl))
 
 $(BAND)/floorplan/2_floorplan.odb: $(BAND)/keys/floorplan.key $(BAND)/synth/brc_band.v
 	rm -rf $(@D)
-	$(call orfs,brc_band,floorplan) STRIP_HEIGHT_FILE=$(STAGE_ROOT)/strip_height.txt \
-		do-yosys-canonicalize do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
+	$(call orfs,brc_band,floorplan) do-yosys-canonicalize do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro \
 		do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 $(BAND)/gplace/3_3_place_gp.odb: $(BAND)/keys/gplace.key $(BAND)/floorplan/2_floorplan.odb
@@ -246,7 +239,7 @@ signoff: $(BAND)/final/brc_band.lef $(TOP)/final/brc_top.gds
 .PHONY: signoff
 
 clean:
-	rm -rf $(BAND) $(TOP) $(CI) $(BUILD)/strip_height.txt
+	rm -rf $(BAND) $(TOP) $(CI)
 
 FORCE:
 

@@ -353,10 +353,14 @@ Die size
 --------
 
 The outline follows from the measured cell areas and the two utilization
-targets. The floorplan scripts size it from the synthesized netlists, with
-every flip-flop counted as the scan flip-flop that replaces it and the
-growth that placement showed (``flow/strip.tcl``). The figures below are
-those of the placed levels of the frozen RTL.
+targets. It was derived from the placed levels of the frozen RTL, with the
+figures below, and is fixed from then on. The floorplans take the
+partition's 61.128 x 99.360 um and the center region's width of 107.568 um
+as inputs, so that the partition abstract and the strip stay put whatever
+a synthesis run gives. The floorplan check fails when a level's placed
+utilization leaves its target by more than one point, and the locked
+limits hold the die area to 6,074 um2 for the partition and 63,161 um2
+for the top.
 
 .. list-table::
    :header-rows: 1

@@ -6,17 +6,24 @@
 set ::grid_x 0.432
 set ::grid_y 2.16
 
-# Utilizations of the partitions and of the center region
+# Outline frozen with the RTL
+# The partition and the center region keep the sizes derived in the
+# specification from the placed cell areas of the frozen RTL, so that the
+# partition abstract and the strip do not move with a synthesis run. The
+# floorplans report the utilization that a run's synthesized area gives
+# in them, and the floorplan check holds the placed figure to the targets.
+set ::partition_width 61.128
+set ::partition_height 99.360
+set ::center_width 107.568
 set ::partition_utilization 0.58
 set ::top_utilization 0.52
 
-# Growth from synthesis to placement
-# The targets hold for the placed design, so the outlines are sized for the
-# synthesized area (flops counted as scan flops) times the growth that
-# placement showed. Run place_04 placed 3,513.5 um2 in the partition from
-# 3,324.6 um2 (taps, port buffers, lockup latches, repair), and 4,601.7 um2
-# in the top from 3,484.8 um2, since repair there also sizes up the center
-# logic and buffers the wires to the partitions.
+# Growth from synthesis to placement, for the floorplans' reports
+# Run place_04 placed 3,513.5 um2 in the partition from 3,324.6 um2 of
+# synthesized area with flops counted as scan flops (taps, port buffers,
+# lockup latches, repair), and 4,601.7 um2 in the top from 3,484.8 um2,
+# since repair there also sizes up the center logic and buffers the wires
+# to the partitions.
 set ::partition_growth 1.057
 set ::top_growth 1.321
 
@@ -25,19 +32,6 @@ set ::south_margin 2.16
 set ::north_margin 1.08
 set ::end_margin 0.864
 set ::channel 2.16
-
-proc snap_up { value step { offset 0 } } {
-  return [expr { ceil(($value - $offset) / $step - 1e-9) * $step + $offset }]
-}
-
-# The partitions and the center region share the height h. Let A be the
-# sum of the eight partitions' and the center region's areas at their
-# utilizations. The die is A / h + 19.0 um wide (ends and eight channels)
-# and h + 3.24 um high (margins), and six times the second is 6 h + 19.4,
-# so 6 h^2 = A to within a few tenths of a micron and h = sqrt(A / 6).
-proc strip_height { partition_area center_area } {
-  return [snap_up [expr { sqrt((8 * $partition_area + $center_area) / 6.0) }] $::grid_y]
-}
 
 # Standard cell area of a block, with every DFFHQN counted as the SDFH that
 # the scan swap puts in its place

@@ -19,9 +19,9 @@ PARTITIONS = 8
 SRAMS = 4
 
 # Our own margins on those targets
-# Repair adds buffers after the floorplan is sized, so the placed figure may
-# lie a few points off the target in either direction.
-UTILIZATION_BAND = 0.05
+# The outline is frozen, so the placed figure may move only by what a
+# synthesis or placement run changes, one point either way.
+UTILIZATION_BAND = 0.01
 SOUTH_MARGIN_MIN_UM = 2.0
 SRAM_NORTH_UM = 15.0
 CHAIN_BALANCE = 0.10

@@ -7,10 +7,13 @@ import re
 import sys
 
 from checks_common import BANDS, CheckError, Report, ROOT, platform_dir
-from check_floorplan import (InputError, PARTITION_MASTER, SRAM_MASTER, UTILIZATION, UTILIZATION_BAND,
+from check_floorplan import (InputError, PARTITION_MASTER, SRAM_MASTER, UTILIZATION,
                              area, box_of, read_def, read_lefs, row_box)
 
 SLVT_LIMIT = 0.35
+# The strip is read after routing too, where the clock trees and repair
+# have added their cells, so it gets a wider band than the placed levels.
+STRIP_BAND = 0.05
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 
@@ -86,9 +89,9 @@ def main():
         target = (BANDS * band_core * UTILIZATION["brc_band"] + center * UTILIZATION["brc_top"]) / region
         report.line(f"partition {band_used:.1f} of {band_core:.1f} um2 ({band_used / band_core:.3f}), "
                     f"top {top_used:.1f} of {center:.1f} um2 ({top_used / center:.3f}) with its SRAMs")
-        report.item(abs(used / region - target) <= UTILIZATION_BAND,
+        report.item(abs(used / region - target) <= STRIP_BAND,
                     f"strip utilization {used / region:.3f}: {used:.1f} of {region:.1f} um2 "
-                    f"(target {target:.3f} by area, allowed {target - UTILIZATION_BAND:.3f} to {target + UTILIZATION_BAND:.3f})")
+                    f"(target {target:.3f} by area, allowed {target - STRIP_BAND:.3f} to {target + STRIP_BAND:.3f})")
     except (CheckError, InputError) as error:
         return report.cannot_run(name, error)
     return report.finish(name, f"SLVT {slvt / total:.1%} of cells, strip utilization {used / region:.3f}")

@@ -33,3 +33,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at RTL freeze: 61.128 x 99.360 um, the frozen cell area at 58%
+[[goal]]
+figure = "die_area_um2"
+max = 6074.0

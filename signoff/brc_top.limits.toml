@@ -74,3 +74,10 @@ output_ns = [0.0, 0.445]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8.0
+
+# outline at RTL freeze: eight partitions of 61.128 x 99.360 um at 58% and a
+# center region of 107.568 x 99.360 um at 52%, with 2.16 um channels and the
+# margins, give a 615.6 x 102.6 um strip (6:1)
+[[goal]]
+figure = "die_area_um2"
+max = 63161.0
