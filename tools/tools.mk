@@ -25,3 +25,8 @@ equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) "$(5)"
 # ({files}) with a top ({top}), and the router runs a Tcl script
 SIMULATOR = poppy sim -nospecify --threads $(THREADS) --seed 1 -f {files} --top {top}
 ROUTER = $(LAYPNR) -exit -no_init -threads $(THREADS)
+
+# Hold repair pads only the ends that miss its margin. Without the option
+# the router's repair also pads every end that meets hold narrowly
+# (RSZ-9495), which put 3,125 buffers into the top where no end missed.
+REPAIR_HOLD_OPTIONS := -hold_missed_only
