@@ -27,6 +27,16 @@ if { $routed } {
 set ::clock_tree_built 1
 source $::env(MODE_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Wider hold margin into the partitions
+# Flat timing reads the paths into a partition's inputs a few picoseconds
+# worse than the partition's timing view does. For this session only, the
+# hold uncertainty at the partitions' clock pins is raised, so that these
+# paths alone are repaired to a wider margin.
+if { [env_var_exists_and_non_empty REPAIR_PARTITION_HOLD_UNCERTAINTY] } {
+  set_clock_uncertainty -hold $::env(REPAIR_PARTITION_HOLD_UNCERTAINTY) \
+    [get_pins $::env(REPAIR_PARTITION_CLOCK_PINS)]
+}
 if { !$routed } {
   estimate_parasitics -placement
 }
@@ -93,7 +103,8 @@ if { [llength $kept_cells] } {
 if { $routed } {
   global_route -start_incremental
 }
-repair_timing {*}$::env(REPAIR_ARGS) -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
+repair_timing {*}$::env(REPAIR_ARGS) {*}[env_var_or_empty REPAIR_HOLD_OPTIONS] -hold_margin $::env(REPAIR_HOLD_MARGIN) \
+  -verbose
 
 # Input buffer sizes
 # Repair keeps the buffers that the flow put on the input ports, and a weak

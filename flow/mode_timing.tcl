@@ -36,5 +36,8 @@ foreach corner $::env(CORNERS) {
     >> $::env(REPORTS_DIR)/paths_$mode.txt
 }
 
-# The mode's constraints as one file, for the hand-off
-write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$mode.sdc
+# The mode's constraints resolved into one file
+# The hand-off's constraints are the sign-off's own files. This copy has the
+# helpers' values filled in (reference registers, drivers from the slow
+# library), for a tool that cannot source them.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${mode}_resolved.sdc

@@ -5,18 +5,22 @@
 # The tree is built on M4 and M5 from SLVT buffers in clusters up to the
 # fanout limit, behind a buffer on each clock port and with the clock gates
 # sized up. Registers that take an input port straight in, and the first
-# stages of the synchronizers, get clock taps one level up the tree. Timing
-# is repaired in our own hook after the tree, since the port budgets have to
-# be read again once the clock arrivals exist. The hold margin covers the few
-# picoseconds that flat timing of the strip reads worse than the partition
-# alone.
+# stages of the synchronizers, get clock taps one level up the tree. Setup
+# is repaired in our own hook after the tree, since the port budgets have
+# to be read again once the clock arrivals exist.
+#
+# Hold is repaired in the sign-off modes alone, so that no buffer goes on a
+# path that only the flow's constraints time (scan_en into every flop, both
+# clocks through every mux). Before detailed routing only misses beyond
+# 25 ps are repaired, as at the top, because the estimates read hold on the
+# short scan links worse than extraction does.
 BAND_CTS_SETTINGS := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl \
 	PRE_CTS_TCL=$(FLOW)/pre_cts.tcl CLOCK_PORT_BUFFER=BUFx12f_ASAP7_75t_SL CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL \
 	CTS_BUF_LIST="BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL" \
 	CTS_CLUSTER_SIZE=24 CTS_CLUSTER_DIAMETER=30 \
 	CLOCK_TAP_CELL=BUFx12f_ASAP7_75t_SL CLOCK_TAP_SKIP="scan_* rx_rst_n" \
 	SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(FLOW)/post_cts.tcl FLOW_SDC_FILE=$(abspath $(BAND_SDC)) \
-	HOLD_SLACK_MARGIN=10 STAGE_REPORT_TCL=$(FLOW)/stage_report.tcl
+	STAGE_REPORT_TCL=$(FLOW)/stage_report.tcl
 
 # Repair in the sign-off modes
 # Shift mode repairs hold first, and leaves the core inputs and the
@@ -27,7 +31,8 @@ BAND_CTS_SETTINGS := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl \
 # $(call band_mode_repair,STAGE,ODB,MODE,OPTIONS,HOLD_MARGIN,SETTINGS)
 band_mode_repair = $(call orfs,brc_band,$(1)) LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl \
 	REPAIR_ODB=$(2) REPAIR_ROUTED=$(if $(filter route,$(1)),1,0) MODE=$(3) \
-	MODE_SDC_FILE=$(abspath constraints/brc_band.$(3).sdc) REPAIR_ARGS="$(4)" REPAIR_HOLD_MARGIN=$(5) $(6) \
+	MODE_SDC_FILE=$(abspath constraints/brc_band.$(3).sdc) REPAIR_ARGS="$(4)" \
+	REPAIR_HOLD_OPTIONS="$(REPAIR_HOLD_OPTIONS)" REPAIR_HOLD_MARGIN=$(5) $(6) \
 	RUN_SCRIPT=$(FLOW)/mode_repair.tcl RUN_LOG_NAME_STEM=repair_$(3) run > /dev/null
 
 BAND_CORE_INPUTS := algn_* cfg_* lo_* core_rst_n
@@ -39,7 +44,7 @@ BAND_INPUT_SIZING := REPAIR_SIZE_INPUTS="$(BAND_CORE_INPUTS)" REPAIR_SIZE_HOLD_S
 # Global route
 # Setup repair removes no buffers here, since those may be hold cells of the
 # shift mode, which this stage does not see.
-BAND_GRT_SETTINGS := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl HOLD_SLACK_MARGIN=10 SKIP_BUFFER_REMOVAL=1 \
+BAND_GRT_SETTINGS := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl HOLD_SLACK_MARGIN=-25 SKIP_BUFFER_REMOVAL=1 \
 	POST_GLOBAL_ROUTE_TCL=$(FLOW)/stage_report.tcl
 
 # Final report
@@ -49,7 +54,7 @@ BAND_FINISH_SETTINGS := POST_FINAL_REPORT_TCL=$(FLOW)/final_report.tcl STAGE_REP
 # This file holds the settings of all these stages, so it is an input of the
 # first one.
 BAND_ROUTE_HOOKS := $(addprefix $(FLOW)/,route.mk wire_rc.tcl pre_cts.tcl post_cts.tcl clock_taps.tcl \
-	mode_repair.tcl stage_report.tcl)
+	mode_repair.tcl stage_report.tcl) tools/tools.mk
 $(eval $(call key,brc_band,cts,$(BAND)/keys/place.key $(BAND_ROUTE_HOOKS)))
 $(eval $(call key,brc_band,grt,$(BAND)/keys/cts.key))
 $(eval $(call key,brc_band,route,$(BAND)/keys/grt.key))
@@ -60,8 +65,8 @@ $(eval $(call key,brc_band,final,$(BAND)/keys/finish.key $(BAND_VIEWS_SDC) $(FLO
 $(BAND)/cts/4_cts.odb: $(BAND)/keys/cts.key $(BAND)/place/3_place.odb
 	$(call fresh,$(@D),$(BAND)/place/3_place.odb $(BAND)/place/3_place.sdc)
 	$(call orfs,brc_band,cts) $(BAND_CTS_SETTINGS) do-4_1_cts
-	$(call band_mode_repair,cts,4_1_cts.odb,shift,-hold,10,$(BAND_SHIFT_REPAIR))
-	$(call band_mode_repair,cts,4_1_cts.odb,func,-skip_buffer_removal,10)
+	$(call band_mode_repair,cts,4_1_cts.odb,shift,-hold,-25,$(BAND_SHIFT_REPAIR))
+	$(call band_mode_repair,cts,4_1_cts.odb,func,-skip_buffer_removal,-25)
 	$(call orfs,brc_band,cts) $(BAND_CTS_SETTINGS) do-4_cts
 
 $(BAND)/grt/5_1_grt.odb: $(BAND)/keys/grt.key $(BAND)/cts/4_cts.odb
@@ -101,6 +106,8 @@ $(BAND)/final/brc_band.lef: $(BAND)/keys/final.key $(BAND)/finish/6_final.gds
 			RUN_SCRIPT=$(FLOW)/mode_timing.tcl RUN_LOG_NAME_STEM=timing_$$mode run > /dev/null || exit 1; \
 	done
 	cat $(@D)/reports/timing_func.txt $(@D)/reports/timing_shift.txt
+	mkdir -p $(@D)/constraints
+	cp $(BAND_CONSTRAINTS) $(@D)/constraints/
 
 brc_band-cts: $(BAND)/cts/4_cts.odb
 brc_band-grt: $(BAND)/grt/5_1_grt.odb

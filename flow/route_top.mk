@@ -7,19 +7,20 @@
 # partitions' and SRAMs' clock pins off. The second builds spines of core_clk
 # and scan_clk to the partitions, hangs the SRAMs on the register trees,
 # moves the synchronizers' first stages onto early taps, balances the trees
-# in both modes and then repairs timing, once the port budgets can be read
+# in both modes and then repairs setup, once the port budgets can be read
 # from the built trees. The input registers get no early taps here, since
 # the configuration inputs pass logic on their way in and need their setup.
 # The leaves aim at 60 ps of slew at the slow corner, which keeps sign-off's
 # limit of 60 ps at the typical one. The builder aimed at 75 ps by itself,
 # and two flops read 61.5 ps at the typical corner.
 #
-# Hold is repaired once, on the extracted wires after detailed routing.
-# Before that only misses beyond 25 ps are repaired, because the estimates
-# of the tree and of global routing read hold on the short scan links
-# 20 to 40 ps worse than extraction does, and every stage that repaired to a
-# margin on them added buffers that the routed layout did not need (7,918
-# hold buffers against 5,165 with this setting).
+# Hold is repaired in the sign-off modes alone, and once to its margin, on
+# the extracted wires after detailed routing. Before that only misses beyond
+# 25 ps are repaired, because the estimates of the tree and of global
+# routing read hold on the short scan links 20 to 40 ps worse than
+# extraction does, and every stage that repaired to a margin on them added
+# buffers that the routed layout did not need (7,918 hold buffers against
+# 5,165 with this setting).
 TOP_CTS_SETTINGS := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl \
 	PRE_CTS_TCL=$(FLOW)/brc_top/clock_prepare.tcl CLOCK_PORT_BUFFER=BUFx12f_ASAP7_75t_SL \
 	CLOCK_GATE_CELL=ICGx4_ASAP7_75t_SL \
@@ -30,22 +31,25 @@ TOP_CTS_SETTINGS := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl \
 	HOLD_SLACK_MARGIN=-25 STAGE_REPORT_TCL=$(FLOW)/stage_report.tcl
 
 # Repair in the sign-off modes, as in the partition
-# After routing, shift mode repairs hold to 8 ps, because flat timing reads
-# the paths from the top's registers into the partitions' inputs a few
-# picoseconds worse than the partition's timing view does (-1.2 ps at the
-# fast corner with a margin of 2 ps).
+# After routing, the paths from the top's registers into the partitions'
+# inputs are repaired to 6 ps more than the rest, because flat timing reads
+# them a few picoseconds worse than the partition's timing view does
+# (-1.2 ps at the fast corner with a margin of 2 ps). The hold uncertainty
+# of 8 ps at the partitions' clock pins is raised to 14 ps for the repair.
 # $(call top_mode_repair,STAGE,ODB,MODE,OPTIONS,HOLD_MARGIN,SETTINGS)
 top_mode_repair = $(call orfs,brc_top,$(1)) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final \
 	LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl REPAIR_ODB=$(2) REPAIR_ROUTED=$(if $(filter route,$(1)),1,0) \
 	MODE=$(3) MODE_SDC_FILE=$(abspath constraints/brc_top.$(3).sdc) REPAIR_ARGS="$(4)" \
-	REPAIR_HOLD_MARGIN=$(5) $(6) RUN_SCRIPT=$(FLOW)/mode_repair.tcl RUN_LOG_NAME_STEM=repair_$(3) run > /dev/null
+	REPAIR_HOLD_OPTIONS="$(REPAIR_HOLD_OPTIONS)" REPAIR_HOLD_MARGIN=$(5) $(6) RUN_SCRIPT=$(FLOW)/mode_repair.tcl \
+	RUN_LOG_NAME_STEM=repair_$(3) run > /dev/null
 
-# Shift mode times every data input against scan_clk from 0 ps, which says
-# nothing of the functional budgets. Its repair pads the lanes and the
-# configuration data, which have room to spare, but leaves alone the three
-# control inputs whose logic already fills their functional budget.
+# Shift mode times every data input against scan_clk, which says nothing of
+# the functional budgets, so its repair leaves alone the three control
+# inputs whose logic already fills their functional budget.
 TOP_CONTROL_INPUTS := comp_ready cfg_in_valid cfg_out_ready
 TOP_SHIFT_REPAIR := REPAIR_KEEP_INPUTS="$(TOP_CONTROL_INPUTS)" REPAIR_KEEP_SYNCHRONIZERS=1
+TOP_PARTITION_MARGIN := REPAIR_PARTITION_CLOCK_PINS="u_band*/core_clk u_band*/rx_clk u_band*/scan_clk" \
+	REPAIR_PARTITION_HOLD_UNCERTAINTY=14
 
 # Global route
 # Setup repair removes no buffers here, since those may be hold cells of the
@@ -63,7 +67,7 @@ TOP_FINISH_SETTINGS := PRE_FINAL_REPORT_TCL=$(FLOW)/brc_top/supply_rc.tcl \
 # This file holds the settings of all these stages, so it is an input of the
 # first one.
 TOP_ROUTE_HOOKS := $(addprefix $(FLOW)/,route_top.mk wire_rc.tcl pre_cts.tcl clock_taps.tcl mode_repair.tcl \
-	stage_report.tcl)
+	stage_report.tcl) tools/tools.mk
 $(eval $(call key,brc_top,cts,$(TOP)/keys/place.key $(TOP_ROUTE_HOOKS)))
 $(eval $(call key,brc_top,grt,$(TOP)/keys/cts.key))
 $(eval $(call key,brc_top,route,$(TOP)/keys/grt.key))
@@ -83,8 +87,8 @@ $(TOP)/grt/5_1_grt.odb: $(TOP)/keys/grt.key $(TOP)/cts/4_cts.odb
 $(TOP)/route/5_route.odb: $(TOP)/keys/route.key $(TOP)/grt/5_1_grt.odb
 	$(call fresh,$(@D),$(TOP)/grt/5_1_grt.odb $(TOP)/grt/5_1_grt.sdc $(TOP)/grt/route.guide)
 	$(call orfs,brc_top,route) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final do-5_2_route
-	$(call top_mode_repair,route,5_2_route.odb,shift,-hold,8,$(TOP_SHIFT_REPAIR))
-	$(call top_mode_repair,route,5_2_route.odb,func,-skip_buffer_removal,4)
+	$(call top_mode_repair,route,5_2_route.odb,shift,-hold,2,$(TOP_SHIFT_REPAIR) $(TOP_PARTITION_MARGIN))
+	$(call top_mode_repair,route,5_2_route.odb,func,-skip_buffer_removal,4,$(TOP_PARTITION_MARGIN))
 	$(call orfs,brc_top,route) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP)/finish/6_final.gds: $(TOP)/keys/finish.key $(TOP)/route/5_route.odb
@@ -116,6 +120,8 @@ $(TOP)/final/brc_top.gds: $(TOP)/keys/final.key $(TOP)/finish/6_final.gds
 			RUN_LOG_NAME_STEM=timing_$$mode run > /dev/null || exit 1; \
 	done
 	cat $(@D)/reports/timing_func.txt $(@D)/reports/timing_shift.txt
+	mkdir -p $(@D)/constraints
+	cp $(TOP_CONSTRAINTS) $(@D)/constraints/
 	cp $(TOP)/finish/6_final.gds $@
 
 brc_top-cts: $(TOP)/cts/4_cts.odb

@@ -322,6 +322,31 @@ foreach iterm [[$block findInst $acq_mux] getITerms] {
 if { ![llength $scan_inputs] } {
   utl::error FLW 964 "No input of $acq_mux takes scan_clk."
 }
+
+# An AND-OR mux takes scan_clk on two inputs (its consensus term), which the
+# tree builder may hang on two leaves. Both move onto the first one's net,
+# so that one chain delays both, and a leaf buffer left without loads goes.
+set scan_net [[lindex $scan_inputs 0] getNet]
+foreach iterm [lrange $scan_inputs 1 end] {
+  set old_net [$iterm getNet]
+  if { $old_net eq $scan_net } {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $scan_net
+  set loads 0
+  foreach load [$old_net getITerms] {
+    incr loads [$load isInputSignal]
+  }
+  if { $loads == 0 && [llength [$old_net getBTerms]] == 0 } {
+    foreach load [$old_net getITerms] {
+      set driver [$load getInst]
+      puts "Removed clock buffer [$driver getName], left without loads"
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $old_net
+  }
+}
 set acq_scan_chain [delay_chain acq_scan_clk [[lindex $scan_inputs 0] getNet] $scan_inputs \
   [list apply { { pins } { lindex [arrivals $pins] 1 } } $acq_flops] $scan_goal]
 detailed_placement
@@ -332,14 +357,15 @@ foreach name $::built_clock_cells {
   set_dont_touch [get_nets -of_objects [get_pins $name/Y]]
 }
 
-# Timing repair behind the finished trees
+# Setup repair behind the finished trees
 # The port budgets count from the mean clock arrival at the flops, which
-# exists only now, so the constraints are read again before repair.
+# exists only now, so the constraints are read again before repair. Hold is
+# left to the repairs in the sign-off modes.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 source $::env(STAGE_REPORT_TCL)
