@@ -50,6 +50,7 @@ export MACRO_ROWS_HALO_Y = 0.27
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -17,7 +17,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-define_pdn_grid -name top -voltage_domains CORE
+# The M9 straps are the block's supply pins, where the chip's bumps land.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
@@ -98,7 +99,14 @@ add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $stack_cuts -max_row
 # SRAMs: M4 supply pins, crossed by M5 straps of their own
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $::env(SRAM_MASTER)
 # Each SRAM draws 4 mW through thin M4 pin stripes, so it gets M5 pairs at
-# three times the logic's density.
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch [expr { $strap_pitch / 3 }] -offset 0.48
+# three times the logic's density. The pairs keep 1.6 um clear of both
+# edges, because the gcells inside the pin edge carry the drops to the M4
+# pins as well as the M6 wires that cross the SRAM.
+set sram_pitch [expr { $strap_pitch / 3 }]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_pitch -offset 1.584 \
+  -number_of_straps 6
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch $stack_cuts -max_rows $stack_rows
+# Their stacks to M8 stand at three times the logic's density too, so each
+# is held to two rows of cuts, which leaves M6 room for the wires that cross
+# the SRAM.
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch $stack_cuts -max_rows 2
