@@ -81,8 +81,9 @@ and the check expects exactly that polarity. The expected lengths come
 from the stitching's chain report, and the script also checks that the
 reports account for every SDFH in the netlist. Lockup latches pass their
 bit in the low half of the cycle and add no shift cycle. The chains are
-stitched after the first global placement and keep their order through
-routing, so the routed netlists are compared with the same reports.
+stitched by location after the first global placement and again by clock
+leaf once the clock tree is built, so the placed netlists are compared with
+the first stitching's report and the routed netlists with the second.
 
 Control outputs after reset
 ---------------------------
@@ -244,8 +245,8 @@ levels, and ``CHECK_CLOCKS`` is ``propagated``.
      - ``brc_band_slow.spef``, ``brc_band_fast.spef``
      - ``brc_top_slow.spef``, ``brc_top_fast.spef``
    * - chain report
-     - ``build/brc_band/gplace/reports/scan_chains.txt``
-     - ``build/brc_top/gplace/reports/scan_chains.txt``
+     - ``build/brc_band/cts/reports/scan_chains.txt``
+     - ``build/brc_top/cts/reports/scan_chains.txt``
 
 Each input can also be set alone (``BAND_CHECK_NETLIST``,
 ``TOP_CHECK_DEF``, ``TOP_CHECK_SPEF_FAST`` and so on).

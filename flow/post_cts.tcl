@@ -7,6 +7,10 @@ source [file join [file dirname [info script]] clock_taps.tcl]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# Scan chains by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 estimate_parasitics -placement
 
 repair_timing_helper -setup

@@ -5,9 +5,10 @@
 # The tree is built on M4 and M5 from SLVT buffers in clusters up to the
 # fanout limit, behind a buffer on each clock port and with the clock gates
 # sized up. Registers that take an input port straight in, and the first
-# stages of the synchronizers, get clock taps one level up the tree. Setup
-# is repaired in our own hook after the tree, since the port budgets have
-# to be read again once the clock arrivals exist.
+# stages of the synchronizers, get clock taps one level up the tree. The
+# scan chains are then stitched again by clock leaf. Setup is repaired in
+# our own hook after the tree, since the port budgets have to be read again
+# once the clock arrivals exist.
 #
 # Hold is repaired in the sign-off modes alone, so that no buffer goes on a
 # path that only the flow's constraints time (scan_en into every flop, both
@@ -54,7 +55,7 @@ BAND_FINISH_SETTINGS := POST_FINAL_REPORT_TCL=$(FLOW)/final_report.tcl STAGE_REP
 # This file holds the settings of all these stages, so it is an input of the
 # first one.
 BAND_ROUTE_HOOKS := $(addprefix $(FLOW)/,route.mk wire_rc.tcl pre_cts.tcl post_cts.tcl clock_taps.tcl \
-	mode_repair.tcl stage_report.tcl) tools/tools.mk
+	scan_reorder.tcl scan_procs.tcl mode_repair.tcl stage_report.tcl) tools/tools.mk
 $(eval $(call key,brc_band,cts,$(BAND)/keys/place.key $(BAND_ROUTE_HOOKS)))
 $(eval $(call key,brc_band,grt,$(BAND)/keys/cts.key))
 $(eval $(call key,brc_band,route,$(BAND)/keys/grt.key))

@@ -7,9 +7,10 @@
 # partitions' and SRAMs' clock pins off. The second builds spines of core_clk
 # and scan_clk to the partitions, hangs the SRAMs on the register trees,
 # moves the synchronizers' first stages onto early taps, balances the trees
-# in both modes and then repairs setup, once the port budgets can be read
-# from the built trees. The input registers get no early taps here, since
-# the configuration inputs pass logic on their way in and need their setup.
+# in both modes, stitches the scan chains again by clock leaf and then
+# repairs setup, once the port budgets can be read from the built trees.
+# The input registers get no early taps here, since the configuration
+# inputs pass logic on their way in and need their setup.
 # The leaves aim at 60 ps of slew at the slow corner, which keeps sign-off's
 # limit of 60 ps at the typical one. The builder aimed at 75 ps by itself,
 # and two flops read 61.5 ps at the typical corner.
@@ -66,8 +67,8 @@ TOP_FINISH_SETTINGS := PRE_FINAL_REPORT_TCL=$(FLOW)/brc_top/supply_rc.tcl \
 # Keys
 # This file holds the settings of all these stages, so it is an input of the
 # first one.
-TOP_ROUTE_HOOKS := $(addprefix $(FLOW)/,route_top.mk wire_rc.tcl pre_cts.tcl clock_taps.tcl mode_repair.tcl \
-	stage_report.tcl) tools/tools.mk
+TOP_ROUTE_HOOKS := $(addprefix $(FLOW)/,route_top.mk wire_rc.tcl pre_cts.tcl clock_taps.tcl scan_reorder.tcl \
+	scan_procs.tcl mode_repair.tcl stage_report.tcl) tools/tools.mk
 $(eval $(call key,brc_top,cts,$(TOP)/keys/place.key $(TOP_ROUTE_HOOKS)))
 $(eval $(call key,brc_top,grt,$(TOP)/keys/cts.key))
 $(eval $(call key,brc_top,route,$(TOP)/keys/grt.key))

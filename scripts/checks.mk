@@ -12,7 +12,10 @@ CHECK_TOOLS = SIMULATOR='$(SIMULATOR)' ROUTER='$(ROUTER)'
 
 # Inputs
 # A placed level has no clock tree, so the timing and Gray spread checks
-# take ideal clocks there. The clock check always propagates.
+# take ideal clocks there. The clock check always propagates. The chains are
+# stitched by location after global placement and again by clock leaf once
+# the tree is built, so each stage compares with the report of the
+# stitching that it holds.
 ifeq ($(CHECK_STAGE),placed)
 BAND_CHECK_NETLIST ?= $(CHECK_PLACED)/brc_band.v
 TOP_CHECK_NETLIST ?= $(CHECK_PLACED)/brc_top.v
@@ -23,6 +26,8 @@ BAND_CHECK_SPEF_FAST ?= $(CHECK_PLACED)/brc_band.spef
 TOP_CHECK_SPEF_SLOW ?= $(CHECK_PLACED)/brc_top.spef
 TOP_CHECK_SPEF_FAST ?= $(CHECK_PLACED)/brc_top.spef
 CHECK_CLOCKS ?= ideal
+BAND_CHAINS ?= $(BAND)/gplace/reports/scan_chains.txt
+TOP_CHAINS ?= $(TOP)/gplace/reports/scan_chains.txt
 else ifeq ($(CHECK_STAGE),routed)
 BAND_CHECK_NETLIST ?= $(BAND)/final/brc_band.v
 TOP_CHECK_NETLIST ?= $(TOP)/final/brc_top.v
@@ -33,14 +38,11 @@ BAND_CHECK_SPEF_FAST ?= $(BAND)/final/brc_band_fast.spef
 TOP_CHECK_SPEF_SLOW ?= $(TOP)/final/brc_top_slow.spef
 TOP_CHECK_SPEF_FAST ?= $(TOP)/final/brc_top_fast.spef
 CHECK_CLOCKS ?= propagated
+BAND_CHAINS ?= $(BAND)/cts/reports/scan_chains.txt
+TOP_CHAINS ?= $(TOP)/cts/reports/scan_chains.txt
 else
 $(error CHECK_STAGE is placed or routed, not '$(CHECK_STAGE)')
 endif
-
-# The chains are stitched after the first global placement and kept from
-# there on, so both stages compare with the stitching's reports.
-BAND_CHAINS ?= $(BAND)/gplace/reports/scan_chains.txt
-TOP_CHAINS ?= $(TOP)/gplace/reports/scan_chains.txt
 
 FLAT_INPUTS = --top-netlist $(TOP_CHECK_NETLIST) --band-netlist $(BAND_CHECK_NETLIST) \
 	--top-spef slow=$(TOP_CHECK_SPEF_SLOW) --top-spef fast=$(TOP_CHECK_SPEF_FAST) \

@@ -357,6 +357,12 @@ foreach name $::built_clock_cells {
   set_dont_touch [get_nets -of_objects [get_pins $name/Y]]
 }
 
+# Scan chains by clock leaf, on the balanced trees
+# The lockup latches are made anew, so the register lists are read again.
+source [file join [file dirname [info script]] .. scan_reorder.tcl]
+set core_flops [flop_clock_pins core_clk]
+set acq_flops [flop_clock_pins acq_clk]
+
 # Setup repair behind the finished trees
 # The port budgets count from the mean clock arrival at the flops, which
 # exists only now, so the constraints are read again before repair. Hold is
