@@ -1,5 +1,6 @@
 # Band partition: loads and design rules
 
+# chip context: output loads
 # Outputs drive one of the top's channel repeaters (0.5 fF) over a stub of about
 # 10 um of M4.
 set_load 3 [all_outputs]

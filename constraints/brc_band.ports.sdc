@@ -15,6 +15,7 @@ set core_inputs [get_ports {core_rst_n algn_go algn_hunt lo_phase[*] lo_valid
 set core_outputs [get_ports {algn_ready smp_data[*] smp_marker tone_phase[*]
   tone_valid tone_commit cfg_rdata[*] cfg_rvalid stat_error}]
 
+# chip context: core budgets
 # core interface
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max $boundary_budget $core_inputs
@@ -22,6 +23,7 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max $boundary_budget $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
+# chip context: lane budgets
 # lane interface
 # The lanes keep the top's 710 ps against the clock pin. The top adds a port
 # buffer on each lane bit and one buffer on rx_clk, and we allow 20 ps of

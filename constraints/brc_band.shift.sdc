@@ -27,6 +27,7 @@ source [file join $here brc_band.environment.sdc]
 source [file join $here brc_band.context.sdc]
 source /opt/signoff/sdc.tcl
 
+# chip context: shift budgets
 # ports
 # Every register is on scan_clk, so every data port is timed against it, with
 # 4 ns of the 10 ns cycle outside on each side.

@@ -1,5 +1,6 @@
 # Top: loads and design rules
 
+# chip context: output loads
 # Outputs drive an input stage of the memory controller or the host interface
 # (0.5 fF) over about 20 um of wire.
 set_load 5 [all_outputs]
