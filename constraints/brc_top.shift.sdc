@@ -55,18 +55,12 @@ source /opt/signoff/sdc.tcl
 # latch launches scan_out on the falling edge, 300 um from the port, which
 # leaves the half cycle minus this budget for the way out.
 set shift_budget 3000
-set held_inputs [get_ports {band*_lane_data[*] band*_lane_valid comp_ready
-  cfg_in_data[*] cfg_in_valid cfg_out_ready}]
-set shift_inputs [concat $held_inputs [get_ports scan_in[*]]]
+set shift_inputs [get_ports {band*_lane_data[*] band*_lane_valid comp_ready
+  cfg_in_data[*] cfg_in_valid cfg_out_ready scan_in[*]}]
 set shift_outputs [get_ports {comp_data[*] comp_valid cfg_in_ready
   cfg_out_data[*] cfg_out_valid scan_out[*]}]
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max $shift_budget $shift_inputs
-set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-# The tester holds the functional inputs while it shifts and changes them
-# only between patterns, so they keep the 3 ns on the hold side too. With
-# 0 ps, as for scan_in, hold repair padded every lane and configuration
-# input for a shift that never samples them (about 1,000 buffers).
-set_input_delay {*}$outside -min $shift_budget $held_inputs
+set_input_delay {*}$outside -min 0 $shift_inputs
 set_output_delay {*}$outside -max $shift_budget $shift_outputs
 set_output_delay {*}$outside -min 0 $shift_outputs

@@ -11,6 +11,12 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPAIR_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+# The platform bars the weak cells, the delay cells among them. Hold repair
+# may use the delay cells, which give a padded input its delay in one cell
+# where buffers take three or four.
+if { [env_var_exists_and_non_empty REPAIR_HOLD_CELLS] } {
+  unset_dont_use [get_lib_cells $::env(REPAIR_HOLD_CELLS)]
+}
 set routed [env_var_equals REPAIR_ROUTED 1]
 
 # Extraction, read for each corner

@@ -33,8 +33,11 @@ BAND_CTS_SETTINGS := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl \
 band_mode_repair = $(call orfs,brc_band,$(1)) LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl \
 	REPAIR_ODB=$(2) REPAIR_ROUTED=$(if $(filter route,$(1)),1,0) MODE=$(3) \
 	MODE_SDC_FILE=$(abspath constraints/brc_band.$(3).sdc) REPAIR_ARGS="$(4)" \
-	REPAIR_HOLD_OPTIONS="$(REPAIR_HOLD_OPTIONS)" REPAIR_HOLD_MARGIN=$(5) $(6) \
+	REPAIR_HOLD_OPTIONS="$(REPAIR_HOLD_OPTIONS)" REPAIR_HOLD_CELLS="$(REPAIR_HOLD_CELLS)" REPAIR_HOLD_MARGIN=$(5) $(6) \
 	RUN_SCRIPT=$(FLOW)/mode_repair.tcl RUN_LOG_NAME_STEM=repair_$(3) run > /dev/null
+
+# Delay cells for hold repair, which the platform's list of weak cells bars
+REPAIR_HOLD_CELLS := */HB*xp67_ASAP7_75t_*
 
 BAND_CORE_INPUTS := algn_* cfg_* lo_* core_rst_n
 BAND_SHIFT_REPAIR := REPAIR_KEEP_INPUTS="$(BAND_CORE_INPUTS)" REPAIR_KEEP_SYNCHRONIZERS=1

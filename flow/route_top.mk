@@ -41,8 +41,8 @@ TOP_CTS_SETTINGS := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl \
 top_mode_repair = $(call orfs,brc_top,$(1)) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final \
 	LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl REPAIR_ODB=$(2) REPAIR_ROUTED=$(if $(filter route,$(1)),1,0) \
 	MODE=$(3) MODE_SDC_FILE=$(abspath constraints/brc_top.$(3).sdc) REPAIR_ARGS="$(4)" \
-	REPAIR_HOLD_OPTIONS="$(REPAIR_HOLD_OPTIONS)" REPAIR_HOLD_MARGIN=$(5) $(6) RUN_SCRIPT=$(FLOW)/mode_repair.tcl \
-	RUN_LOG_NAME_STEM=repair_$(3) run > /dev/null
+	REPAIR_HOLD_OPTIONS="$(REPAIR_HOLD_OPTIONS)" REPAIR_HOLD_CELLS="$(REPAIR_HOLD_CELLS)" REPAIR_HOLD_MARGIN=$(5) $(6) \
+	RUN_SCRIPT=$(FLOW)/mode_repair.tcl RUN_LOG_NAME_STEM=repair_$(3) run > /dev/null
 
 # Shift mode times every data input against scan_clk, which says nothing of
 # the functional budgets, so its repair leaves alone the three control
