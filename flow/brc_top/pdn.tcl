@@ -106,7 +106,4 @@ set sram_pitch [expr { $strap_pitch / 3 }]
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_pitch -offset 1.584 \
   -number_of_straps 6
 add_pdn_connect -grid srams -layers {M4 M5}
-# Their stacks to M8 stand at three times the logic's density too, so each
-# is held to two rows of cuts, which leaves M6 room for the wires that cross
-# the SRAM.
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch $stack_cuts -max_rows 2
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch $stack_cuts -max_rows $stack_rows
