@@ -61,10 +61,30 @@ proc port_net { block name } {
 }
 
 # Lockup latch on the clock of the flop before it, placed on that flop
+# Once the tree is built, a leaf may already drive as many sinks as the
+# constraints' fanout limit allows (24). The latch then takes its clock from
+# the net above that leaf's buffer, one buffer earlier, which a lockup
+# latch's half cycle of margin easily absorbs.
+set ::leaf_fanout_limit 24
+
 proc add_lockup { block master name flop input { output "" } } {
   set latch [odb::dbInst_create $block $master $name]
   [$latch findITerm D] connect $input
-  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  set clock_net [[$flop findITerm CLK] getNet]
+  set loads 0
+  set driver ""
+  foreach iterm [$clock_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    } elseif { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $loads >= $::leaf_fanout_limit && $driver ne "" \
+    && [regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]] } {
+    set clock_net [[$driver findITerm A] getNet]
+  }
+  [$latch findITerm CLK] connect $clock_net
   lassign [$flop getLocation] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
