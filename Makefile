@@ -3,6 +3,7 @@
 #   make                  both levels routed, with their hand-off views
 #   make ci               the landing checks (see CI below)
 #   make signoff          both levels to GDS, the sign-off command and our own checks
+#                         (SIGNOFF_FLAGS=--release applies the release bars)
 #   make pictures         pictures of both placed levels
 #   make figures          the routed top for the documents
 #   make LEVEL-STAGE      one stage and those before it (brc_band-place, brc_top-floorplan)
@@ -232,8 +233,8 @@ signoff: $(BAND)/final/brc_band.lef $(TOP)/final/brc_top.gds
 	python3 scripts/bump_sources.py $(TOP)/final/brc_top.def --out $(BUILD)/brc_top.bumps.toml
 	cmp $(BUILD)/brc_top.bumps.toml signoff/brc_top.bumps.toml
 	status=0; \
-	$(SIGNOFF) run signoff/brc_band.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/brc_top.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/brc_band.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/brc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks-routed || status=1; \
 	exit $$status
 .PHONY: signoff
