@@ -61,10 +61,18 @@ and the end margins are 0.864 um.
      - south
      - M5
      - under ``u_band<i>``, each right below the partition pin that it drives (51 a band)
-   * - ``scan_*``, ``cfg_in_*``, ``cfg_out_*``, ``core_clk``, ``core_rst_n``, ``acq_clk``, ``acq_rst_n``, ``comp_valid``, ``comp_ready``, ``comp_data``
+   * - ``comp_data[127:0]``
      - north
      - M5
-     - over the center region, in this order from west to east (349 pins)
+     - over the west SRAM pair's channel, bit 0 westmost
+   * - ``scan_*``, ``cfg_in_*``, ``cfg_out_*``, ``core_clk``, ``core_rst_n``, ``acq_clk``, ``acq_rst_n``, ``comp_valid``, ``comp_ready``
+     - north
+     - M5
+     - between the two halves of ``comp_data``, in this order from west to east
+   * - ``comp_data[255:128]``
+     - north
+     - M5
+     - over the east SRAM pair's channel (349 north pins in all)
    * - ``VDD``, ``VSS``
      - top face
      - M9
@@ -88,7 +96,7 @@ relation between them. ``scan_clk`` runs only in scan shift.
 Insertion and skew below are the project's clock check on the routed
 netlists and parasitics, which takes the latest rising arrival at the slow
 corner at every register, latch and SRAM clock pin of all nine pieces
-(top_route_04, Project checks). The rx clock figures are the worst band's.
+(top_route_05, Project checks). The rx clock figures are the worst band's.
 
 .. list-table::
    :header-rows: 1
@@ -102,25 +110,25 @@ corner at every register, latch and SRAM clock pin of all nine pieces
    * - ``core_clk``, 1.125 GHz
      - north, center region
      - spine along the strip with one tap at each partition's ``core_clk`` pin, planned at 320 ps for the spine and 230 ps in a partition
-     - 595 / 462.2
-     - 100 / 94.8
+     - 595 / 448.9
+     - 100 / 98.1
    * - ``band<i>_rx_clk``, 562.5 MHz
      - south, among lane i's pins
      - one top buffer, then the partition's tree
-     - 350 / 218.1
-     - 80 / 43.8
+     - 350 / 218.5
+     - 80 / 42.8
    * - ``acq_clk``, 1.25 GHz
      - north, center region
      - north center only, held between about 150 and 230 ps
-     - 350 / 147.5 to 218.8
-     - 80 / 71.4
+     - 350 / 142.8 to 208.7
+     - 80 / 65.9
    * - ``scan_clk``, 100 MHz
      - north, center region
      - spine to each partition's ``scan_clk`` pin
      - no limit
      - no limit
 
-The earliest ``acq_clk`` sink (147.5 ps) is a synchronizer's first stage on
+The earliest ``acq_clk`` sink (142.8 ps) is a synchronizer's first stage on
 its early tap. The composite outputs count from the ``acq_clk`` pin, which
 is why that tree is held short.
 
@@ -290,10 +298,9 @@ block.
    * - feed points
      - 225 for VDD (three straps under each pad) and 150 for VSS (two straps under each pad)
 
-Note that the block's LEF shows the supply as short M8 pins at the west and
-east edges and as the ends of the M1 and M2 rails. It draws the M9 straps
-as obstruction, so the bump places must be taken from this plan or from the
-M9 straps in the DEF.
+The block's LEF gives every M9 strap as a supply pin, so the bumps can be
+placed on the LEF's pins. It also shows short M8 pins at the west and east
+edges and the ends of the M1 and M2 rails, which the chip leaves alone.
 
 Power is that of each level's workload test, which runs the stated
 throughput, at the typical corner. The top counts each partition with the
@@ -470,9 +477,10 @@ What must not change
   lie. The top's M5 straps keep 1 um clear of each partition's lane pins,
   which leaves room for the lane wires that rise on M5 from the south
   ports.
-* Each via stack from M5 to M8 is held to four rows of cuts, so that it
-  blocks few M6 tracks. M6 ended global routing with 17 tracks of overflow
-  and detailed routing with no violation (top_route_04), so there is little
+* Each via stack from M5 to M8 is held to four rows of cuts (two over the
+  SRAMs), so that it blocks few M6 tracks. M6 ends global routing with no
+  overflow only once its reserve for pin access is cut to a tenth, and
+  detailed routing with no violation (top_route_05), so there is little
   M6 room to give away.
 
 Hand-off views
@@ -514,7 +522,7 @@ netlists or SPEF files below.
    * - ``brc_top/final/brc_top.lef``
      - top
      -
-     - abstract for the chip, with 757 signal pins on M5, supply pins on M1, M2 and M8 (see Power) and M1 to M9 obstructed
+     - abstract for the chip, with 757 signal pins on M5, supply pins on the M9 straps (see Power) and M1 to M9 obstructed
      - nothing
    * - ``brc_band/final/brc_band_slow.lib``, ``brc_band_fast.lib``
      - partition
@@ -598,5 +606,5 @@ are marked as estimates wherever they appear above:
 * The top's sign-off slack on every path that ends or starts at a
   partition pin, which comes from the partition's Liberty abstract. Flat
   timing on both routed netlists and their parasitics does not rest on the
-  abstract (worst setup +3.5 ps and worst hold +2.5 ps over both modes at
-  both corners, top_route_04).
+  abstract (worst setup +10.3 ps and worst hold +2.0 ps over both modes at
+  both corners, top_route_05).

@@ -330,6 +330,14 @@ has eight scan chains with a lockup latch at each chain's end. The top's
 chain ``j`` runs through its own segment ``j`` and then through chain ``j``
 of ``u_band0`` to ``u_band7`` in that order.
 
+The chains are stitched by location after the first global placement, and
+again by clock leaf once the clock tree is built. Inside each domain of a
+chain the leaves follow from the latest arrival to the earliest, so that a
+link between two leaves never launches before it captures, and a leaf's
+flops follow a short path. Hold on the scan links then needs no buffer
+beyond the few that the chains' first flops and a clock domain change
+take.
+
 Floorplan
 ---------
 
@@ -344,10 +352,13 @@ north-south drops in the center region and channels.
 
 In the center region the four SRAMs (8.36 x 28 um, pins on the west edge at
 R0) stand near the north edge as two facing pairs, MY and R0, with the FIFO
-write and read logic in the channel of each pair. The skid stage and output
-registers sit between the SRAMs and the composite ports, the inverse DFT
-and synthesis filter below them, and the fusion and alignment control at
-mid-height between the two input sides.
+write and read logic in the channel of each pair. Each pair holds half of
+the composite word (SRAM ``k`` holds bits 64k to 64k + 63), and that half
+leaves through north pins right over the pair's channel, so that its skid
+stage and output registers sit between the SRAM pins and the ports. The
+test, configuration and clock pins stand between the two halves. The
+inverse DFT and synthesis filter sit below the SRAMs, and the fusion and
+alignment control at mid-height between the two input sides.
 
 Die size
 --------
@@ -383,17 +394,22 @@ A partition needs 3,514.0 / 0.58 = 6,058.6 um2, and the center region
 partitions and the center region take 6 h\ :sup:`2` of the strip to
 within a few tenths of a micron, so h = sqrt((8 x 6,058.6 + 10,608.5) / 6)
 = 99.2 um, rounded up to 99.36 um (46 rows of 2.16 um). The widths are
-then 61.128 um and 107.568 um, on the strip's 0.432 um grid. Eight
+then 61.128 um, which is 0.216 um more than a multiple of 0.432 um so that
+a mirrored copy keeps its M5 pins on the top's tracks, and 107.568 um, on
+the strip's 0.432 um grid. Eight
 channels of 2.16 um, two end margins of 0.864 um, a south margin of
 2.16 um for the lane port buffers and a north margin of 1.08 um give a die
 of 615.6 x 102.6 um (63,160.6 um2), a ratio of 6.0 to 1. The channels
 stay well under the 12 um limit.
 
 The clock trees, hold repair and the routing repair add cells after
-placement. The routed partition holds 3,771.3 um2 (62.1% of its core) and
-the routed center region 6,407.8 um2 (59.9%), most of the growth in the top
-being hold buffers on the scan chains and repeaters on the long wires to
-the partitions. The routed figures are recorded in the runs record.
+placement. The routed partition holds 3,622.9 um2 (59.6% of its core) and
+the routed center region 5,823.1 um2 (54.5%), within three points of their
+placed figures. Hold is repaired in the two sign-off modes, and only where
+an end misses its margin. The one exception is the stock repair at global
+routing, which runs on the flow's constraints and mends only misses beyond
+25 ps. The hold buffers that remain are recorded in the runs record. The routed figures are recorded in the runs
+record (route_05, top_route_05).
 
 Power grid
 ----------
@@ -405,11 +421,16 @@ M9 carry supply only, so both hold 2 um straps (the widest that the layers
 allow) at a 6 um pitch, since at 0.4 ohm a square most of the top's drop is
 lateral in these two layers. Each via stack from M5 to M8 has four rows of
 cuts, because it blocks the M6 tracks that it covers. The SRAMs get M5
-pairs at three times the logic's density over their M4 pin stripes. The top
-is fed from bumps on M9, whose positions the integration notes give. The
+pairs at three times the logic's density over their M4 pin stripes, kept
+1.6 um clear of the SRAM's edges and with stacks of two rows, since M6 is
+the only layer on which wires cross an SRAM. The M9 straps are the block's
+supply pins, and the top is fed from bumps on them, whose positions the
+integration notes give. The
 static IR-drop limit of 3% is shared as 1.0% in a partition and 2.0% in the
-top, since the drops of the two levels add. The SRAMs are taken at 4 mW
-each.
+top, since the drops of the two levels add. Sign-off counts each SRAM
+with its typical Liberty's power at the workload plus 4 mW, which is more
+than the 4 mW that the limit names, so the top's power and drop are
+pessimistic estimates.
 
 RTL freeze
 ----------
