@@ -307,6 +307,45 @@ holds 64 words. A word that finds it full is dropped and counted in
 overwritten. ``comp_data`` and ``comp_valid`` hold while ``comp_valid`` is 1
 and ``comp_ready`` is 0.
 
+Loss of alignment
+-----------------
+
+The top leaves the aligned state on a realign packet and when a band's
+ready flag falls while it is waiting or aligned, which is how a lane reset
+acts. A core reset ends it as well, but also clears the FIFO, as the
+Resets section says. A lane reset ends the aligned state 6 to 8 core cycles
+after its pin falls: up to one rx cycle until the rx side raises its clear
+request, two synchronizer stages, the read side's state register, the
+band's ready register, the top's input register and the aligned register.
+
+FIFO writes stop in the cycle in which the aligned state ends, so at most 8
+words are written after a lane reset pin falls. The words fare as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - words
+     - outcome
+   * - written before the aligned state ends
+     - Whole words of the stream, in order and without a gap. Each one is the
+       word that the stream would have had without the loss. The first
+       sample that a lane reset spoils would reach the FIFO input more than
+       50 core cycles after the writes stop, so it is never written.
+   * - still in the bands' delay lines, the inverse DFT or the synthesis filter
+     - Discarded, and not counted in ``OVERFLOW_COUNT``.
+   * - already in the FIFO
+     - Kept and delivered on ``comp_data`` as usual.
+   * - written after the top aligns again
+     - The stream of the new held marker from its sample index 0. The
+       synthesis filter starts again from zero inputs, as at the first
+       alignment, so every stream is a prefix of the stream that the
+       reference model computes from its marker.
+
+While the top is not aligned, ``STATUS`` bit 8 reads 0 and the ready flag of
+a band whose lane is in reset reads 0 in bits 23:16, and that band's own
+``STATUS`` shows CLEAR. No sticky bit is set by the loss itself.
+
 Configuration packets
 ---------------------
 
@@ -518,8 +557,6 @@ These settle cases that the sections above leave open.
      - The bit stays set and ``OVERFLOW_COUNT`` restarts at 1.
    * - marker flags compared
      - From sample 0 on, while aligned.
-   * - loss of alignment
-     - FIFO writes stop in the cycle in which the top leaves the aligned state. Words still in the pipeline are dropped and not counted as overflow.
    * - go and hunt at a band in the same cycle
      - Hunt wins. Go outside HOLD is ignored, and hunt is ignored in CLEAR, DRAIN and SEARCH.
    * - buffer empty at a read in RUN
@@ -528,6 +565,8 @@ These settle cases that the sections above leave open.
      - The last non-marker word that the read side took out. It survives CLEAR and is cleared only by a core reset, so after a lane reset whose first word is a marker the slot holds a word from before the reset.
    * - a window cut short by a hunt or a reset
      - Gives no ``tone_valid``. A band's ``smp_data`` and ``smp_marker`` are 0 in cycles without a sample.
+   * - a window whose ``lo_valid`` does not reach a band
+     - Its samples are rotated by the last coefficient that the band formed. A core reset sets that coefficient to zero, so until the first ``lo_valid`` after the reset every sample leaves as 0, with its marker flag. A ``lo_valid`` that arrives after a core reset and before the next stream forms a coefficient but puts out no sample.
    * - composite word in the output register at a core reset
      - Stays until it is taken. The skid stage and the read in flight are discarded.
    * - reset pin falls

@@ -289,7 +289,13 @@ class Result:
 
 
 def run(lanes, start_word, count, schedule, taps=2, coefficients=None):
-    """Run all bands from the marker at start_word for count samples (a multiple of 16)."""
+    """Run all bands from the marker at start_word for count samples (a multiple of 16).
+
+    This is the stream of one alignment. The synthesis history starts at zero,
+    as after every alignment, so a stream that a loss of alignment ends is a
+    prefix of this result, and the stream after the next alignment is the
+    result from its own held marker.
+    """
     if count % WINDOW:
         raise ValueError("sample count must be whole windows")
     if coefficients is None:

@@ -85,6 +85,12 @@ class Case:
         self.commit_marker = None
         self.notes = []
 
+        # Optional limits: start markers with expectations, samples compared
+        # from each partition start, and a longer expectation from marker 0
+        self.most_starts = None
+        self.most_samples = None
+        self.first_samples = None
+
     def band_signals(self, tone_words, lo_phase, tone_amplitude=700.0, other_tones=(350.0, 250.0, 150.0), noise=15.0,
                      marker_phases=None):
         """Reference tone, other tones and noise in every band, all under the LO phase times the harmonic."""
@@ -128,7 +134,8 @@ class Case:
 
     def markers_for_expectation(self):
         limit = 2 * self.words // 3
-        return (limit - self.first_marker) // self.period + 1
+        starts = (limit - self.first_marker) // self.period + 1
+        return starts if self.most_starts is None else min(starts, self.most_starts)
 
     def whole_windows(self, start_marker):
         """Samples in whole windows that the lane files hold after a start at start_marker."""
@@ -145,8 +152,15 @@ class Case:
 
 
 # Cases
+# The top's sustained workload compares every word of its throughput window,
+# stream words 256 to 8447, so marker 0 has an expectation of 8,560 samples.
+# The other starts keep the short comparisons of the restart and reset tests,
+# and 24 start markers leave room for a lane reset of every band.
 def workload_case():
-    case = Case("workload", words=1600, period=64, first_marker=40, partition_band=3, seed=11)
+    case = Case("workload", words=4320, period=64, first_marker=40, partition_band=3, seed=11)
+    case.most_starts = 24
+    case.most_samples = 2736
+    case.first_samples = case.whole_windows(0)
     tones = case.tone_words()
     lo_phase = lo_jitter(case.rng, 2 * case.words, sigma=0.0004)
     signals, tone_phases = case.band_signals(tones, lo_phase)
@@ -259,6 +273,9 @@ def write_case(case, directory, taps):
 
     starts = case.markers_for_expectation()
     long_count = case.whole_windows(PARTITION_STARTS - 1)
+    if case.most_samples is not None:
+        long_count = min(long_count, case.most_samples)
+    first_count = long_count if case.first_samples is None else case.first_samples
     short_count = min(SHORT_EXPECTATION, case.whole_windows(starts - 1))
     coefficients = gen_tables.synth_coefficients(taps)
 
@@ -267,7 +284,7 @@ def write_case(case, directory, taps):
     info = [case.words, case.period, case.first_marker, starts, long_count,
             NO_MARKER if case.commit_marker is None else case.commit_marker,
             len(init_packets), len(mid_packets), taps, long_count // WINDOW, short_count,
-            case.partition_band, 0, 0, 0, 0]
+            case.partition_band, first_count, 0, 0, 0]
     write_hex(directory / "info.hex", info, 8)
     for band, lane in enumerate(case.lanes):
         write_hex(directory / f"lane{band}.hex", lane, 12)
@@ -278,15 +295,19 @@ def write_case(case, directory, taps):
     peak = 0
     for marker in range(starts):
         count = long_count if marker < PARTITION_STARTS else short_count
+        if marker == 0:
+            count = max(count, first_count)
         start_word = case.first_marker + marker * case.period
         result = brc_model.run(case.lanes, start_word, count, case.schedule(marker), taps, coefficients)
         write_hex(directory / f"comp{marker}.hex", result.composite, 64)
         peak = max(peak, composite_peak(result.composite))
         if marker < PARTITION_STARTS:
             band = case.partition_band
-            write_hex(directory / f"tone_{marker}.hex", result.tone[band], 6)
-            write_hex(directory / f"lo_{marker}.hex", result.lo, 6)
-            write_hex(directory / f"smp_{marker}.hex", [brc_model.pack_corrected(s) for s in result.corrected[band]], 6)
+            windows = long_count // WINDOW
+            write_hex(directory / f"tone_{marker}.hex", result.tone[band][:windows], 6)
+            write_hex(directory / f"lo_{marker}.hex", result.lo[:windows], 6)
+            write_hex(directory / f"smp_{marker}.hex",
+                      [brc_model.pack_corrected(s) for s in result.corrected[band][:long_count]], 6)
         if marker == 0:
             report_correction(case, result)
     return info, peak
@@ -335,7 +356,7 @@ def main():
         for note in case.notes:
             print(f"  {name}: {note}")
         size = sum(path.stat().st_size for path in (args.out / name).glob("*.hex"))
-        print(f"{name}: N_w {info[0]}, P {info[1]}, M0 {info[2]}, K {info[3]}, N_e {info[4]}, N_e2 {info[10]}, "
+        print(f"{name}: N_w {info[0]}, P {info[1]}, M0 {info[2]}, K {info[3]}, N_e {info[4]}, N_e0 {info[12]}, N_e2 {info[10]}, "
               f"peak |composite| {peak}, {size} bytes, {time.monotonic() - started:.1f} s")
         if name == "fullscale" and peak <= 1 << 14:
             sys.exit(f"gen_cases: fullscale peaks at {peak}, not above 2**14")

@@ -485,11 +485,13 @@ module brc_band_tb;
   // one before may still be leaving the pipeline when the next one starts.
   // In every other cycle smp_data, smp_marker and tone_valid must be 0. The
   // stop is the last cycle in which the sample register may hold a sample of
-  // the stream. A lane reset stops it within LANE_STOP cycles, through the
-  // clear handshake, and STOP_SLACK leaves the hunt's exact cycle open.
+  // the stream. A hunt at the pin in cycle h leaves the last sample in the
+  // sample register at h+1, one cycle of STOP_SLACK. A lane reset stops it
+  // within LANE_STOP cycles of the pin: up to one rx cycle until the clear
+  // request, two synchronizer stages and the read side's state register.
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
-  localparam int LANE_STOP = 16;
-  localparam int STOP_SLACK = 2;
+  localparam int LANE_STOP = 5;
+  localparam int STOP_SLACK = 1;
   longint stream_go [2] = '{NEVER, NEVER};
   longint stream_stop [2] = '{NEVER, NEVER};
 
@@ -566,9 +568,13 @@ module brc_band_tb;
     return stepped(window) ? value + LO_STEP : value;
   endfunction
 
+  // Without any LO phase since a core reset the coefficient is zero, and
+  // every sample leaves as zero
   function automatic logic [23:0] sample_expected(int sample);
     int window;
     window = sample / WINDOW;
+    if (lo_withheld)
+      return 24'h0;
     if (model_expectations || stepped(window))
       return rotate(sample, window);
     return sample_mem[start_marker * MAX_SAMPLES + sample];
@@ -671,12 +677,15 @@ module brc_band_tb;
     end
   end
 
-  // The top's side of the loop: lo_phase exactly LO_AFTER_TONE cycles after tone_valid
+  // The top's side of the loop: lo_phase exactly LO_AFTER_TONE cycles after
+  // tone_valid, unless the test withholds it
+  bit lo_withheld = 1'b0;
+
   initial begin : lo_driver
     wait (setup_done);
     forever begin
       @(negedge core_clk);
-      if (lo_due == core_cycle + 1) begin
+      if (lo_due == core_cycle + 1 && !lo_withheld) begin
         lo_valid = 1'b1;
         lo_phase = lo_value;
       end else begin
@@ -809,7 +818,10 @@ module brc_band_tb;
 
   task automatic hunt();
     int last_count;
-    last_count = int'(core_cycle + 1 - go_cycle) - SAMPLE_REGISTER - STOP_SLACK + 1;
+    // The samples of the window that the hunt cuts short keep the previous
+    // window's coefficient, which the case files do not hold, so only whole
+    // windows stay checked.
+    last_count = (int'(core_cycle + 1 - go_cycle) - SAMPLE_REGISTER - STOP_SLACK + 1) / WINDOW * WINDOW;
     if (checking && check_samples > last_count)
       check_samples = last_count;
     required_windows = check_samples / WINDOW;
@@ -817,12 +829,15 @@ module brc_band_tb;
     stop_stream(core_cycle + 1);
     @(negedge core_clk);
     algn_hunt = 1'b0;
-    repeat (8) begin
+    // Input register, state register and ready output register, so the pin
+    // is low three cycles after algn_hunt
+    repeat (2) begin
       if (algn_ready === 1'b0)
         return;
       @(negedge core_clk);
     end
-    report_error("algn_ready did not fall within 8 cycles of algn_hunt");
+    if (algn_ready !== 1'b0)
+      report_error("algn_ready did not fall within 3 cycles of algn_hunt");
   endtask
 
   task automatic wait_checked(int samples, string what);
@@ -1197,6 +1212,48 @@ module brc_band_tb;
     if (tones_checked < samples / WINDOW - 1)
       report_error($sformatf("only %0d tone phases checked with the reset settings", tones_checked));
     expect_settings(0, 8'h08, "active settings without a commit");
+    reset_meets_loop();
+  endtask
+
+  // A core reset between a window's tone_valid and its lo_valid. The top's
+  // lo_valid still comes and forms a coefficient, but the reset has emptied
+  // the delay line, so smp_data stays 0 with the lane stopped. The band then
+  // aligns again and the top sends no LO phase at all: the coefficient is
+  // still the zero of the reset, and every sample leaves as zero with its
+  // marker flag.
+  task automatic reset_meets_loop();
+    longint started;
+    bit lo_after_reset;
+    started = core_cycle;
+    while (!(lo_due > core_cycle + 3)) begin
+      @(negedge core_clk);
+      if (core_cycle - started > 4 * WINDOW)
+        bench_fail("no tone_valid before the reset in the loop");
+    end
+    checking = 1'b0;
+    lane_running = 1'b0;
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    lo_after_reset = 1'b0;
+    repeat (2 * SAMPLE_OUT) begin
+      @(negedge core_clk);
+      if (lo_valid)
+        lo_after_reset = 1'b1;
+    end
+    if (!lo_after_reset)
+      report_error("no lo_valid reached the band after the reset in the loop");
+
+    core_rst_n = 1'b0;
+    wait_cycles(16);
+    core_rst_n = 1'b1;
+    wait_clear_done();
+    lo_withheld = 1'b1;
+    lane_next = 0;
+    lane_running = 1'b1;
+    go(4 * WINDOW, 0, "no LO phase after a core reset");
+    wait_checked(4 * WINDOW, "no LO phase after a core reset");
+    lo_withheld = 1'b0;
   endtask
 
   // Constant samples for the window lane: full-scale corners and axes,

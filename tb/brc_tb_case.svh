@@ -1,7 +1,7 @@
 // Case files from the reference model, lane words and the common bench plumbing
 
 localparam int BANDS = 8;
-localparam int MAX_LANE_WORDS = 4096;
+localparam int MAX_LANE_WORDS = 4608;
 localparam int MAX_CFG_WORDS = 256;
 localparam logic [47:0] MARKER_WORD = 48'h800800800800;
 localparam real SAMPLE_LEAD_NS = 0.010;
@@ -33,6 +33,7 @@ int synth_taps;
 int window_count;
 int short_count;
 int partition_band;
+int first_count;
 
 logic [47:0] lane_mem [BANDS * MAX_LANE_WORDS];
 logic [31:0] cfg_init [MAX_CFG_WORDS];
@@ -122,6 +123,7 @@ task automatic load_case();
   window_count = case_info[9];
   short_count = case_info[10];
   partition_band = case_info[11];
+  first_count = case_info[12];
 
   if (lane_count < 1 || lane_count > MAX_LANE_WORDS)
     bench_fail($sformatf("%s: %0d lane words do not fit the bench", case_name, lane_count));
@@ -130,6 +132,9 @@ task automatic load_case();
                          case_name, marker_period, first_marker));
   if (init_count < 1 || init_count > MAX_CFG_WORDS || mid_count > MAX_CFG_WORDS)
     bench_fail($sformatf("%s: %0d and %0d configuration words", case_name, init_count, mid_count));
+  if (first_count < long_count)
+    bench_fail($sformatf("%s: %0d words expected from marker 0, fewer than the %0d of the other starts",
+                         case_name, first_count, long_count));
   if (partition_band >= BANDS)
     bench_fail($sformatf("%s: partition band %0d", case_name, partition_band));
 

@@ -8,7 +8,11 @@ module brc_top_tb;
   localparam int MAX_WINDOWS = 256;
   localparam int WINDOW = 16;
   localparam int DELAY_DEPTH = 16;
-  localparam int MAX_TAIL = 160;
+  // Old-stream words after a lane reset pin: at most 8 written until the top
+  // leaves the aligned state (Interface, Loss of alignment), and with
+  // comp_ready high up to 5 more in the FIFO's pointer synchronizer and read
+  // pipeline
+  localparam int MAX_TAIL = 13;
   localparam int MAX_GAP = 400;
   localparam int CFG_TIMEOUT = 2000;
 
@@ -235,7 +239,7 @@ module brc_top_tb;
     base = 0;
     for (int marker = 0; marker < start_markers; marker++) begin
       expected_base[marker] = base;
-      expected_length[marker] = marker < 4 ? long_count : short_count;
+      expected_length[marker] = marker == 0 ? first_count : (marker < 4 ? long_count : short_count);
       if (base + expected_length[marker] > MAX_EXPECTED)
         bench_fail($sformatf("%s: expectations exceed %0d words", case_name, MAX_EXPECTED));
       path = $sformatf("%s/comp%0d.hex", case_dir, marker);
@@ -301,9 +305,8 @@ module brc_top_tb;
   bit zero_slot = 1'b0;
   bit gap_allowed = 1'b0;
   int gap_words = -1;
-  int tail_from = -1;
-  int tail_words = 0;
-  int tail_differ = 0;
+  longint lane_reset_mark = -1;
+  int tail_most = 0;
   longint delivered_total = 0;
   bit hold_check = 1'b0;
   bit composites_unchecked = 1'b0;
@@ -317,6 +320,17 @@ module brc_top_tb;
     return -1;
   endfunction
 
+  // Words of the old stream that arrive after a lane reset pin fell: those
+  // written in the cycles until the top leaves the aligned state, and those
+  // still in the FIFO. Each of them is compared like any other.
+  task automatic note_tail(int words);
+    $display("lane reset: %0d words of the old stream followed the reset pin, all compared", words);
+    if (words > tail_most)
+      tail_most = words;
+    if (words > MAX_TAIL)
+      report_error($sformatf("%0d words of the old stream followed a lane reset, at most %0d expected", words, MAX_TAIL));
+  endtask
+
   task automatic begin_stream(logic [MAX_STARTS-1:0] starts);
     stream_on = 1'b1;
     stream_candidates = starts;
@@ -325,12 +339,9 @@ module brc_top_tb;
     stream_checked = 1;
     restart_expected = 1'b0;
     gap_allowed = 1'b0;
-    if (tail_words > 0)
-      $display("lane reset: %0d words of the old stream left unchecked, %0d of them differ from the expectation",
-               tail_words, tail_differ);
-    tail_from = -1;
-    tail_words = 0;
-    tail_differ = 0;
+    if (lane_reset_mark >= 0)
+      note_tail(int'(delivered_total - 1 - lane_reset_mark));
+    lane_reset_mark = -1;
     streams_started++;
     stream_started_cycle = core_cycle;
   endtask
@@ -405,6 +416,11 @@ module brc_top_tb;
   longint window_lane [2];
   longint occupancy_low = 0;
   longint occupancy_high = 0;
+  int start_fill [BANDS];
+
+  localparam int START_FILL_LOW = 11;
+  localparam int START_FILL_HIGH = 19;
+  localparam int FIFO_PEAK = 40;
 
   function automatic longint occupancy_estimate();
     return 2 * lane_words_sent[0] - delivered_total;
@@ -457,19 +473,6 @@ module brc_top_tb;
     end
     if (gap_allowed)
       resume_after_gap(word);
-    if (tail_from >= 0 && stream_position >= tail_from) begin
-      tail_words++;
-      for (int marker = 0; marker < start_markers; marker++)
-        if (stream_candidates[marker] && stream_position < expected_length[marker] &&
-            word != expected_mem[expected_base[marker] + stream_position]) begin
-          tail_differ++;
-          break;
-        end
-      stream_position++;
-      if (tail_words > MAX_TAIL)
-        report_error($sformatf("%0d words still follow a lane reset", tail_words));
-      return;
-    end
     if (zero_slot && stream_position <= synth_taps) begin
       if (stream_position < 2 && word != '0)
         report_error($sformatf("composite word %0d after a held marker with a zero slot is %064h", stream_position, word));
@@ -794,14 +797,17 @@ module brc_top_tb;
     void'($value$plusargs("window=%d", window_words));
     bring_up(-1);
 
-    // Start fill. Every band has at least the 8 words of the 16-cycle wait
-    // after the last ready flag, and 2 more of the round trip of algn_go.
+    // Start fill, as the read side sees it: 11 to 19 words for lane skews up
+    // to 8 rx cycles (Interface, Further rules). Reads and writes then run at
+    // the same rate, so the fill holds 64 cycles later.
     wait_cycles(64);
     for (int band = 0; band < BANDS; band++) begin
       read_register(band, 8'h11, value);
+      start_fill[band] = value;
       $display("band %0d OCCUPANCY %0d after the start", band, value);
-      if (value < 9 || value > 23)
-        report_error($sformatf("band %0d OCCUPANCY %0d after the start, expected 9 to 23", band, value));
+      if (value < START_FILL_LOW || value > START_FILL_HIGH)
+        report_error($sformatf("band %0d OCCUPANCY %0d after the start, expected %0d to %0d",
+                               band, value, START_FILL_LOW, START_FILL_HIGH));
     end
 
     wait_checked(window_start_word + 16, 4000, "workload start");
@@ -816,10 +822,13 @@ module brc_top_tb;
     repeat (333) @(negedge rx_clk[0]);
     drift_ps = 0;
 
+    // The drift went 3 rx cycles each way and back, so every fill returns
+    // to its start value within the word that the synchronizer may lag.
     for (int band = 0; band < BANDS; band++) begin
       read_register(band, 8'h11, value);
-      if (value < 2 || value > 30)
-        report_error($sformatf("band %0d OCCUPANCY %0d after the drift", band, value));
+      $display("band %0d OCCUPANCY %0d after the drift", band, value);
+      if (int'(value) < start_fill[band] - 1 || int'(value) > start_fill[band] + 1)
+        report_error($sformatf("band %0d OCCUPANCY %0d after the drift, %0d at the start", band, value, start_fill[band]));
     end
 
     while (!window_done) begin
@@ -827,6 +836,10 @@ module brc_top_tb;
       if (core_cycle > 4 * window_words + 20000)
         bench_fail("throughput window never closed");
     end
+    $display("compared %0d of the %0d composite words up to the end of the window", stream_checked, stream_position);
+    if (stream_checked < window_start_word + window_words)
+      report_error($sformatf("only %0d of the %0d composite words up to the end of the window were compared",
+                             stream_checked, window_start_word + window_words));
     cycles = window_cycles[1] - window_cycles[0];
     corrected = 2 * (window_lane[1] - window_lane[0]);
     delivered_rate = 8.0 * (window_delivered[1] - window_delivered[0]) / cycles;
@@ -834,11 +847,22 @@ module brc_top_tb;
     $display("window of %0d core cycles: %0d words delivered, FIFO occupancy estimate from %0d to %0d",
              cycles, window_delivered[1] - window_delivered[0], occupancy_low, occupancy_high);
     $display("FIGURE samples_per_cycle %.3f", samples_per_cycle);
-    if (samples_per_cycle < 7.99 || samples_per_cycle > 8.01)
-      report_error($sformatf("samples per cycle %.3f", samples_per_cycle));
-    if (delivered_rate < 8.0 - 640.0 / cycles || delivered_rate > 8.0 + 640.0 / cycles)
-      report_error($sformatf("delivered %.3f samples per cycle, beyond what the FIFO can absorb", delivered_rate));
-    if (occupancy_high - occupancy_low > 90)
+    // Each band takes one sample a core cycle, as two a cycle of the rx
+    // clock locked to half the core clock (Specification, Data flow). The
+    // window's ends fall anywhere within a lane word, so 2 samples either way.
+    if (corrected < cycles - 2 || corrected > cycles + 2)
+      report_error($sformatf("%0d samples a band in %0d cycles, %.3f samples per cycle", corrected, cycles, samples_per_cycle));
+
+    // The window's words are written in exactly as many core cycles, so
+    // their delivery can differ only by the change in FIFO fill, whose peak
+    // is under 40 words (Specification, Output FIFO depth).
+    if (cycles < window_words - FIFO_PEAK || cycles > window_words + FIFO_PEAK)
+      report_error($sformatf("%0d words delivered in %0d cycles, more than the FIFO can absorb (delivered %.3f samples per cycle)",
+                             window_words, cycles, delivered_rate));
+
+    // Words in flight move with the FIFO fill and with the 3 rx cycles of
+    // drift, which are 6 samples, and the lane count steps by 2 samples.
+    if (occupancy_high - occupancy_low > FIFO_PEAK + 6 + 2)
       report_error($sformatf("occupancy estimate spread %0d words", occupancy_high - occupancy_low));
     ready_mode = READY_HIGH;
     check_status(5'b0, "workload end");
@@ -939,16 +963,12 @@ module brc_top_tb;
     check_status(5'b0, "restart sweep end");
   endtask
 
-  // A lane reset loses the words in that band's buffer, so the old stream's
-  // words made from them are not compared.
+  // A lane reset ends the stream. The band's buffer is lost, but the words
+  // written before the top leaves the aligned state are whole words of the
+  // old stream, so the monitor compares them up to the new stream's start.
   task automatic reset_lane(int band, int hold_rx_cycles);
-    int held_word;
-    if (stream_on) begin
-      held_word = marker_word_index(stream_marker);
-      tail_from = 2 * (lane_index[band] - 40 - held_word);
-      if (tail_from < stream_position)
-        tail_from = stream_position;
-    end
+    if (stream_on)
+      lane_reset_mark = delivered_total;
     restart_expected = 1'b1;
     rx_rst_n[band] = 1'b0;
     wait_cycles(2 * hold_rx_cycles);
@@ -956,23 +976,28 @@ module brc_top_tb;
   endtask
 
   task automatic run_align_lane_reset();
+    int reset_order [BANDS] = '{0, 7, 3, 4, 1, 6, 2, 5};
+    bit [BANDS-1:0] bands_reset;
     int offset;
     int hold;
     int band;
     int least;
     int next_marker;
     longint issued;
-    least = 5;
+    least = BANDS;
     void'($value$plusargs("restarts=%d", least));
     drift_ps = 1;
     bring_up(-1);
     for (int restart = 0; restart < 64; restart++) begin
       wait_checked(32, 4000, "lane reset sweep");
-      band = (restart % 2 == 0) ? 0 : BANDS - 1;
+
+      // Every band in turn, the end bands first
+      band = reset_order[restart % BANDS];
 
       // The released lane must not start on a marker, whose slot would then
-      // hold a word from before the reset, so releases stay clear of it.
-      offset = 1 + (restart * (marker_period - 14) / least) % (marker_period - 14);
+      // hold a word from before the reset. The clear handshake drops about 20
+      // words after the release, so releases stay 24 words clear of a marker.
+      offset = 1 + (restart * (marker_period - 24) / BANDS) % (marker_period - 24);
       hold = restart < 4 ? 4 : 1;
       wait_lane_offset(band, (offset - hold + marker_period) % marker_period, 4 * marker_period);
       next_marker = (lane_index[band] - first_marker) / marker_period + 1;
@@ -982,10 +1007,14 @@ module brc_top_tb;
       reset_lane(band, hold);
       wait_stream(streams_started, 8 * marker_period + 400, $sformatf("lane reset %0d", restart));
       note_restart(restart, issued, offset);
+      bands_reset[band] = 1'b1;
     end
     wait_checked(64, 4000, "last lane reset");
     $display("FIGURE lane_restarts %0d", restarts_done);
     $display("FIGURE lane_restart_to_output_cycles %0d", restart_latency_most);
+    $display("lane resets in bands %08b, at most %0d words of the old stream after a reset pin", bands_reset, tail_most);
+    if (bands_reset != '1)
+      report_error($sformatf("lane resets reached bands %08b only", bands_reset));
     if (restarts_done < least)
       report_error($sformatf("only %0d lane resets fitted the case's %0d start markers, %0d needed",
                              restarts_done, start_markers, least));
@@ -1299,6 +1328,7 @@ module brc_top_tb;
   // Each reset alone in mid-traffic
   task automatic run_resets();
     int previous;
+    logic [31:0] status;
     logic [31:0] values [16];
     bring_up(-1);
     wait_checked(96, 4000, "before the core reset");
@@ -1314,10 +1344,24 @@ module brc_top_tb;
     check_status(5'b0, "after the acquisition reset");
     expect_register(TARGET_TOP, 8'h11, 32'h0, "OVERFLOW_COUNT after the acquisition reset");
 
-    // Lane reset of one band, its settings read as soon as it ends
-    wait_lane_offset(2, marker_period / 4, 4 * marker_period);
+    // Lane reset of one band. While it is held the top is not aligned, band
+    // 2 shows CLEAR with its ready flag down, and the loss sets no sticky
+    // bit. The settings are read as soon as it ends.
+    wait_lane_offset(2, 4, 4 * marker_period);
     previous = streams_started;
-    reset_lane(2, 6);
+    lane_reset_mark = delivered_total;
+    restart_expected = 1'b1;
+    rx_rst_n[2] = 1'b0;
+    wait_cycles(12);
+    read_register(TARGET_TOP, 8'h10, status);
+    if (status[4:0] !== 5'b0 || status[STATUS_ALIGNED] !== 1'b0 || status[16 + 2] !== 1'b0)
+      report_error($sformatf("top STATUS %08h with the lane of band 2 in reset, expected not aligned, band 2 not ready and no sticky bit",
+                             status));
+    read_register(2, 8'h10, status);
+    if (status[1:0] !== 2'b00 || status[10:8] !== 3'b100)
+      report_error($sformatf("band 2 STATUS %08h with its lane in reset, expected CLEAR and no sticky bit", status));
+    expect_register(TARGET_TOP, 8'h11, 32'h0, "OVERFLOW_COUNT with the lane of band 2 in reset");
+    rx_rst_n[2] = 1'b1;
     cfg_read(2, 8'h08, 5, values);
     for (int address = 0; address < 5; address++)
       if (values[address] !== band_shadow[2][address])
@@ -1529,7 +1573,7 @@ module brc_top_tb;
     repeat (96) @(negedge acq_clk);
     ready_mode = READY_HIGH;
     $display("ready following valid: %0d words in 96 acquisition cycles", delivered_total - delivered);
-    if (delivered_total - delivered < 48)
+    if (delivered_total - delivered < 2 * 96 / 3 - 2)
       report_error($sformatf("only %0d words in 96 cycles with comp_ready following comp_valid",
                              delivered_total - delivered));
     for (int marker = 0; marker < 4 && marker < start_markers; marker++) begin
@@ -1571,10 +1615,13 @@ module brc_top_tb;
     read_register(TARGET_TOP, 8'h11, count);
     if (count !== gap_words)
       report_error($sformatf("OVERFLOW_COUNT %0d, %0d words missing from the output", count, gap_words));
-    if (gap_words < 0)
-      report_error("no word was dropped with ready low for 240 cycles");
-    else if (gap_words < 64)
-      report_error($sformatf("only %0d words dropped with ready low for 240 cycles", gap_words));
+    // Ready is low for 242 acquisition cycles, in which the core side
+    // writes 0.9 words a cycle (Specification, Output FIFO depth). The FIFO,
+    // skid stage and output register hold 67 of them, and up to 10 more were
+    // already on their way out when ready fell.
+    if (gap_words < 242 * 9 / 10 - 67 - 2 || gap_words > 242 * 9 / 10 - 67 + 10)
+      report_error($sformatf("%0d words dropped with ready low for 242 cycles, expected %0d to %0d", gap_words,
+                             242 * 9 / 10 - 67 - 2, 242 * 9 / 10 - 67 + 10));
     read_register(TARGET_TOP, 8'h10, value);
     if (value[STATUS_FIFO_OVERFLOW] !== 1'b1)
       report_error($sformatf("STATUS %08h after the overflow", value));
