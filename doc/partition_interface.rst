@@ -111,6 +111,13 @@ cycles: partition output 1, top input 1, fusion 4, top output 1, partition
 input 1, harmonic multiply and add 2, correction register 1. It is bounded
 at 13.
 
+A window whose ``lo_valid`` does not reach the band has its samples rotated
+by the last coefficient that the band formed. A core reset sets that
+coefficient to zero, so until the first ``lo_valid`` after the reset every
+sample leaves as 0, with its marker flag. A ``lo_valid`` that arrives after
+a core reset and before the next stream forms a coefficient but puts out
+no sample.
+
 The band applies a commit at the first marker slot that its read side
 produces while ``cfg_commit`` is 1, and not again until it has seen
 ``cfg_commit`` at 0. The top drops ``cfg_commit`` when ``tone_commit``
