@@ -45,9 +45,12 @@ top_mode_repair = $(call orfs,brc_top,$(1)) PARTITION_VIEWS=$(STAGE_ROOT)/brc_ba
 	RUN_SCRIPT=$(FLOW)/mode_repair.tcl RUN_LOG_NAME_STEM=repair_$(3) run > /dev/null
 
 # Shift mode times every data input against scan_clk, which says nothing of
-# the functional budgets, so its repair leaves alone the three control
-# inputs whose logic already fills their functional budget.
-TOP_CONTROL_INPUTS := comp_ready cfg_in_valid cfg_out_ready
+# the functional budgets, so its repair leaves alone the two configuration
+# control inputs whose logic already fills their functional budget.
+# comp_ready, which once did too, has over 100 ps of setup to spare since
+# the composite pins stand over the SRAM pairs, and needs its hold padded
+# while shifting (-14.4 ps at FF without).
+TOP_CONTROL_INPUTS := cfg_in_valid cfg_out_ready
 TOP_SHIFT_REPAIR := REPAIR_KEEP_INPUTS="$(TOP_CONTROL_INPUTS)" REPAIR_KEEP_SYNCHRONIZERS=1
 TOP_PARTITION_MARGIN := REPAIR_PARTITION_CLOCK_PINS="u_band*/core_clk u_band*/rx_clk u_band*/scan_clk" \
 	REPAIR_PARTITION_HOLD_UNCERTAINTY=14

@@ -40,6 +40,15 @@ proc add_buffer { name master x y input_net } {
   return $output_net
 }
 
+proc net_of_driver_inst { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 965 "Net [$net getName] has no driver."
+}
+
 proc net_of_driver { driver } {
   lassign $driver inst_name pin
   set block [ord::get_db_block]
@@ -298,6 +307,37 @@ set acq_chain [delay_chain acq_clk $acq_root [loads_except $acq_root {}] \
 # inverter stands between the flops. The taps come after the functional
 # balance, whose window they are meant to leave.
 source [file join [file dirname [info script]] .. clock_taps.tcl]
+
+# How early a tap lands depends on the depth of the tree above it, and the
+# acq_clk tree is short. Taps of acq_clk flops that run ahead of that
+# clock's latest sink by more than 70 ps get a delay chain in front, which
+# keeps the clock's skew under its limit of 80 ps. A goal of 60 ps left the
+# Gray pointers into these synchronizers 1.1 ps short of hold while
+# shifting, at the fast corner.
+set acq_sinks [concat [flop_clock_pins acq_clk] [get_pins u_out_fifo.*/rclk]]
+set acq_latest [lindex [arrivals $acq_sinks] 2]
+set acq_taps [dict create]
+foreach pin [flop_clock_pins acq_clk] {
+  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+  if { [string match tapped_clock_* [$net getName]] } {
+    set tap [net_of_driver_inst $net]
+    dict lappend acq_taps [[$tap findITerm A] getNet] [$tap findITerm A]
+  }
+}
+set acq_tap_chains 0
+dict for { source loads } $acq_taps {
+  set loads [lsort -unique $loads]
+  set tapped {}
+  foreach load $loads {
+    foreach iterm [[[[$load getInst] findITerm Y] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend tapped [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  incr acq_tap_chains [delay_chain acq_tap_[$source getId] $source $loads \
+    [list apply { { pins } { lindex [arrivals $pins] 0 } } $tapped] [expr { $acq_latest - 70.0 }]]
+}
 detailed_placement
 
 # scan_clk: the partitions' flops and the top's acq_clk flops wait for the
