@@ -47,9 +47,9 @@ top_mode_repair = $(call orfs,brc_top,$(1)) PARTITION_VIEWS=$(STAGE_ROOT)/brc_ba
 # Shift mode times every data input against scan_clk, which says nothing of
 # the functional budgets, so its repair leaves alone the two configuration
 # control inputs whose logic already fills their functional budget.
-# comp_ready, which once did too, has over 100 ps of setup to spare since
-# the composite pins stand over the SRAM pairs, and needs its hold padded
-# while shifting (-14.4 ps at FF without).
+# comp_ready, which once did too, had over 100 ps of setup to spare once
+# the composite pins stood over the SRAM pairs, and needs its hold padded
+# while shifting (-14.4 ps at FF without), which leaves it about 2 ps.
 TOP_CONTROL_INPUTS := cfg_in_valid cfg_out_ready
 TOP_SHIFT_REPAIR := REPAIR_KEEP_INPUTS="$(TOP_CONTROL_INPUTS)" REPAIR_KEEP_SYNCHRONIZERS=1
 TOP_PARTITION_MARGIN := REPAIR_PARTITION_CLOCK_PINS="u_band*/core_clk u_band*/rx_clk u_band*/scan_clk" \
