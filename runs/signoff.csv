@@ -15,23 +15,23 @@ brc_band,setup_slack_ns,0.004052
 brc_band,synth_cells,19418
 brc_band,timed_endpoints,20050
 brc_band,wire_length_um,85212.7
-brc_top,bench_align_restarts,7
+brc_top,bench_align_restarts,10
 brc_top,bench_exact_windows,724
 brc_top,bench_lane_restart_to_output_cycles,241
-brc_top,bench_lane_restarts,6
+brc_top,bench_lane_restarts,9
 brc_top,bench_marker_to_output_cycles,92
-brc_top,bench_restart_to_output_cycles,219
+brc_top,bench_restart_to_output_cycles,234
 brc_top,bench_samples_per_cycle,8
-brc_top,cell_area_um2,5233.97
+brc_top,cell_area_um2,4653.79
 brc_top,core_area_um2,62495.7
 brc_top,die_area_um2,63160.6
 brc_top,excepted_endpoints,306
 brc_top,exceptions,25
-brc_top,hold_slack_ns,0.005627
+brc_top,hold_slack_ns,0.001233
 brc_top,max_delays_ns,1.80889
 brc_top,period_ns,0.888888
-brc_top,power_mw,140.491
-brc_top,setup_slack_ns,0.008784
+brc_top,power_mw,138.705
+brc_top,setup_slack_ns,0.005008
 brc_top,synth_cells,21986
 brc_top,timed_endpoints,21205
-brc_top,wire_length_um,319450
+brc_top,wire_length_um,290364
