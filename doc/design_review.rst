@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part
 in it and had only the requirements and the plan. Each finding below comes
 with the case that fails, the fix now in the specification, and the test or
 run that covers it. Rows R17 to R20 come from a second review of the same
-plan. A run named in the last column is one of the testbench runs listed
+plan. Rows R21 to R24 come from a review of the layout closure, which
+changed the top's pin plan, power grid, hold repair and scan chains. A run
+named in the last column is one of the testbench runs listed
 in the design descriptions (``designs/brc_top.json`` and
 ``designs/brc_band.json``).
 
@@ -118,3 +120,23 @@ in the design descriptions (``designs/brc_top.json`` and
      - After a one-cycle ``acq_rst_n`` pulse the read side restarts at zero while the write side still holds 20, so stale words leave as valid and new ones are dropped. The elastic buffers have the same fault after a short core reset.
      - A clear handshake on every two-clock buffer. Each side holds its pointer at zero until the other side has acknowledged, through a synchronizer, that its own pointer is cleared.
      - top bench run ``resets`` with one-cycle reset pulses, and partition bench runs ``core_reset`` (one-cycle core resets) and ``entries`` (lane resets down to a 300 ps pulse)
+   * - R21
+     - serious
+     - The shift mode gave the top's functional inputs 3 ns on the hold side, as if a tester held them. At the chip these inputs come from the PHYs, the memory controller and the host, which shift as well, and the sign-off's shift budget allows no more than 0 ps (an early run failed on 425 inputs).
+     - Back to 0 ps. The hold padding of those inputs stays, and is most of the top's hold buffers.
+     - the early sign-off run of the top in CI, and the top's sign-off ``sdc`` check (signoff_03)
+   * - R22
+     - serious
+     - The SRAM grid's stacks to M8 with two rows of cuts raised the drop through the stacks over an SRAM from about 0.16 to 0.47 ohm, which puts the top's worst VSS drop near 16 mV against 14 mV.
+     - Four rows again, with the pairs still 1.6 um clear of the SRAM's edges.
+     - the top's sign-off ``ir`` check (signoff_03)
+   * - R23
+     - minor
+     - The specification said that hold is repaired in the sign-off modes only, while the stock repair at global routing, on the flow's constraints, added 182 of the top's hold buffers.
+     - The specification names that exception.
+     - none, a wording fault
+   * - R24
+     - minor
+     - The integration notes gave the old north pin order and said that the block's LEF draws its M9 straps as obstruction only.
+     - Both follow the layout now.
+     - the hand-off views in ``build/brc_top/final``
