@@ -254,9 +254,10 @@ Each input can also be set alone (``BAND_CHECK_NETLIST``,
 Routed results
 --------------
 
-These figures come from ``make checks-routed`` on the routed build that
-was signed off (commit 5003d08, runs top_route_04 and signoff_02). Every
-check ran to its verdict and passed. The whole target took 1 min 30 s.
+These figures come from ``make checks-routed`` in the release run
+signoff_03, on the routed build of commit 3e1112d (runs route_05 and
+top_route_05). Every check ran to its verdict and passed. The whole target
+took about 3 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -279,31 +280,31 @@ check ran to its verdict and passed. The whole target took 1 min 30 s.
      - none
      - PASS
    * - SLVT share
-     - 11.6% (27,410 of 236,438 cells)
+     - 12.0% (25,690 of 213,670 cells)
      - 35%
      - PASS
    * - strip utilization
-     - 0.617 (partition core 0.621, center region 0.599)
+     - 0.588 (partition core 0.597, center region 0.545)
      - 0.519 to 0.619
      - PASS
    * - Gray spread
-     - 12.4 ps worst over 18 buses
+     - 11.4 ps worst over 18 buses
      - 150 ps
      - PASS
    * - ``core_clk``
-     - insertion 462.2 ps, skew 94.8 ps over every sink of the nine pieces
+     - insertion 464.0 ps, skew 77.3 ps over every sink of the nine pieces
      - 595, 100 ps
      - PASS
    * - ``acq_clk``
-     - insertion 218.8 ps, skew 71.4 ps, earliest 147.5 ps (a synchronizer's first stage)
+     - insertion 209.0 ps, skew 73.8 ps, earliest 135.2 ps (a synchronizer's first stage)
      - 350, 80 ps
      - PASS
    * - ``band<i>_rx_clk``
-     - insertion 218.1 ps, skew 43.8 ps over 1,656 sinks each
+     - insertion 218.7 ps, skew 43.7 ps over 1,656 sinks each
      - 350, 80 ps
      - PASS
    * - flat timing
-     - worst setup +3.5 ps (``comp_ready``, slow ``func``), worst hold +2.5 ps, both modes at both corners
+     - worst setup +2.3 ps (``comp_ready``, slow ``func``), worst hold +1.3 ps (``band0_lane_valid``, fast ``shift``), both modes at both corners
      - 0 ps
      - PASS
    * - netlist bench
@@ -315,8 +316,9 @@ Earlier builds of the same day failed flat timing (setup -390.9 ps,
 hold -26.6 ps) until the top's exceptions on partition pins were written
 with ``-through`` and the spine's taps into the partitions were held at 0
 in ``shift``. One build with hold repaired to 2 ps after routing read
--1.2 ps of flat hold in ``shift`` at the fast corner, and the top's shift
-repair now works to 8 ps. The runs record (top_route_04) gives both.
+-1.2 ps of flat hold in ``shift`` at the fast corner, so the top's repair
+keeps 6 ps more on the paths into the partitions. The runs records
+(top_route_04, top_route_05) give both.
 
 Bad inputs
 ----------
@@ -356,9 +358,10 @@ build of commit c176f67.
 Known limits
 ------------
 
-* The routed strip sits near the top of its utilization band (0.617).
-  The clock trees and the hold buffers raise the center region from 0.516
-  when placed to 0.599, against the top's target of 0.52.
+* Flat timing has little to spare on the routed strip: +2.3 ps of setup
+  and +1.3 ps of hold.
+* The clock trees and the hold buffers raise the center region from 0.517
+  when placed to 0.545, against the top's target of 0.52.
 * The partition's own 120 ps bound on its Gray pointers is not applied
   flat, which the Gray spread check covers.
 * Skew is taken between late arrivals. With the early derate on the

@@ -84,17 +84,17 @@ in the design descriptions (``designs/brc_top.json`` and
      - moderate
      - The composite outputs count from the acq_clk pin, which leaves about 255 ps for insertion at the output registers, not 350.
      - acq_clk tree held between about 150 and 230 ps, output registers ungated and next to their pins.
-     - top timing at SS and the clock insertion script: acq_clk 147.5 to 218.8 ps on the routed top of top_route_04, the earliest a synchronizer's first stage on its early tap
+     - top timing at SS and the clock insertion script: acq_clk 135.2 to 209.0 ps on the routed top of top_route_05, the earliest a synchronizer's first stage on its early tap
    * - R14
      - moderate
      - A partition budget counted against the clock pin fails every output by the partition's own insertion.
      - Partition budgets count from the mean clock arrival at its registers, and flat timing checks that the shares add up.
-     - partition sign-off ``sdc`` and ``slack`` (route_03), and flat timing on the routed strip of top_route_04 (setup +3.5 ps, hold +2.5 ps)
+     - partition sign-off ``sdc`` and ``slack`` (route_03), and flat timing on the routed strip of top_route_05 (setup +2.3 ps, hold +1.3 ps)
    * - R15
      - minor
      - M7 is vertical in ASAP7 and cannot carry the long east-west nets.
      - East-west top nets on M6, north-south drops on M7.
-     - top global routing report: 17 tracks of overflow on M6 in top_route_04, and a clean detailed route
+     - top global routing report: no overflow in top_route_05 (17 tracks on M6 in top_route_04, taken out at their causes), and a clean detailed route
    * - R16
      - not a fault
      - The configuration outputs looked 300 ps short when timed against the clock pin.
