@@ -11,8 +11,8 @@ Ports and registers are given in the Interface document, and the boundary
 between the two levels in the Partition interface document.
 
 The figures below are those of the signed-off layout that ``make`` builds
-from commit ``5003d08``: runs route_04 (partition), top_route_04 (top) and
-signoff_02 (the sign-off runs of both levels), and the project's own checks
+from commit ``3e1112d``: runs route_05 (partition), top_route_05 (top) and
+signoff_03 (the release run of both levels), and the project's own checks
 on that layout as the Project checks document records them. Each table
 names its run. A figure marked *estimate* rests on the SRAM's typical-only
 timing view, on the SRAM power that sign-off assumes, or on a partition
@@ -317,17 +317,17 @@ estimate.
      - power at the workload
      - run
    * - partition, each
-     - 9.84 mW
-     - signoff_02
+     - 9.82 mW
+     - signoff_03
    * - eight partitions
-     - 78.7 mW
-     - signoff_02, eight times the above
+     - 78.6 mW
+     - signoff_03, eight times the above
    * - center region, SRAMs included
-     - 61.8 mW (estimate)
-     - signoff_02, the block less the partitions
+     - 60.1 mW (estimate)
+     - signoff_03, the block less the partitions
    * - block
-     - 140.5 mW (estimate)
-     - signoff_02
+     - 138.7 mW (estimate)
+     - signoff_03
 
 The static IR-drop limit of 3% is shared between the levels, since their
 drops add. A partition's drop counts from its M5 supply pins, and the top's
@@ -343,15 +343,15 @@ from the bumps down to those pins.
      - run
    * - partition
      - 1.0%
-     - 0.18% (1.2 mV) at 9.84 mW, fed at its M5 pins
-     - signoff_02
+     - 0.155% (1.08 mV) at 9.82 mW, fed at its M5 pins
+     - signoff_03
    * - top
      - 2.0%
-     - 1.66% (11.6 mV) at 140.5 mW, fed at the bumps (estimate)
-     - signoff_02
+     - 1.84% (12.9 mV) at 138.7 mW, fed at the bumps (estimate)
+     - signoff_03
    * - both
      - 3%
-     - 1.84%
+     - 2.0%
      -
 
 Reset and start-up
@@ -489,7 +489,7 @@ Hand-off views
 ``make`` writes every view of both levels into ``build/brc_band/final/``
 and ``build/brc_top/final/``. The partition's views serve the top and the
 top's views serve the chip. The last column names only what was run on
-them: sign-off (signoff_02), the top's layout flow (top_route_04) and the
+them: sign-off (signoff_03), the top's layout flow (top_route_05) and the
 project's checks on the routed layout (Project checks). Note that sign-off
 reads a level's DEF, GDS and synthesized netlist, writes its own netlist
 from the DEF and extracts its own parasitics, so it never reads the routed

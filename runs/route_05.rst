@@ -79,8 +79,8 @@ stitching by leaf to 133. The stitching lengthens the partition's wires by
 about 8%, since a leaf's flops are not a row of the placement. What is
 left is the shift repair of the scan inputs of the chains' first flops and
 of the lane inputs, and the func repair of the configuration inputs. The
-router reads the functional setup at SS as 0.0 ps (one end at -0.04 ps),
-which sign-off reads higher; its figure is in signoff_03.
+router reads the functional setup at SS just under 0 ps (it prints -0.0
+with one failing end), where sign-off reads +4.1 ps (signoff_03).
 
 Not checked here
 ----------------

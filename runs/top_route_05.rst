@@ -80,8 +80,8 @@ A trial with stacks of one row moved the overflow to the pin edge itself
 four rows as well, after the review estimated that they raised the drop
 through the stacks over each SRAM from about 0.16 to 0.47 ohm, enough to
 break the top's 2.0%. With four rows, the pin split and the tenth, global
-routing still ends without overflow, and a sign-off run of ``power`` and
-``ir`` on that layout passed.
+routing still ends without overflow, and the top's drop is 1.84% in the
+release run (signoff_03).
 
 * The SRAM grid's M5 pairs stood every 0.96 um from 0.48 um off each edge,
   and their four-row via stacks to M8 left M6 3 to 6 tracks in a gcell
