@@ -14,7 +14,7 @@ route ran on the flow's constraints, where ``scan_mode`` and ``scan_en``
 are free, and repaired hold to a margin of 10 ps on the tree's estimates,
 which read the short scan links worse than extraction does. And the
 router's hold repair also pads ends that already meet hold, if narrowly:
-after routing, the func repair reported ``RSZ-9495`` and added 303 buffers
+after routing, the func repair reported that it padded such ends and added 303 buffers
 while its worst end stayed at the same slack before and after.
 
 Changes

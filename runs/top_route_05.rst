@@ -12,7 +12,7 @@ Hold buffers
 The routed repairs of top_route_04 added 3,765 buffers in shift mode and
 3,125 in functional mode. The functional repair began with
 ``RSZ-0033 No hold violations found`` and then padded 3,484 ends that met
-hold narrowly (``RSZ-9495``). Of the shift repair's, most went on the
+hold narrowly. Of the shift repair's, most went on the
 lane and configuration inputs, which the shift constraints timed from 0 ps
 against scan_clk, on scan links between leaves of the core_clk tree, and,
 with the margin of 8 ps that the whole mode took, on paths that met the
