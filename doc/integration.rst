@@ -477,8 +477,8 @@ What must not change
   lie. The top's M5 straps keep 1 um clear of each partition's lane pins,
   which leaves room for the lane wires that rise on M5 from the south
   ports.
-* Each via stack from M5 to M8 is held to four rows of cuts (two over the
-  SRAMs), so that it blocks few M6 tracks. M6 ends global routing with no
+* Each via stack from M5 to M8 is held to four rows of cuts, so that it
+  blocks few M6 tracks. M6 ends global routing with no
   overflow only once its reserve for pin access is cut to a tenth, and
   detailed routing with no violation (top_route_05), so there is little
   M6 room to give away.

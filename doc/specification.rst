@@ -422,11 +422,13 @@ allow) at a 6 um pitch, since at 0.4 ohm a square most of the top's drop is
 lateral in these two layers. Each via stack from M5 to M8 has four rows of
 cuts, because it blocks the M6 tracks that it covers. The SRAMs get M5
 pairs at three times the logic's density over their M4 pin stripes, kept
-1.6 um clear of the SRAM's edges and with stacks of two rows, since M6 is
-the only layer on which wires cross an SRAM. The M9 straps are the block's
-supply pins, and the top is fed from bumps on them, whose positions the
-integration notes give. The
-static IR-drop limit of 3% is shared as 1.0% in a partition and 2.0% in the
+1.6 um clear of the SRAM's edges, since the gcells inside an SRAM's pin
+edge carry the drops to its pins as well as the M6 wires that cross it.
+Global routing of the top keeps back a tenth of M6's tracks for pin
+access, where the platform keeps a quarter, because the top has no pin on
+M6. The M9 straps are the block's supply pins, and the top is fed from
+bumps on them, whose positions the integration notes give. The static
+IR-drop limit of 3% is shared as 1.0% in a partition and 2.0% in the
 top, since the drops of the two levels add. Sign-off counts each SRAM
 with its typical Liberty's power at the workload plus 4 mW, which is more
 than the 4 mW that the limit names, so the top's power and drop are
