@@ -54,6 +54,9 @@ column is the route_04 build.
    * - cells after routing, without taps and fill
      - 24,395
      - 22,386
+   * - power at the workload (sign-off, typical)
+     - 9.84 mW
+     - 9.82 mW (signoff_03)
    * - utilization, placed / routed
      - 57.9% / 62.1%
      - 57.9% / 59.7%

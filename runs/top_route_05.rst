@@ -117,6 +117,9 @@ Router figures from each build's final stage, the rest from
    * - cells after routing, without taps and fill
      - 41,278
      - 34,582
+   * - power at the workload (sign-off, typical, an estimate)
+     - 140.5 mW
+     - 138.7 mW (signoff_03)
    * - center region utilization, placed / routed
      - 51.6% / 59.9%
      - 51.7% / 54.5%
