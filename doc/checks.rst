@@ -320,6 +320,62 @@ in ``shift``. One build with hold repaired to 2 ps after routing read
 keeps 6 ps more on the paths into the partitions. The runs records
 (top_route_04, top_route_05) give both.
 
+Mutant proofs
+-------------
+
+At seed 11 three of the partition's 30 drawn mutants survive the benches.
+Each changes no port of its module by our reading of the RTL, so no test
+can catch it, and we prove that instead. The equivalence checker proved
+the CORDIC one (``tools/mutant_proofs``) and gave no answer on the other
+two within 1,200 s. ``scripts/prove_mutant.sh NAME WORK_DIR`` proves those
+two with Yosys and ABC, and ``make mutant-proofs`` runs both.
+
+The mutant is the frozen RTL with ``tests/cases/mutants/NAME.patch``
+applied. Both versions are elaborated flat, and
+``scripts/clock_enables.py`` turns every kit clock gate into a clock
+enable on the registers behind it. That is exact here, since every enable
+changes only after a rising edge. A proof module in ``tests/cases/mutants``
+holds both versions on shared inputs and asserts equal outputs in every
+cycle. Every register starts at zero, every input is free in every cycle
+(resets in mid-traffic included), and ``scan_en`` is held low as the
+benches hold it. ABC merges the registers that match in both versions
+(signal correspondence) and proves the rest with its sequential
+equivalence engine (``dprove``, induction up to depth 16, then
+interpolation). The script exits with 0 on a proof, 1 on a counterexample
+and 2 on no answer or a failed step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - mutant
+     - why no port shows it
+     - proof
+   * - ``derotator_delay_valid_37``, the reset of ``delay_valid[37]`` in ``brc_derotator`` dropped
+     - A valid flag left at entry 37 by a reset reaches the end of the
+       delay line 10 cycles after the reset. The coefficient is reset to zero and takes
+       12 cycles from the first ``lo_valid`` to change, so the stale slot
+       leaves as 0, as an empty one does.
+     - ``derotator_proof.sv``: EQUIVALENT in 200 s, closed by induction at depth 16
+   * - ``tone_disc_sum_tag``, ``sum_tag`` in ``brc_tone_disc`` toggling in every cycle that does not load it
+     - The tag is read only at the dump, 16 cycles after the load, and an
+       odd number of toggles in between gives the loaded value back. The
+       read side (``brc_lane_align``) gives every window its 16 samples in
+       16 cycles or starts a new one with ``sample_first``, so the proof
+       takes both modules as ``brc_band`` wires them (``window_path.sv``).
+     - ``tone_disc_lemma.sv`` proves on the original alone that the dump
+       comes an odd number of cycles after the load. ``tone_disc_proof.sv``
+       assumes that and asserts equal outputs and the mutant's tag as the
+       original's XOR that parity: EQUIVALENT in 86 s
+
+The induction cannot find the window arithmetic by itself. On the whole
+model ABC gave no answer in 25 minutes, with or without the helper facts
+asserted, and was stopped.
+Proving the window fact on the original alone took it 0.2 s, and with that
+fact as a constraint the correspondence left 55 of 1,955 registers, which
+it closed in under a second. The split is sound, since the original half of
+the proof module is exactly the lemma's design on the same inputs.
+
 Bad inputs
 ----------
 
@@ -348,6 +404,9 @@ Bad inputs
    * - netlist bench
      - ``bench_cut_band5.sed``, which ties ``lo_valid`` of ``u_band5`` low in a copy of the top's netlist
      - the phase step fails from its first composite word, and ``u_band5`` sees no ``lo_valid``
+   * - mutant proof
+     - ``derotator_delay_valid_35.patch``, the reset of ``delay_valid[35]`` dropped, whose stale slot meets the first new coefficient
+     - NOT EQUIVALENT, a counterexample in frame 53
 
 The bench's bad input is an edit rather than a netlist, so it follows the
 netlist of the chosen stage. The target checks that the edit changed the

@@ -51,7 +51,7 @@ FLAT_FILES = $(TOP_CHECK_NETLIST) $(BAND_CHECK_NETLIST) $(sort $(TOP_CHECK_SPEF_
 	$(BAND_CHECK_SPEF_SLOW) $(BAND_CHECK_SPEF_FAST))
 
 .PHONY: checks checks-routed checks-scan checks-reset checks-reset-early checks-utilization checks-gray checks-clocks
-.PHONY: checks-timing checks-bench checks-bad-inputs
+.PHONY: checks-timing checks-bench checks-bad-inputs mutant-proofs
 
 checks: checks-scan checks-reset checks-utilization checks-gray checks-clocks checks-timing checks-bench \
 	$(if $(filter placed,$(CHECK_STAGE)),checks-reset-early)
@@ -154,3 +154,14 @@ checks-bad-inputs: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	! cmp -s $(TOP_CHECK_NETLIST) $(CHECKS)/bad/brc_top_cut.v
 	$(CHECK_TOOLS) python3 scripts/check_netlist_bench.py --netlist $(CHECKS)/bad/brc_top_cut.v \
 		--band-netlist $(BAND_CHECK_NETLIST) --run phase_step --out $(CHECKS)/bad/bench; test $$? -eq 1
+	scripts/prove_mutant.sh derotator_delay_valid_35 $(CHECKS)/bad/proof; test $$? -eq 1
+
+# Proofs that the partition's surviving mutants change no port
+MUTANT_PROOFS := derotator_delay_valid_37 tone_disc_sum_tag
+
+mutant-proofs:
+	status=0; \
+	for name in $(MUTANT_PROOFS); do \
+		scripts/prove_mutant.sh $$name $(CHECKS)/proofs/$$name || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,76 @@
+// Read side and tone discriminator of one band, wired as in brc_band
+module window_path (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        go,
+  input  logic        hunt,
+  input  logic [47:0] buf_data,
+  input  logic        buf_marker,
+  input  logic        buf_nonempty,
+  input  logic [5:0]  buf_count,
+  input  logic        buf_clear,
+  input  logic        commit,
+  input  logic [23:0] nco_freq_next,
+  input  logic [15:0] tone_cal,
+  output logic        buf_take,
+  output logic        sample_valid,
+  output logic        sample_first,
+  output logic [11:0] sample_i,
+  output logic [11:0] sample_q,
+  output logic        sample_marker,
+  output logic        algn_ready,
+  output logic        buf_error,
+  output logic [5:0]  occupancy,
+  output logic        state_run,
+  output logic        state_hold,
+  output logic        state_clear,
+  output logic [23:0] tone_phase,
+  output logic        tone_valid,
+  output logic        tone_commit,
+  output logic [23:0] unwrapped
+);
+
+  brc_lane_align u_lane_align (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .go            (go),
+    .hunt          (hunt),
+    .buf_take      (buf_take),
+    .buf_data      (buf_data),
+    .buf_marker    (buf_marker),
+    .buf_nonempty  (buf_nonempty),
+    .buf_count     (buf_count),
+    .buf_clear     (buf_clear),
+    .sample_valid  (sample_valid),
+    .sample_first  (sample_first),
+    .sample_i      (sample_i),
+    .sample_q      (sample_q),
+    .sample_marker (sample_marker),
+    .algn_ready    (algn_ready),
+    .buf_error     (buf_error),
+    .occupancy     (occupancy),
+    .state_run     (state_run),
+    .state_hold    (state_hold),
+    .state_clear   (state_clear)
+  );
+
+  brc_tone_disc u_tone_disc (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .sample_valid  (sample_valid),
+    .sample_first  (sample_first),
+    .sample_marker (sample_marker),
+    .sample_i      (sample_i),
+    .sample_q      (sample_q),
+    .commit        (commit),
+    .nco_freq_next (nco_freq_next),
+    .tone_cal      (tone_cal),
+    .tone_phase    (tone_phase),
+    .tone_valid    (tone_valid),
+    .tone_commit   (tone_commit),
+    .unwrapped     (unwrapped)
+  );
+
+endmodule
