@@ -8,6 +8,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
+cases=$root/tests/cases/mutants
 name=$1
 
 # eqcheck refuses paths through symbolic links and inputs in its own folder
@@ -21,7 +22,7 @@ case $name in
   tone_disc_sum_tag)
     top=window_path
     sources=(brc_tables_pkg.sv brc_clock_gate.sv brc_trig_table.sv brc_cordic.sv brc_lane_align.sv brc_tone_disc.sv)
-    wrapper=("$here/window_path.sv") ;;
+    wrapper=("$cases/window_path.sv") ;;
   derotator_delay_valid_37)
     top=brc_derotator
     sources=(brc_tables_pkg.sv brc_clock_gate.sv brc_trig_table.sv brc_derotator.sv)
@@ -39,7 +40,7 @@ for source in "${sources[@]}"; do
   original+=("$root/rtl/$source")
   cp "$root/rtl/$source" "$work/mutant/rtl/"
 done
-patch -s -d "$work/mutant" -p0 < "$here/$name.patch"
+patch -s -d "$work/mutant" -p0 < "$cases/$name.patch"
 mutant=()
 for source in "${sources[@]}"; do
   mutant+=("$work/mutant/rtl/$source")
