@@ -27,6 +27,8 @@ module brc_band_tb;
   // The top's alignment control waits 16 cycles after the last ready flag,
   // and its ports add two registers each way.
   localparam int GO_DELAY = 20;
+  localparam int START_FILL_LOW = 11;
+  localparam int START_FILL_HIGH = 19;
 
   // Clocks and resets
   real core_half_ns = 0.444;
@@ -921,18 +923,29 @@ module brc_band_tb;
   // Tests
   task automatic run_compare(int samples);
     logic [31:0] value;
+    int start_fill;
     bring_up(0, samples);
     wait_checked(samples / 2, "first half");
     expect_settings(0, 8'h08, "active settings");
     expect_settings(0, 8'h00, "shadow settings");
     expect_register(8'h10, 32'h0000_0300, "STATUS in RUN");
+
+    // Fill as the read side sees it: 11 to 19 words at the start
+    // (Interface, Further rules). The lane clock is locked to half the core
+    // clock, so the fill then holds within the word that the synchronizer
+    // may lag.
     register_read(8'h11, value);
-    if (value < 2 || value > 30)
-      report_error($sformatf("OCCUPANCY %0d in RUN", value));
+    start_fill = value;
+    $display("OCCUPANCY %0d in RUN", value);
+    if (value < START_FILL_LOW || value > START_FILL_HIGH)
+      report_error($sformatf("OCCUPANCY %0d in RUN, expected %0d to %0d", value, START_FILL_LOW, START_FILL_HIGH));
     wait_checked(samples, "comparison");
     register_read(8'h12, value);
     if (value !== {8'h0, last_tone})
       report_error($sformatf("TONE_PHASE reads %08h, the last tone_phase was %06h", value, last_tone));
+    register_read(8'h11, value);
+    if (int'(value) < start_fill - 1 || int'(value) > start_fill + 1)
+      report_error($sformatf("OCCUPANCY %0d at the end of the run, %0d in its first half", value, start_fill));
     $display("checked %0d samples and %0d tone phases from marker %0d", samples_checked, tones_checked, start_marker);
     if (case_name != "fullscale")
       report_loop();
@@ -1318,9 +1331,9 @@ module brc_band_tb;
       if (stat_error !== 1'b0)
         report_error("stat_error rose before the marker slot of the commit");
     end
-    wait_cycles(4);
+    @(negedge core_clk);
     if (stat_error !== 1'b1)
-      report_error("stat_error did not rise within 4 cycles of the commit's marker slot");
+      report_error("stat_error did not rise in the cycle after the commit's marker slot");
     expect_register(8'h10, 32'h0000_0302, "STATUS after committing bad parity");
 
     // With cfg_commit still up the next slot must not commit again
@@ -1567,7 +1580,7 @@ module brc_band_tb;
       else
         expected = 32'h0;
       if (address == 8'h11 || address == 8'h12) begin
-        if (value[31:24] !== 8'h0 || (address == 8'h11 && (value < 2 || value > 30)))
+        if (value[31:24] !== 8'h0 || (address == 8'h11 && (value < START_FILL_LOW || value > START_FILL_HIGH)))
           report_error($sformatf("register %02h reads %08h", address, value));
       end else if (value !== expected) begin
         report_error($sformatf("register %02h reads %08h, expected %08h", address, value, expected));

@@ -1,0 +1,50 @@
+bench_01: the partition bench's last loose tolerances
+=====================================================
+
+The bench gaps were closed at commit d34271e with the tolerances taken to
+the specification's figures, but two checks of the partition bench kept
+their first bounds:
+
+* ``OCCUPANCY`` in RUN was accepted anywhere from 2 to 30 words, the
+  buffer's error thresholds, where the Interface document (Further rules)
+  gives 11 to 19 words at the start. The top bench already used 11 to 19.
+* ``stat_error`` after a commit with bad parity was accepted within 4
+  cycles of the commit's marker slot. The Partition interface document gave
+  no cycle for it.
+
+Changes
+-------
+
+* The partition bench reads ``OCCUPANCY`` in the first half of each
+  compared run and expects 11 to 19 words, then reads it again at the end
+  and expects it within one word of the first, since the lane clock is
+  locked to half the core clock and the bench adds no drift. The register
+  sweep of the entries run expects 11 to 19 words as well.
+* ``stat_error`` rises in the cycle after the marker slot is in the sample
+  register (``g+3+n`` for slot sample ``n``), which the Partition interface
+  document now gives, and the bench expects it exactly there. It must still
+  be 0 up to the slot.
+
+Figures
+-------
+
+A scratch Verilator build of the bench read ``OCCUPANCY`` 12 in
+the first half of the workload, phase step and full-scale runs, and again
+within one word at their ends. In the status run, ``stat_error`` was 0 at
+the slot and 1 from the next cycle on. All twelve runs passed.
+
+The sign-off command's bench, coverage and mutant checks on the partition
+with the new bench (``--only bench,coverage,mutants``, default draw): bench
+17 of 17 items passed, coverage 99.6% of lines and 99.5% of branches,
+mutants 29 of 30 and control 20 of 20, as before the change. At seed 11 the
+mutant check still catches 27 of 30, and its three survivors are the ones
+that mutant_proofs_01 proves to change no port.
+
+Still loose, and listed
+-----------------------
+
+* The top bench accepts an acquisition reset that discards up to 400
+  words. The runs discard 18 words (10 cycles) and 12 (1 cycle). The
+  Interface document says that every stored word is lost and that writes
+  resume once the clear handshake ends, but gives no count to test
+  against.
