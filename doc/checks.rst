@@ -412,7 +412,9 @@ The bench's bad input is an edit rather than a netlist, so it follows the
 netlist of the chosen stage. The target checks that the edit changed the
 copy, so a netlist whose format it no longer matches cannot pass unseen.
 All these inputs gave FAIL (exit code 1) with the netlists of the routed
-build of commit c176f67.
+build of commit c176f67. The mutant proof's control, added later, gave NOT
+EQUIVALENT (exit code 1) in ``make checks-bad-inputs`` on commit 56f1781,
+where every other bad input failed as well.
 
 Known limits
 ------------

@@ -9,6 +9,11 @@ s, with the registers after reset chosen or left free. Both change no port
 of their module by our reading of the RTL (Project checks, Mutant proofs),
 so there was no test to write and the proof had to come from another tool.
 
+The sign-off names survivor 27 as the reset stuck at 1 in
+``delay_valid[k] <= 1'b0``. In its mutated netlist the mutant's select
+reaches only the reset write of entry 37 (``6'h25``), so the patch
+``derotator_delay_valid_37`` drops that write alone.
+
 Attempts
 --------
 
@@ -64,8 +69,8 @@ and can meet the first coefficient that a ``lo_valid`` brings. The script
 gave NOT EQUIVALENT with a counterexample in frame 53 (exit 1). In a
 prototype run of the same engines, entry 36 came out EQUIVALENT, so the proofs separate the
 two cases at the cycle that the RTL gives. The control joins
-``make checks-bad-inputs``; here it ran through the script alone, since that
-target also needs the placed netlists.
+``make checks-bad-inputs``, which passed on commit 56f1781 with every bad
+input failing its check, this one included.
 
 Figures
 -------
