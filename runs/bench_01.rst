@@ -40,6 +40,12 @@ mutants 29 of 30 and control 20 of 20, as before the change. At seed 11 the
 mutant check still catches 27 of 30, and its three survivors are the ones
 that mutant_proofs_01 proves to change no port.
 
+A whole sign-off of the partition at commit 6c753fa, on the layout that
+make builds from the release's flow inputs, gave SIGNOFF PASS with 28 checks passed (lock included,
+since the locked limits stood beside the checkout) and record 18 of 18, in
+26 minutes on four threads. Its figures equal the release run's: setup
++4.052 ps, hold +3.802 ps, power 9.8247 mW.
+
 Still loose, and listed
 -----------------------
 
