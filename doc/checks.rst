@@ -369,12 +369,12 @@ and 2 on no answer or a failed step.
        original's XOR that parity: EQUIVALENT in 86 s
 
 The induction cannot find the window arithmetic by itself. On the whole
-model ABC gave no answer in 25 minutes, with or without the helper facts
-asserted, and was stopped.
-Proving the window fact on the original alone took it 0.2 s, and with that
-fact as a constraint the correspondence left 55 of 1,955 registers, which
-it closed in under a second. The split is sound, since the original half of
-the proof module is exactly the lemma's design on the same inputs.
+model ABC gave no answer in 25 minutes, with or without the two facts above
+asserted, and was stopped. Proving the window fact on the original alone
+took it 0.2 s, and with that fact as a constraint the correspondence left
+55 of 1,955 registers, which it closed in under a second. The split is
+sound, since the original half of the proof module is exactly the lemma's
+design on the same inputs.
 
 Bad inputs
 ----------
