@@ -594,7 +594,7 @@ while a band's rx side is in reset or in CLEAR.
    * - ``core_rst_n``
      - Every core-clock register of the top and bands returns to its reset value: settings, status, alignment and the FIFO write side. The rx sides and the FIFO read side then clear through their handshakes. Alignment restarts when the reset ends.
    * - ``acq_rst_n``
-     - The FIFO read side, skid stage and output register clear, and ``comp_valid`` falls. Through the handshake the write side clears its pointer, so every stored word is discarded, and writes resume only after the handshake ends. Alignment and settings are unaffected.
+     - The FIFO read side, skid stage and output register clear, and ``comp_valid`` falls. Through the handshake the write side clears its pointer, so every stored word is discarded, and writes resume only after the handshake ends, at most 8 core cycles after ``acq_rst_n`` rises. The words lost are those stored when the reset begins and one a core cycle from then until writes resume. Alignment and settings are unaffected.
    * - ``band<i>_rx_rst_n``
      - Band ``i``'s rx side clears and its read side goes to CLEAR. The top leaves the aligned state, stops FIFO writes and sends ``algn_hunt`` to all bands. Settings and status are kept. Alignment restarts by itself once the lane runs again.
 

@@ -1230,6 +1230,7 @@ module brc_top_tb;
 
   task automatic reset_acquisition(int cycles);
     int previous;
+    int gap_limit;
     logic [31:0] status;
     gap_words = -1;
     @(negedge acq_clk);
@@ -1245,7 +1246,16 @@ module brc_top_tb;
     wait_checked(previous + 96, 4000, "after the acquisition reset");
     if (gap_words <= 0)
       report_error("no word was discarded by the acquisition reset");
-    $display("%0d-cycle acquisition reset: %0d words discarded", cycles, gap_words);
+
+    // Lost are the words stored when the reset begins (FIFO fill under 40,
+    // two in the skid stage, one read in flight and one in the output
+    // register) and one word a core cycle from then until writes resume, at
+    // most 8 core cycles after the reset ends (Interface, Resets).
+    gap_limit = FIFO_PEAK + 4 + $rtoi($ceil(cycles * acq_half_ns / core_half_ns)) + 8;
+    $display("%0d-cycle acquisition reset: %0d words discarded, at most %0d", cycles, gap_words, gap_limit);
+    if (gap_words > gap_limit)
+      report_error($sformatf("%0d words discarded by a %0d-cycle acquisition reset, at most %0d",
+                             gap_words, cycles, gap_limit));
     gap_allowed = 1'b0;
   endtask
 
