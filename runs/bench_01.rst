@@ -52,6 +52,10 @@ mutants 29 of 30 and control 20 of 20, as before the change. At seed 11 the
 mutant check still catches 27 of 30, and its three survivors are the ones
 that mutant_proofs_01 proves to change no port.
 
+The top's bench, coverage and mutant checks with the new top bench (commit
+0ac516b): bench 25 of 25 items passed, coverage 99.2% of lines and 98.8% of
+branches, mutants 26 of 30 and control 19 of 20, the same as in signoff_03.
+
 A whole sign-off of the partition at commit 6c753fa, on the layout that
 make builds from the release's flow inputs, gave SIGNOFF PASS with 28
 checks passed (lock included, since the locked limits stood beside the
