@@ -10,6 +10,11 @@ inverse DFT, the synthesis filter and the output FIFO with its four SRAMs.
 Ports and registers are given in the Interface document, and the boundary
 between the two levels in the Partition interface document.
 
+This is release 1.1, which adds the sticky ``ALIGN_LOST`` bit and the
+``ALIGN_LOSS_COUNT`` register to the top. Its ports, pins, outline and
+partitions are those of release 1.0, which had no record of a loss of
+alignment.
+
 The figures below are those of the signed-off layout that ``make`` builds
 from commit ``3e1112d``: runs route_05 (partition), top_route_05 (top) and
 signoff_03 (the release run of both levels), and the project's own checks

@@ -344,7 +344,19 @@ words are written after a lane reset pin falls. The words fare as follows.
 
 While the top is not aligned, ``STATUS`` bit 8 reads 0 and the ready flag of
 a band whose lane is in reset reads 0 in bits 23:16, and that band's own
-``STATUS`` shows CLEAR. No sticky bit is set by the loss itself.
+``STATUS`` shows CLEAR.
+
+Each exit from the aligned state on a realign packet or on a falling ready
+flag is recorded, so that software which polls now and then cannot take two
+streams spliced at a lane reset for one. The top's sticky ``ALIGN_LOST``
+(``STATUS`` bit 5) is set in the cycle in which bit 8 falls, and
+``ALIGN_LOSS_COUNT`` (register 0x13) counts the exits, saturating at 255.
+Both are cleared together by a W1C of bit 5, and by a core reset, which
+never sets them. Two bands whose lanes are reset in the same cycle, or a
+realign packet that meets a falling flag, end the aligned state once and
+count once. A realign packet or a lane reset while the top is collecting or
+waiting sets nothing, since the top was not aligned. Release 1.0 had neither
+the bit nor the count.
 
 Configuration packets
 ---------------------
@@ -485,7 +497,7 @@ Top registers (target 8)
      - 32
      - W1C
      - 0
-     - sticky: bit 0 ``MARKER_MISMATCH``, 1 ``FIFO_OVERFLOW``, 2 ``PARITY_ERROR``, 3 ``WRITE_REFUSED``, 4 ``BAD_PACKET``; live: bit 8 aligned, bit 9 commit pending, bit 10 any band error, bits 23:16 band ready flags
+     - sticky: bit 0 ``MARKER_MISMATCH``, 1 ``FIFO_OVERFLOW``, 2 ``PARITY_ERROR``, 3 ``WRITE_REFUSED``, 4 ``BAD_PACKET``, 5 ``ALIGN_LOST``; live: bit 8 aligned, bit 9 commit pending, bit 10 any band error, bits 23:16 band ready flags
    * - 0x11
      - ``OVERFLOW_COUNT``
      - 16
@@ -498,6 +510,12 @@ Top registers (target 8)
      - RO
      - 0
      - last ``L(w)``
+   * - 0x13
+     - ``ALIGN_LOSS_COUNT``
+     - 8
+     - RO
+     - 0
+     - exits from the aligned state, saturating; cleared with ``ALIGN_LOST``
 
 Addresses not listed read as zero and ignore writes. A W1C bit is cleared by
 writing 1 to it, and the write takes effect at once, without a commit.
@@ -555,6 +573,8 @@ These settle cases that the sections above leave open.
      - Refused with the rest of the write packet, and ``WRITE_REFUSED`` is set.
    * - overflow in the cycle of a W1C of ``FIFO_OVERFLOW``
      - The bit stays set and ``OVERFLOW_COUNT`` restarts at 1.
+   * - exit from the aligned state in the cycle of a W1C of ``ALIGN_LOST``
+     - The bit stays set and ``ALIGN_LOSS_COUNT`` restarts at 1.
    * - marker flags compared
      - From sample 0 on, while aligned.
    * - go and hunt at a band in the same cycle
@@ -596,7 +616,7 @@ while a band's rx side is in reset or in CLEAR.
    * - ``acq_rst_n``
      - The FIFO read side, skid stage and output register clear, and ``comp_valid`` falls. Through the handshake the write side clears its pointer, so every stored word is discarded, and writes resume only after the handshake ends, at most 8 core cycles after ``acq_rst_n`` rises. The words lost are those stored when the reset begins and one a core cycle from then until writes resume. Alignment and settings are unaffected.
    * - ``band<i>_rx_rst_n``
-     - Band ``i``'s rx side clears and its read side goes to CLEAR. The top leaves the aligned state, stops FIFO writes and sends ``algn_hunt`` to all bands. Settings and status are kept. Alignment restarts by itself once the lane runs again.
+     - Band ``i``'s rx side clears and its read side goes to CLEAR. The top leaves the aligned state, stops FIFO writes and sends ``algn_hunt`` to all bands. If it was aligned, ``ALIGN_LOST`` is set and ``ALIGN_LOSS_COUNT`` counts one. Settings and status are kept. Alignment restarts by itself once the lane runs again.
 
 A two-clock buffer (each elastic buffer, and the output FIFO) clears by
 handshake. A side in reset holds its pointer at zero and raises a clear

@@ -16,6 +16,12 @@ seen at the ports and in the registers, and the exact arithmetic, is in the
 Interface document. The boundary between top and partitions is in the
 Partition interface document.
 
+This is release 1.1. It adds a sticky record of each loss of alignment to
+the top's registers (``ALIGN_LOST`` and ``ALIGN_LOSS_COUNT``, in the
+Interface document's Loss of alignment section), made as an ECO on the
+routed top of release 1.0, which had no such record. The partitions are the
+same in both releases.
+
 Units
 -----
 
