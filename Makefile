@@ -2,8 +2,9 @@
 #
 #   make                  both levels routed, with their hand-off views
 #   make ci               the landing checks (see CI below)
-#   make signoff          both levels to GDS, the sign-off command and our own checks
-#                         (SIGNOFF_FLAGS=--release applies the release bars)
+#   make eco              the changed top of release 1.1, from the routed top of 1.0
+#   make signoff          both levels to GDS with the ECO, the sign-off command and
+#                         our own checks (SIGNOFF_FLAGS=--release applies the release bars)
 #   make pictures         pictures of both placed levels
 #   make figures          the routed top for the documents
 #   make LEVEL-STAGE      one stage and those before it (brc_band-place, brc_top-floorplan)
@@ -25,6 +26,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 BAND := $(BUILD)/brc_band
 TOP := $(BUILD)/brc_top
+ECO := $(BUILD)/brc_top_eco
+ECO_COPY := $(BUILD)/eco
 
 BAND_DESIGN ?= designs/brc_band.json
 TOP_DESIGN ?= designs/brc_top.json
@@ -39,12 +42,12 @@ TOP_CONSTRAINTS := $(sort $(wildcard constraints/brc_top.*.sdc) $(TOP_SDC) $(TOP
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-.PHONY: all ci ci-signoff ci-signoff-band ci-signoff-top ci-place ci-early ci-early-band ci-early-top
+.PHONY: all ci ci-signoff ci-signoff-band ci-signoff-top ci-signoff-eco ci-place ci-early ci-early-band ci-early-top
 .PHONY: ci-floorplan ci-equivalence figures clean FORCE
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
-all: $(BAND)/final/brc_band.lef $(TOP)/final/brc_top.gds
+all: $(BAND)/final/brc_band.lef $(TOP)/final/brc_top.gds $(ECO)/final/brc_top.gds
 
 # Keys
 # $(call key,LEVEL,STAGE,INPUTS,SETTINGS)
@@ -148,6 +151,9 @@ $(TOP)/place/3_place.odb: $(TOP)/keys/place.key $(TOP)/gplace/3_3_place_gp.odb
 # Top after placement, to the routed layout and its hand-off files
 include flow/route_top.mk
 
+# Release 1.1: the ECO on the routed top
+include flow/eco.mk
+
 # Pictures of the placed levels, drawn by OpenROAD from the DEF
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 $(BAND)/place/brc_band.png: $(BAND)/place/3_place.odb $(FLOW)/picture.tcl
@@ -187,18 +193,22 @@ brc_top-place: $(TOP)/place/3_place.odb
 # partition on its placed DEF, the top on its netlist), the floorplan check
 # of the placed partition and the equivalence of its netlist with the RTL.
 # Every step fails the landing. The steps are independent but for the
-# placement, so .ci/run runs three at a time, four threads each.
+# placement, so .ci/run runs three at a time, four threads each. The
+# changed top of release 1.1 gets the lock, design and bench checks on the
+# patched copy of the sources.
 CI := $(BUILD)/ci
 CI_CHECKS := lock,design,bench,mutants,coverage
 SIGNOFF := signoff
 
 ci: ci-signoff ci-place ci-early ci-floorplan ci-equivalence
 
-ci-signoff: ci-signoff-band ci-signoff-top
+ci-signoff: ci-signoff-band ci-signoff-top ci-signoff-eco
 ci-signoff-band:
 	$(SIGNOFF) run signoff/brc_band.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI)/so_band
 ci-signoff-top:
 	$(SIGNOFF) run signoff/brc_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI)/so_top
+ci-signoff-eco: $(ECO_COPY)/patched
+	$(SIGNOFF) run signoff/brc_top_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI)/so_eco
 
 ci-place: $(BAND)/gplace/3_3_place_gp.odb
 	echo 'source $(abspath $(BAND_SDC))' > $(BAND)/gplace/checks.sdc
@@ -224,23 +234,25 @@ ci-equivalence: $(BAND)/gplace/3_3_place_gp.odb
 	$(call equivalence,$(BAND_DESIGN),$(BAND)/gplace/3_3_place_gp_no_scan_out.v,$(BAND)/synth/stages,$(BAND)/equivalence)
 
 # Sign-off
-# Both levels from their sources to GDS, the sign-off command on each, the
-# partition first because the top reads its verdict, and then our own checks
-# on the routed data. Every step runs, so that one pass shows all that fails.
-# It takes a few hours and runs outside CI. The bump feed points in the
-# top's configuration are committed, and must match the layout at hand.
-signoff: $(BAND)/final/brc_band.lef $(TOP)/final/brc_top.gds
-	python3 scripts/bump_sources.py $(TOP)/final/brc_top.def --out $(BUILD)/brc_top.bumps.toml
+# Both levels from their sources to GDS, release 1.0 and then the ECO of
+# release 1.1 on its routed top, and the sign-off command on what ships: the
+# partition first, because the top reads its verdict, then the changed top.
+# Our own checks then run on the routed partition and the changed top.
+# Every step runs, so that one pass shows all that fails. It takes a few
+# hours and runs outside CI. The bump feed points in the top's configuration
+# are committed, and must match the layout at hand.
+signoff: $(BAND)/final/brc_band.lef $(ECO)/final/brc_top.gds
+	python3 scripts/bump_sources.py $(ECO)/final/brc_top.def --out $(BUILD)/brc_top.bumps.toml
 	cmp $(BUILD)/brc_top.bumps.toml signoff/brc_top.bumps.toml
 	status=0; \
 	$(SIGNOFF) run signoff/brc_band.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/brc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks-routed || status=1; \
+	$(SIGNOFF) run signoff/brc_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-eco || status=1; \
 	exit $$status
 .PHONY: signoff
 
 clean:
-	rm -rf $(BAND) $(TOP) $(CI)
+	rm -rf $(BAND) $(TOP) $(ECO) $(ECO_COPY) $(CI)
 
 FORCE:
 

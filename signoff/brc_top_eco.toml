@@ -94,3 +94,21 @@ hold = { scan_en = 0, "u_band*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flip-flops become scan flip-flops in the layout flow, and their eight chain segments are stitched in between the scan_in ports and the first partition's scan inputs"
+
+# ECO on the routed top of release 1.0
+[frozen]
+start = "build/brc_top/final/brc_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_cfg_port.align_loss_count*", "u_cfg_port.status_sticky?5?*"]
+reason = "the nine registers of ALIGN_LOST and ALIGN_LOSS_COUNT are new, each on the clock leaf of the nearest register of the configuration port"
+
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
