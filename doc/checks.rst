@@ -22,7 +22,7 @@ that cannot run never passes.
      - exactly the stitched length
      - both netlists and the chain reports of scan stitching
    * - ``checks-reset``
-     - unknown samples of the control outputs after reset
+     - unknown samples of the control outputs after reset, unknown bits in the top's registers read
      - none
      - the layout netlists of both levels
    * - ``checks-reset-early``
@@ -55,7 +55,8 @@ inputs, ``placed`` (the default) or ``routed``, and reports go to
 ``build/checks/STAGE/NAME/report.txt`` beside the logs of each run.
 ``make checks`` runs every check on the chosen stage, and
 ``make checks-routed``, which ``make signoff`` calls, runs them all on the
-routed levels and goes on past a failing one. The simulator and the router
+routed levels and goes on past a failing one. ``make checks-eco`` does the
+same for release 1.1 (see Release 1.1 below). The simulator and the router
 are taken from ``SIMULATOR`` and ``ROUTER``, which the team tools' make
 include in ``tools/`` sets. ``SIMULATOR`` holds ``{files}`` (a file list)
 and ``{top}``. ``ROUTER`` is the command that runs a Tcl script in a
@@ -95,21 +96,30 @@ words in all bands at once, no lane skew). Each control output is sampled
 at every falling edge of its clock from the release on. At the partition
 the bench stands in for the top: it sends ``algn_go`` once the band holds
 its marker, returns each ``tone_valid`` as ``lo_valid`` six cycles later
-and reads ``STATUS`` once. At the top it reads the top's ``STATUS`` through
-``cfg_in`` and holds ``comp_ready`` high.
+and reads ``STATUS`` once. At the top it holds ``comp_ready`` and
+``cfg_out_ready`` high and, halfway through the run, sends one read packet
+for the top's registers 0x10 to 0x13 (``COUNT`` 4): ``STATUS``,
+``OVERFLOW_COUNT``, ``LO_PHASE`` and ``ALIGN_LOSS_COUNT``. The answer on
+``cfg_out`` must bring back the read's own header and then four data words,
+and each data word is reported as an item that passes only when none of its
+32 bits is unknown. Release 1.0 has no register 0x13, which reads as zero
+like every address that is not listed, so the same bench serves both
+releases.
 
 The control outputs are ``algn_ready``, ``tone_valid``, ``cfg_rvalid``,
 ``stat_error``, ``tone_commit`` and ``smp_marker`` at the partition, and
 ``comp_valid``, ``cfg_in_ready`` and ``cfg_out_valid`` at the top.
 ``checks-reset`` runs the layout netlists of the chosen stage, and
 ``checks-reset-early`` the RTL and the synthesized netlists, which no
-layout stage changes, so only the placed set runs it. Every run uses the
-kit's cell models and the project's SRAM model. Note that the kit ships
-RVT models only, so the script writes LVT and SLVT copies into the
-check's build folder at every run. The report also counts the samples at
-1, which shows that the outputs toggled (``tone_commit`` and
-``stat_error`` stay low, since the bench commits nothing and raises no
-error).
+layout stage changes, so only the placed set runs it. The RTL view takes
+the files of ``designs/LEVEL.json``, and ``--design`` points it at another
+description, such as ``designs/brc_top_eco.json`` for the patched copy of
+release 1.1. Every run uses the kit's cell models and the project's SRAM
+model. Note that the kit ships RVT models only, so the script writes LVT
+and SLVT copies into the check's build folder at every run. The report
+also counts the samples at 1, which shows that the outputs toggled
+(``tone_commit`` and ``stat_error`` stay low, since the bench commits
+nothing and raises no error).
 
 SLVT share and strip utilization
 --------------------------------
@@ -205,11 +215,13 @@ skew extremes and the correction loop.
      - ``+test=phase_step +skew=8 +reverse``
      - every window bit-exact against the model across a phase step, skews mirrored
 
-A run passes only on the bench's ``BENCH PASS`` with exit code 0. The
-script also binds ``scripts/loop_probe.sv`` into every partition copy. The
-probe counts the core cycles from each window's ``tone_valid`` at the
-partition's pins to the ``lo_valid`` that answers it, which the
-specification's partition pin timing puts at exactly 6. With the
+``--bench`` gives another copy of the bench, such as the patched copy's
+``build/eco/tb/brc_top_tb.sv`` for release 1.1, and ``CHECK_BENCH`` sets
+it for ``checks-bench``. A run passes only on the bench's ``BENCH PASS``
+with exit code 0. The script also binds ``scripts/loop_probe.sv`` into
+every partition copy. The probe counts the core cycles from each window's
+``tone_valid`` at the partition's pins to the ``lo_valid`` that answers
+it, which the specification's partition pin timing puts at exactly 6. With the
 partition's own five cycles (output register, input register, two of
 harmonic multiply and add, correction register) that makes the loop 11
 cycles against its bound of 13, and the phase step's bit-exact windows
@@ -320,6 +332,119 @@ in ``shift``. One build with hold repaired to 2 ps after routing read
 keeps 6 ps more on the paths into the partitions. The runs records
 (top_route_04, top_route_05) give both.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed top of release 1.0, which adds the
+sticky ``ALIGN_LOST`` and register 0x13 ``ALIGN_LOSS_COUNT`` (Interface,
+Loss of alignment and Top registers). The partition is not touched.
+``make checks-eco`` runs ``checks`` with ``CHECK_STAGE = routed`` on the
+routed partition and the top after the ECO, and then the reset check on
+the RTL of the patched copy (``checks-reset-eco-rtl``). It goes on past a
+failing check, as ``checks-routed`` does. The reports go to
+``build/checks/eco/NAME/report.txt``, beside those of release 1.0 in
+``build/checks/routed``.
+
+The target sets only the top's inputs, on a recursive make, and the
+partition keeps its routed ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - release 1.1
+   * - netlist, DEF
+     - ``build/brc_top_eco/final/brc_top.v``, ``brc_top.def``
+   * - SPEF, slow and fast
+     - ``brc_top_slow.spef``, ``brc_top_fast.spef`` in the same folder
+   * - chain report
+     - ``build/brc_top_eco/eco/reports/scan_chains.txt``
+   * - netlist bench
+     - ``build/eco/tb/brc_top_tb.sv``
+   * - RTL of the reset check
+     - ``designs/brc_top_eco.json``
+
+The new registers are stitched into the top's chains, so the scan check
+compares with the chain report that the ECO writes and not with that of
+the clock tree stage. The netlist bench is the patched copy of the bench, which ``make
+eco-sources`` writes together with the patched RTL, so its alignment and
+phase step runs also check ``ALIGN_LOST`` and ``ALIGN_LOSS_COUNT`` after
+every realign on the routed netlists.
+
+These figures come from ``make checks-eco`` on the ECO's final views
+built by commit ``4015c25`` with the chain-count fix that follows it, with
+the patched bench. Every check ran to its verdict in about 3 minutes, and
+all passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 15 15
+
+   * - check
+     - figure
+     - limit
+     - verdict
+   * - scan shift, partition
+     - as in release 1.0
+     - stitched length
+     - PASS
+   * - scan shift, top
+     - shifts 5501, 5502, 5502, 5502, 5510, 5502, 5502, 5510 cycles, 4,535 flops on the chains
+     - stitched length
+     - PASS
+   * - reset, partition and top
+     - 0 unknown samples on the 6 and 3 control outputs, 0 unknown bits in the 4 words read (``STATUS`` 0x00ff0100, the others 0)
+     - none
+     - PASS
+   * - reset, RTL of the patched copy
+     - the same
+     - none
+     - PASS
+   * - SLVT share
+     - 12.0% (25,694 of 213,792 cells)
+     - 35%
+     - PASS
+   * - strip utilization
+     - 0.588
+     - 0.519 to 0.619
+     - PASS
+   * - Gray spread
+     - 11.4 ps worst over 18 buses
+     - 150 ps
+     - PASS
+   * - ``core_clk``
+     - insertion 464.2 ps, skew 76.5 ps
+     - 595, 100 ps
+     - PASS
+   * - ``acq_clk``
+     - insertion 209.0 ps
+     - 350 ps
+     - PASS
+   * - ``band<i>_rx_clk``
+     - insertion 218.6 ps
+     - 350 ps
+     - PASS
+   * - flat timing
+     - worst setup +2.3 ps (``comp_ready``, slow ``func``), worst hold +1.7 ps (``band0_lane_valid``, fast ``shift``)
+     - 0 ps
+     - PASS
+   * - netlist bench, patched bench
+     - all three runs pass, 807 windows bit-exact in the phase step, loop 6 cycles at every copy's pins
+     - every run
+     - PASS
+
+Chain 4 shifts nine cycles more than in release 1.0, since the ECO put
+all nine new registers into it. A first build of the ECO counted each
+chain's lockup latch as a flop in the rewritten chain report, and the scan
+check failed on it, though the chains themselves were right. The ECO's
+script now adds one to the count of the chain that takes each register.
+
+Before the ECO layout existed, the reset check with the read of 0x10 to
+0x13 passed on the routed netlists of release 1.0, on its RTL and
+synthesized netlist and on the RTL of the patched copy, with the same
+figures as above.
+
 Mutant proofs
 -------------
 
@@ -395,6 +520,9 @@ Bad inputs
    * - reset
      - ``reset_x_band_stub.v``, a partition whose ``algn_ready`` flop has no reset
      - ``algn_ready`` unknown in all 800 samples
+   * - reset, top
+     - ``reset_x_top_stub.v``, a top whose control outputs leave reset cleanly but whose ``LO_PHASE`` register has no reset
+     - the ``LO_PHASE`` word of the answer has 24 unknown bits, the other items pass
    * - SLVT and utilization
      - ``utilization_band.def``, ``utilization_top.def`` and ``utilization_band.lef``
      - 81% SLVT, strip utilization 1.156
@@ -414,7 +542,10 @@ copy, so a netlist whose format it no longer matches cannot pass unseen.
 All these inputs gave FAIL (exit code 1) with the netlists of the routed
 build of commit c176f67. The mutant proof's control, added later, gave NOT
 EQUIVALENT (exit code 1) in ``make checks-bad-inputs`` on commit 56f1781,
-where every other bad input failed as well.
+where every other bad input failed as well. The top's reset stub was added
+with release 1.1, and its line of the target, run alone, gave FAIL (exit
+code 1) with 24 unknown bits in the ``LO_PHASE`` word and every other item
+passing. The whole target was not run again after that change.
 
 Known limits
 ------------
@@ -429,5 +560,8 @@ Known limits
   earliest sink it would read larger.
 * The reset check drives one traffic pattern with aligned lanes and no
   configuration writes, so it shows unknown outputs on those paths only.
+  It reads the top's registers once, so ``ALIGN_LOST``,
+  ``OVERFLOW_COUNT`` and ``ALIGN_LOSS_COUNT`` are seen at their reset
+  values only.
 * The netlist bench runs without timing, so it shows function and cycle
   counts of the netlists. Their timing is the flat and sign-off checks'.

@@ -38,10 +38,13 @@ eco-sources: $(ECO_COPY)/patched
 .PHONY: eco-sources
 
 # Synthesis of the copy, with the top's settings
-$(eval $(call key,brc_top_eco,synth,$(ECO)/keys/copy.key $(ECO_DESIGN) tools/synth.tcl $(TOP_CONSTRAINTS),$(TOP_SDC) $(TOP_APART)))
+# It follows the RTL and the patches that change it, not the bench's.
+ECO_RTL_PATCHES := $(shell grep -l '^+++ b/rtl/' $(ECO_PATCHES) /dev/null)
+$(eval $(call key,brc_top_eco,synth,$(wildcard rtl/*.sv) $(ECO_RTL_PATCHES) $(ECO_DESIGN) tools/synth.tcl \
+	$(TOP_CONSTRAINTS),$(TOP_SDC) $(TOP_APART)))
 
 $(ECO)/synth/brc_top.v: SYNTH_APART = $(TOP_APART)
-$(ECO)/synth/brc_top.v: $(ECO)/keys/synth.key $(ECO_COPY)/patched
+$(ECO)/synth/brc_top.v: $(ECO)/keys/synth.key | $(ECO_COPY)/patched
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call synthesize,$(ECO_DESIGN),$(TOP_SDC),$(@D),brc_band)
 	echo 'source $(abspath $(TOP_SDC))' > $(@D)/flow.sdc

@@ -32,18 +32,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="the top's netlist")
     parser.add_argument("--band-netlist", required=True, help="the partition's netlist, linked for all eight copies")
+    parser.add_argument("--bench", help="the top's testbench (default tb/brc_top_tb.sv)")
     parser.add_argument("--run", action="append", choices=sorted(RUNS), help="only these runs (default all)")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds allowed for each run")
     parser.add_argument("--out", required=True, help="folder for the runs' logs and the report")
     arguments = parser.parse_args()
 
     name = "netlist bench"
-    report = Report(arguments.out, f"{name}: {arguments.netlist} with {arguments.band_netlist}")
+    bench_name = arguments.bench or BENCH.relative_to(ROOT)
+    report = Report(arguments.out, f"{name}: {bench_name} on {arguments.netlist} with {arguments.band_netlist}")
     runs = arguments.run or list(RUNS)
     total = 0.0
     try:
         out = Path(arguments.out).resolve()
         files = [cell_models(out), existing(arguments.band_netlist, "netlist"), existing(arguments.netlist, "netlist"), SRAM_MODEL]
+        bench = existing(arguments.bench or BENCH, "testbench")
 
         # The cell models set 10 ps of precision, and the bench's clocks need 1 ps.
         timescale = out / "bench_timescale.sv"
@@ -57,7 +60,7 @@ def main():
             cases = work / "tests"
             if not cases.is_symlink():
                 cases.symlink_to(ROOT / "tests")
-            code, seconds = simulate(work, [*files, timescale, BENCH, PROBE], "brc_top_tb", "simulation",
+            code, seconds = simulate(work, [*files, timescale, bench, PROBE], "brc_top_tb", "simulation",
                                      timeout=arguments.timeout, plusargs=RUNS[run])
             total += seconds
             log = (work / "simulation.log").read_text(errors="replace")

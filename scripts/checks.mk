@@ -2,7 +2,8 @@
 #
 # CHECK_STAGE picks the inputs: the placed levels (the default) or the routed
 # ones with their extracted parasitics. checks-routed runs every check on the
-# routed levels. SIMULATOR and ROUTER come from the tools' make include.
+# routed levels, and checks-eco the same on the partition and the top of
+# release 1.1. SIMULATOR and ROUTER come from the tools' make include.
 
 CHECKS := $(BUILD)/checks
 CHECK_PLACED := $(CHECKS)/placed
@@ -43,6 +44,7 @@ TOP_CHAINS ?= $(TOP)/cts/reports/scan_chains.txt
 else
 $(error CHECK_STAGE is placed or routed, not '$(CHECK_STAGE)')
 endif
+CHECK_BENCH ?= tb/brc_top_tb.sv
 
 FLAT_INPUTS = --top-netlist $(TOP_CHECK_NETLIST) --band-netlist $(BAND_CHECK_NETLIST) \
 	--top-spef slow=$(TOP_CHECK_SPEF_SLOW) --top-spef fast=$(TOP_CHECK_SPEF_FAST) \
@@ -50,8 +52,8 @@ FLAT_INPUTS = --top-netlist $(TOP_CHECK_NETLIST) --band-netlist $(BAND_CHECK_NET
 FLAT_FILES = $(TOP_CHECK_NETLIST) $(BAND_CHECK_NETLIST) $(sort $(TOP_CHECK_SPEF_SLOW) $(TOP_CHECK_SPEF_FAST) \
 	$(BAND_CHECK_SPEF_SLOW) $(BAND_CHECK_SPEF_FAST))
 
-.PHONY: checks checks-routed checks-scan checks-reset checks-reset-early checks-utilization checks-gray checks-clocks
-.PHONY: checks-timing checks-bench checks-bad-inputs mutant-proofs
+.PHONY: checks checks-routed checks-eco checks-scan checks-reset checks-reset-early checks-reset-eco-rtl
+.PHONY: checks-utilization checks-gray checks-clocks checks-timing checks-bench checks-bad-inputs mutant-proofs
 
 checks: checks-scan checks-reset checks-utilization checks-gray checks-clocks checks-timing checks-bench \
 	$(if $(filter placed,$(CHECK_STAGE)),checks-reset-early)
@@ -65,6 +67,27 @@ checks-routed: $(BAND_ROUTED) $(TOP_ROUTED) $(BAND)/final/brc_band.lef
 
 $(BAND_ROUTED): $(BAND)/final/brc_band.lef ;
 $(TOP_ROUTED): $(TOP)/final/brc_top.gds ;
+
+# Release 1.1
+# The same checks on the partition and the top after the ECO, with reports
+# apart from release 1.0's. Only the top's inputs change: the ECO's views,
+# the chain report that its stitching rewrote and the patched copy's bench.
+# The RTL of the patched copy also gets the reset check.
+ECO_CHECKS := $(CHECKS)/eco
+ECO_ROUTED := $(addprefix $(ECO)/final/brc_top,.v .def _slow.spef _fast.spef)
+ECO_CHAINS := $(ECO)/eco/reports/scan_chains.txt
+
+checks-eco: $(BAND_ROUTED) $(ECO_ROUTED) $(ECO_CHAINS) $(BAND)/final/brc_band.lef $(ECO_COPY)/patched
+	$(MAKE) --no-print-directory -k CHECK_STAGE=routed CHECK_OUT=$(ECO_CHECKS) \
+		TOP_CHECK_NETLIST=$(ECO)/final/brc_top.v TOP_CHECK_DEF=$(ECO)/final/brc_top.def \
+		TOP_CHECK_SPEF_SLOW=$(ECO)/final/brc_top_slow.spef TOP_CHECK_SPEF_FAST=$(ECO)/final/brc_top_fast.spef \
+		TOP_CHAINS=$(ECO_CHAINS) CHECK_BENCH=$(ECO_COPY)/tb/brc_top_tb.sv checks checks-reset-eco-rtl
+
+$(ECO_ROUTED) $(ECO_CHAINS): $(ECO)/final/brc_top.gds ;
+
+checks-reset-eco-rtl: $(ECO_COPY)/patched
+	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_top rtl --design $(ECO_DESIGN) \
+		--out $(ECO_CHECKS)/reset_brc_top_rtl
 
 # Placed levels: netlist and estimated parasitics
 $(CHECK_PLACED)/%.v: $(BUILD)/%/place/3_place.odb $(FLOW)/export_netlist.tcl
@@ -128,9 +151,9 @@ checks-timing: $(FLAT_FILES)
 
 # The top's bench on both levels' netlists, for alignment at both skew
 # extremes and the correction loop after a phase step
-checks-bench: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
+checks-bench: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(CHECK_BENCH)
 	$(CHECK_TOOLS) python3 scripts/check_netlist_bench.py --netlist $(TOP_CHECK_NETLIST) \
-		--band-netlist $(BAND_CHECK_NETLIST) --out $(CHECK_OUT)/bench
+		--band-netlist $(BAND_CHECK_NETLIST) --bench $(CHECK_BENCH) --out $(CHECK_OUT)/bench
 
 # Every check on its deliberately bad input, each of which must give FAIL
 # (exit code 1), not PASS and not a check that could not run
@@ -144,6 +167,8 @@ checks-bad-inputs: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 		--chains $(BAD)/scan_chains_wrong.txt --out $(CHECKS)/bad/scan; test $$? -eq 1
 	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_band netlist --netlist $(BAD)/reset_x_band_stub.v \
 		--out $(CHECKS)/bad/reset; test $$? -eq 1
+	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_top netlist --netlist $(BAD)/reset_x_top_stub.v \
+		--band-netlist $(BAND_CHECK_NETLIST) --out $(CHECKS)/bad/reset_top; test $$? -eq 1
 	python3 scripts/check_utilization.py --band-def $(BAD)/utilization_band.def --top-def $(BAD)/utilization_top.def \
 		--band-lef $(BAD)/utilization_band.lef --out $(CHECKS)/bad/utilization; test $$? -eq 1
 	$(CHECK_TOOLS) python3 scripts/check_gray_spread.py $(BAD_FLAT) --out $(CHECKS)/bad/gray; test $$? -eq 1

@@ -63,7 +63,7 @@ module reset_x_tb;
   endfunction
 
 `ifdef RESET_X_TOP
-  // Top: the host reads the top's status once the bands have had time to align.
+  // Top: the host reads the top's registers once the bands have had time to align.
   logic [255:0] comp_data;
   logic comp_valid;
   logic [31:0] cfg_in_data = 32'h0;
@@ -131,17 +131,39 @@ module reset_x_tb;
   int seen [3] = '{default: 0};
   int core_cycle = 0;
 
-  // A read of STATUS and OVERFLOW_COUNT of the top (target 8, address 0x10)
+  // A read of the top's registers 0x10 to 0x13 (target 8), which release
+  // 1.0 answers too, with zero for 0x13
+  localparam logic [31:0] READ_HEADER = {4'd2, 4'd8, 8'h10, 8'h00, 8'd4};
+
   always @(negedge core_clk) begin
     watch("cfg_in_ready", cfg_in_ready, unknown[0], high[0], seen[0]);
     watch("cfg_out_valid", cfg_out_valid, unknown[1], high[1], seen[1]);
     if (released)
       core_cycle++;
-    if (core_cycle == RUN_CYCLES / 2)
-      {cfg_in_valid, cfg_in_data} <= {1'b1, 4'd2, 4'd8, 8'h10, 8'h00, 8'd2};
-    else if (cfg_in_valid && cfg_in_ready === 1'b1)
+    if (core_cycle == RUN_CYCLES / 2) begin
+      {cfg_in_valid, cfg_in_data} <= {1'b1, READ_HEADER};
+      $display("reset x: read header %h", READ_HEADER);
+    end else if (cfg_in_valid && cfg_in_ready === 1'b1) begin
       cfg_in_valid <= 1'b0;
+    end
   end
+
+  // Answer words
+  // cfg_out_ready is held at 1, so every cycle with cfg_out_valid moves a word.
+  int answer_words = 0;
+
+  function automatic int unknown_bits(input logic [31:0] word);
+    int count = 0;
+    for (int index = 0; index < 32; index++)
+      count += $isunknown(word[index]);
+    return count;
+  endfunction
+
+  always @(negedge core_clk)
+    if (released && cfg_out_valid === 1'b1) begin
+      $display("reset x: answer word %0d unknown %0d bits %b", answer_words, unknown_bits(cfg_out_data), cfg_out_data);
+      answer_words++;
+    end
 
   always @(negedge acq_clk)
     watch("comp_valid", comp_valid, unknown[2], high[2], seen[2]);

@@ -224,7 +224,18 @@ foreach inst $new_cells {
 
 # Clock and scan of the new registers
 # Each takes the clock leaf, scan enable and chain place of the nearest
-# released register of its clock, and stands in the chain just ahead of it.
+# released register of its clock whose leaf has room under the constraints'
+# fanout limit, and stands in the chain just ahead of it.
+set leaf_fanout_limit 24
+proc net_loads { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
+}
 set chain_inserts {}
 foreach name [array names siblings] {
   set inst [eco_find $name]
@@ -233,7 +244,7 @@ foreach name [array names siblings] {
   set best_distance 1e12
   foreach sibling $siblings($name) {
     set other [eco_find $sibling]
-    if { $other eq "NULL" } {
+    if { $other eq "NULL" || [net_loads [[$other findITerm CLK] getNet]] >= $leaf_fanout_limit } {
       continue
     }
     lassign [$other getLocation] other_x other_y
