@@ -166,12 +166,12 @@ $(TOP)/place/brc_top.png: $(TOP)/place/3_place.odb $(FLOW)/picture.tcl
 pictures: $(BAND)/place/brc_band.png $(TOP)/place/brc_top.png
 .PHONY: pictures
 
-# The routed top at document size
-doc/figures/brc_top_routed.png: $(TOP)/final/brc_top.gds $(FLOW)/picture.tcl
+# The routed top of release 1.1 at document size
+doc/figures/brc_top_routed.png: $(ECO)/final/brc_top.gds $(FLOW)/picture.tcl
 	mkdir -p $(@D)
 	PICTURE_LEFS='$(CELL_LEFS) $(BAND)/final/brc_band.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef' \
-		PICTURE_DEF=$(TOP)/final/brc_top.def PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1200 \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(FLOW)/picture.tcl > $(TOP)/final/figure.log 2>&1
+		PICTURE_DEF=$(ECO)/final/brc_top.def PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1200 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(FLOW)/picture.tcl > $(ECO)/final/figure.log 2>&1
 figures: doc/figures/brc_top_routed.png
 
 # Stage names as targets

@@ -99,8 +99,35 @@ reason = "the top's flip-flops become scan flip-flops in the layout flow, and th
 [frozen]
 start = "build/brc_top/final/brc_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_cfg_port.align_loss_count*", "u_cfg_port.status_sticky?5?*"]
-reason = "the nine registers of ALIGN_LOST and ALIGN_LOSS_COUNT are new, each on the clock leaf of the nearest register of the configuration port"
+reason = "the nine registers of ALIGN_LOST and ALIGN_LOSS_COUNT are new, each on the clock leaf of the nearest register of the configuration port whose leaf has room under the fanout limit; the other names are released gates of the eight changed read-data cones, which the ECO swept as dead (build/brc_top_eco/eco/reports/eco_patch.txt lists them)"
+except = [
+  "u_cfg_port.align_loss_count*", "u_cfg_port.status_sticky[5]$_SDFF_PP0_",
+  "_27484_", "_27490_", "_27494_", "_27501_", "_27502_", "_27506_",
+  "_27511_", "_27516_", "_27520_", "_27521_", "_27529_", "_27536_",
+  "_27542_", "_27543_", "_27544_", "_27545_", "_27546_", "_27549_",
+  "_27550_", "_27551_", "_27552_", "_27553_", "_27554_", "_27555_",
+  "_27556_", "_27557_", "_27558_", "_27559_", "_27560_", "_27561_",
+  "_27562_", "_27564_", "_27565_", "_27566_", "_27567_", "_27568_",
+  "_27569_", "_27573_", "_27574_", "_27575_", "_27576_", "_27577_",
+  "_27578_", "_27579_", "_27580_", "_27581_", "_27582_", "_27583_",
+  "_27587_", "_27588_", "_27589_", "_27590_", "_27591_", "_27592_",
+  "_27593_", "_27594_", "_27595_", "_27596_", "_27597_", "_27598_",
+  "_27599_", "_27601_", "_27602_", "_27603_", "_27604_", "_27605_",
+  "_27606_", "_27607_", "_27608_", "_27609_", "_27610_", "_27611_",
+  "_27615_", "_27616_", "_27617_", "_27618_", "_27619_", "_27620_",
+  "_27621_", "_27622_", "_27623_", "_27624_", "_27625_", "_27626_",
+  "_27627_", "_27629_", "_27630_", "_27631_", "_27632_", "_27633_",
+  "_27648_", "_27649_", "_27650_", "_27651_", "_27652_", "_27653_",
+  "_27654_", "_27655_", "load_slew15558", "load_slew15573", "load_slew15575", "load_slew15579",
+  "load_slew15580", "load_slew15581", "load_slew15582", "load_slew15583", "load_slew15584", "load_slew15585",
+  "load_slew15603", "load_slew15604", "load_slew15605", "load_slew15618", "load_slew15619", "load_slew15621",
+  "load_slew16845", "load_slew16846", "load_slew16847", "rebuffer10066", "rebuffer10067", "rebuffer10068",
+  "rebuffer10069", "rebuffer10070", "rebuffer10071", "rebuffer1326", "rebuffer1333", "rebuffer1347",
+  "rebuffer1348", "rebuffer1349", "rebuffer1350", "rebuffer1351", "rebuffer1352", "rebuffer1353",
+  "rebuffer1354", "rebuffer6555", "rebuffer6557", "rebuffer6558", "rebuffer8839", "rebuffer8840",
+  "rebuffer8841", "rebuffer8842", "rebuffer8846", "remap13393", "remap13394", "remap13395",
+  "remap13396", "remap13397", "remap13398", "remap13409", "remap13410"
+]
 
 [[goal]]
 figure = "cells_added"
