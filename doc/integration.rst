@@ -15,11 +15,15 @@ This is release 1.1, which adds the sticky ``ALIGN_LOST`` bit and the
 partitions are those of release 1.0, which had no record of a loss of
 alignment.
 
-The figures below are those of the signed-off layout that ``make`` builds
-from commit ``3e1112d``: runs route_05 (partition), top_route_05 (top) and
-signoff_03 (the release run of both levels), and the project's own checks
-on that layout as the Project checks document records them. Each table
-names its run. A figure marked *estimate* rests on the SRAM's typical-only
+The figures below are those of the signed-off layout of release 1.0 that
+``make`` builds from commit ``3e1112d``: runs route_05 (partition),
+top_route_05 (top) and signoff_03 (the release run of both levels), and
+the project's own checks on that layout as the Project checks document
+records them. Each table names its run. The ECO of release 1.1 (run
+eco_01) changed none of the outline, pins, partitions, power grid or clock
+structure, and moved the top's timing by a few picoseconds at most. Its
+figures are in eco_01 and in the release run of 1.1, signoff_04, and
+where they differ from release 1.0 the tables give both. A figure marked *estimate* rests on the SRAM's typical-only
 timing view, on the SRAM power that sign-off assumes, or on a partition
 abstract, as the last section explains.
 
@@ -386,7 +390,14 @@ so each domain's clock must run when its reset pin rises.
 
 A lane that goes down (its rx reset asserted, or its PHY stopped) takes the
 block out of alignment. Composite words stop, and alignment restarts by
-itself when the lane returns. Settings are kept.
+itself when the lane returns. Settings are kept. The top's ``ALIGN_LOST``
+(``STATUS`` bit 5) stays set after such an exit, or a realign, until
+software writes 1 to it, and ``ALIGN_LOSS_COUNT`` (0x13) counts the exits.
+Software that takes up a stream should clear both once the block is
+aligned, and then read them whenever it polls ``STATUS``: a set bit means
+that the composite words since the last clear come from more than one
+alignment. Release 1.0 kept no such record, so a poll there could miss a
+short loss.
 
 Scan
 ----
@@ -399,11 +410,13 @@ the top's segment 6 have one more where they change clock domain (core to
 rx, and core to acq), so each level holds nine lockup latches (place_05).
 A latch passes its bit in the low half of the cycle and adds no shift
 cycle. ASAP7's scan flop has only an inverted output, so a chain of an odd
-number of flops (chains 0 and 4) returns its pattern inverted.
+number of flops (chain 0, and chain 4 in release 1.0) returns its pattern
+inverted.
 
 The lengths are those that the scan shift check measured on the routed
-netlists (Project checks, signed-off build). A top segment is the chain's
-length less eight partition chains.
+netlists of release 1.1 (Project checks, Release 1.1). A top segment is the
+chain's length less eight partition chains. The ECO of release 1.1 put its
+nine new registers into the top's segment 4.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +425,7 @@ length less eight partition chains.
      - top segment (flops)
      - each partition (flops)
      - shift length (cycles)
-   * - 0, 4
+   * - 0
      - 565
      - 617
      - 5,501
@@ -420,6 +433,10 @@ length less eight partition chains.
      - 566
      - 617
      - 5,502
+   * - 4
+     - 574 (release 1.0: 565)
+     - 617
+     - 5,510 (release 1.0: 5,501)
    * - 7
      - 566
      - 618
@@ -492,8 +509,11 @@ Hand-off views
 --------------
 
 ``make`` writes every view of both levels into ``build/brc_band/final/``
-and ``build/brc_top/final/``. The partition's views serve the top and the
-top's views serve the chip. The last column names only what was run on
+and ``build/brc_top/final/``, and the views of release 1.1's top, which
+is the one that ships, into ``build/brc_top_eco/final/`` under the same
+names. The partition's views serve the top and the top's views serve the
+chip. The table names the views of release 1.0; those of release 1.1 are
+made by the same steps from the layout after the ECO. The last column names only what was run on
 them: sign-off (signoff_03), the top's layout flow (top_route_05) and the
 project's checks on the routed layout (Project checks). Note that sign-off
 reads a level's DEF, GDS and synthesized netlist, writes its own netlist
