@@ -35,3 +35,23 @@ brc_top,setup_slack_ns,0.005008
 brc_top,synth_cells,21986
 brc_top,timed_endpoints,21205
 brc_top,wire_length_um,290364
+brc_top_eco,bench_align_restarts,10
+brc_top_eco,bench_exact_windows,724
+brc_top_eco,bench_lane_restart_to_output_cycles,241
+brc_top_eco,bench_lane_restarts,9
+brc_top_eco,bench_marker_to_output_cycles,92
+brc_top_eco,bench_restart_to_output_cycles,234
+brc_top_eco,bench_samples_per_cycle,8
+brc_top_eco,cell_area_um2,4665.82
+brc_top_eco,core_area_um2,62495.7
+brc_top_eco,die_area_um2,63160.6
+brc_top_eco,excepted_endpoints,306
+brc_top_eco,exceptions,25
+brc_top_eco,hold_slack_ns,0.002125
+brc_top_eco,max_delays_ns,1.80889
+brc_top_eco,period_ns,0.888888
+brc_top_eco,power_mw,138.726
+brc_top_eco,setup_slack_ns,0.005021
+brc_top_eco,synth_cells,22013
+brc_top_eco,timed_endpoints,21241
+brc_top_eco,wire_length_um,293435
