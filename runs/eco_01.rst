@@ -41,7 +41,9 @@ start cell locked. The largest move in legalization was 6.1 um. Each new
 register becomes a scan flop on the clock leaf of the nearest
 configuration-port register whose leaf has room under the fanout limit of
 24, and is stitched into the chain just ahead of it. All nine went into
-chain 4, which is nine flops longer. The nets whose pins changed lose their
+chain 4, which is nine flops longer. The count's eight registers load
+through an enable, as the overflow count does, and the sticky bit reloads
+in every cycle like the five released sticky bits. The nets whose pins changed lose their
 wires and are routed again, 726 of them, and the detailed router left no
 violation. ``flow/eco/repair.tcl`` then repairs on the extracted wires with
 only the ECO's nets and cells free: setup, slew and capacitance in the
