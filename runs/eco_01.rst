@@ -65,7 +65,7 @@ functional mode, then hold in shift and in the functional mode.
      - 0 and 0 of the start cells (the repair sized 9 new cells for slew and 4 for setup, 2 of those by threshold)
      - ``cells_resized``, ``cells_moved``
    * - nets rerouted
-     - 975 by sign-off's count; the ECO tore up 726 and the router moved the rest
+     - 993 by sign-off's count: the 726 whose pins the patch changed, the nets of the repairs' buffers and resized cells, and any net whose wires the detailed router changed while it cleared its violations
      - ``nets_rerouted``
    * - hold buffers added
      - 0; the hold repair found no ECO path under its margin in either mode
@@ -87,6 +87,20 @@ build without that repair failed setup by 34.7 ps at
 slew at the slow corner, and the copied gates were the synthesis's weakest
 sizes. The repair splits such loads with a buffer, since a released gate
 keeps its size and place.
+
+Sign-off on the changed top, in the run that wrote its record rows::
+
+  PASS  frozen       7 of 7 items passed, 170 s
+          note: placement: frozen.except allows 149 changes
+          note: clock_tree: frozen.except allows 9 changes
+  PASS  equiv        6 of 6 items passed, 226 s
+  PASS  electrical   19 of 19 items passed, 361 s
+  PASS  slack        42 of 42 items passed, 363 s
+  PASS  routing      6 of 6 items passed, 629 s
+  PASS  goals        4 of 4 items passed, 0 s
+          note: nets_rerouted = 993, with no bound
+  figures: cells_added=271 cells_removed=149 cells_resized=0 cells_moved=0
+           setup_slack_ns=0.005021 hold_slack_ns=0.002125
 
 Timing before and after
 -----------------------
@@ -207,7 +221,7 @@ What is open
 * Hold on the paths from the partitions into the top is 0.9 ps thinner at
   the slow corner than in release 1.0, still over 4 ps. The fusion's
   products lost up to 9.2 ps of setup and keep 45.7 ps.
-* The 59 buffers of the ECO's repair and the 975 rerouted nets are more
+* The 59 buffers of the ECO's repair and the 993 rerouted nets are more
   than the change needs at its smallest. A patch that reused more of the
   released read multiplexer would touch fewer nets; the synthesis of the
   copy rebuilt that multiplexer, and no net of it matched by value.
