@@ -372,9 +372,8 @@ eco-sources`` writes together with the patched RTL, so its alignment and
 phase step runs also check ``ALIGN_LOST`` and ``ALIGN_LOSS_COUNT`` after
 every realign on the routed netlists.
 
-These figures come from ``make checks-eco`` on the ECO's final views
-built by commit ``4015c25`` with the chain-count fix that follows it, with
-the patched bench. Every check ran to its verdict in about 3 minutes, and
+These figures come from ``make checks-eco`` on the ECO's final views as
+commit ``7c6e23f`` builds them, with the patched bench. Every check ran to its verdict in about 3 minutes, and
 all passed.
 
 .. list-table::
