@@ -149,7 +149,11 @@ release run's figures again) and on the changed top (``--only`` run with
      - +1.2
      - +2.1
 
-The worst setup path is the same in both, ``comp_ready`` to
+The setup columns give the worst of sign-off's setup, recovery and output
+setup items for each mode and corner, which in the shift mode is the
+recovery of ``acq_rst_n`` (the shift mode's worst setup item itself reads
++992 to +1,034 ps in 1.1); the hold columns give the worst of its hold and
+output hold items. The worst setup path is the same in both, ``comp_ready`` to
 ``u_out_fifo.out_data[242]`` at +5.0 ps. The worst hold moved from
 ``wdata_in[18]`` of the third SRAM (+1.2 ps) to ``wdata_in[28]`` of the
 same SRAM (+2.1 ps). ``wdata_in[18]`` itself went to +3.8 ps, because its
