@@ -6,7 +6,10 @@ in it and had only the requirements and the plan. Each finding below comes
 with the case that fails, the fix now in the specification, and the test or
 run that covers it. Rows R17 to R20 come from a second review of the same
 plan. Rows R21 to R24 come from a review of the layout closure, which
-changed the top's pin plan, power grid, hold repair and scan chains. A run
+changed the top's pin plan, power grid, hold repair and scan chains. Rows
+R25 to R28 come from a review of release 1.2's power changes in the
+partition (the banked delay line and the whole products), under the same
+rules, with co-simulations of the old and new units of its own. A run
 named in the last column is one of the testbench runs listed
 in the design descriptions (``designs/brc_top.json`` and
 ``designs/brc_band.json``).
@@ -140,3 +143,23 @@ in the design descriptions (``designs/brc_top.json`` and
      - The integration notes gave the old north pin order and said that the block's LEF draws its M9 straps as obstruction only.
      - Both follow the layout now.
      - the hand-off views in ``build/brc_top/final``
+   * - R25
+     - serious
+     - Release 1.2 has 146 fewer registers a partition, so every partition chain is about 18 flops shorter and every chain of the block about 146 shift cycles shorter. A test program that still unloads after release 1.1's 5,502 cycles reads every response about 146 bits early, and every pattern fails.
+     - No change that takes registers out can keep the shift length. The integration notes give the lengths of release 1.2 as the scan shift check measures them on the routed netlists, and the README says that they changed.
+     - the scan shift check on the routed netlists (``make checks-eco``)
+   * - R26
+     - minor
+     - The one-hot turn register of the delay line's banks kept any pattern that a scan load left in it. With 0000 every bank's clock gate stays shut and the partition sends zeros until the next core reset (62,367 differing samples in 100,000 cycles of a co-simulation against release 1.1).
+     - A fresh turn enters at bank 0 whenever banks 0 to 2 are idle, so any pattern becomes a single turn within three cycles, and the four single turns pass as before.
+     - assertion ``one_turn`` in every partition bench run, for the patterns after reset; the recovery from the others by reading of the RTL only
+   * - R27
+     - minor
+     - The specification called the delay line's output register its 48th stage, while a sample passes 13 registers on its way through.
+     - The specification counts the line in cycles of delay.
+     - none, a wording fault
+   * - R28
+     - minor
+     - The Project checks document and the proof scripts still named mutant patches of release 1.1's delay line, which no longer apply to the RTL.
+     - The proofs and the bad input of the proof script follow the RTL of release 1.2. The old patches stay with the record of their proofs, for the RTL of release 1.1.
+     - ``make mutant-proofs`` and ``make checks-bad-inputs``

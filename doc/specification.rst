@@ -233,6 +233,31 @@ the loop. The end partitions sit half a strip away from the fusion logic,
 and the single top and partition registers on each side of the boundary
 leave a whole cycle for that wire in each direction.
 
+The delay line is built as four banks of 12 stages, so that each stage is
+clocked once in four cycles instead of every cycle. A sample is written
+into the bank whose turn it is, and a bank shifts only on its own turn. The
+sample therefore reaches its bank's last stage 44 cycles after it was
+written and stays there for four cycles, and 47 cycles after it was written
+the line's output register takes it from the bank whose turn comes next,
+which is the delay of 48 cycles that the table counts. For example, the
+samples written in cycles 0, 4, 8 and so on all go to bank 0, and the one
+written in cycle 0 enters the output register at the end of cycle 47, one
+cycle before bank 0 shifts again. The turn is one-hot, and a fresh turn
+enters at bank 0 whenever banks 0 to 2 are idle, so a pattern that a scan
+load leaves in it becomes a single turn within three cycles.
+
+Each stage's 24 data bits, and each bank's 24 valid and marker flags, have
+a clock gate of their own. A gate of 24 registers drives them without a
+buffer, so the gated registers take their clock at the same depth of the
+tree as the others, and the mean clock arrival that the partition's port
+budgets count from moves by only a few picoseconds. After the output
+register the rotation takes three stages (the four products, their sums
+with rounding, and the saturation) and then the partition's output
+register.
+
+The discriminator's mix forms its four products whole in one stage and
+their sums in the next, so the mix keeps its three stages.
+
 Partition pin timing follows from this table. With ``algn_go`` at the
 partition pin in cycle ``g``, sample ``n`` is in the sample register at
 ``g+2+n``, the window's ``tone_valid`` leaves at ``g+31+16w``, ``lo_valid``

@@ -34,30 +34,127 @@ module brc_derotator (
   localparam int DELAY = 48;
 
   // Delay line
-  logic [23:0] delay_data [DELAY];
-  logic        delay_valid [DELAY];
-  logic        delay_marker [DELAY];
+  // The line is four banks of 12 stages and an output register. A sample
+  // goes into the bank whose turn it is, and a bank shifts only on its own
+  // turn, every fourth cycle, so each stage is clocked a quarter as often as
+  // in a plain shift register. After 11 more shifts of its bank the sample
+  // is in the bank's last stage, and 47 cycles after it was written the
+  // output register takes it, from the bank whose turn comes next.
+  //
+  // Each stage's data and each bank's flags have a clock gate of their own,
+  // 24 registers each. A gate then drives its registers without a buffer,
+  // as a leaf of the clock tree does, and the gated registers arrive with
+  // the others. Larger groups put a subtree under every gate, which moved
+  // the mean clock arrival that the port budgets count from.
+  localparam int BANKS = 4;
+  localparam int DEPTH = DELAY / BANKS;
+
+  logic [BANKS-1:0] bank_turn;
+  logic [BANKS-1:0] bank_next;
+  logic [23:0]      last_data [BANKS];
+  logic             last_valid [BANKS];
+  logic             last_marker [BANKS];
+
+  // The turn passes to the next bank. A fresh turn enters at bank 0 only
+  // when banks 0 to 2 are idle, so a pattern left by a scan load becomes a
+  // single turn again within three cycles.
+  assign bank_next = {bank_turn[BANKS-2:0], ~|bank_turn[BANKS-2:0]};
 
   always_ff @(posedge clk) begin
-    delay_data[0] <= {sample_q, sample_i};
-    for (int k = 1; k < DELAY; k++) begin
-      delay_data[k] <= delay_data[k-1];
+    if (!rst_n) begin
+      bank_turn <= BANKS'(1);
+    end else begin
+      bank_turn <= bank_next;
+    end
+  end
+
+  one_turn : assert property (@(posedge clk) disable iff (!rst_n) $onehot(bank_turn));
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic stage_valid [DEPTH];
+    logic stage_marker [DEPTH];
+    logic flag_clk;
+
+    brc_clock_gate u_flag_gate (
+      .clk       (clk),
+      .enable    (bank_turn[b] | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
+      if (!rst_n) begin
+        for (int k = 0; k < DEPTH; k++) begin
+          stage_valid[k] <= 1'b0;
+          stage_marker[k] <= 1'b0;
+        end
+      end else begin
+        stage_valid[0] <= sample_valid;
+        stage_marker[0] <= sample_marker;
+        for (int k = 1; k < DEPTH; k++) begin
+          stage_valid[k] <= stage_valid[k-1];
+          stage_marker[k] <= stage_marker[k-1];
+        end
+      end
+    end
+
+    for (genvar k = 0; k < DEPTH; k++) begin : g_stage
+      logic [23:0] data_q;
+      logic        stage_clk;
+
+      brc_clock_gate u_stage_gate (
+        .clk       (clk),
+        .enable    (bank_turn[b] | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (stage_clk)
+      );
+
+      if (k == 0) begin : g_head
+        always_ff @(posedge stage_clk) begin
+          data_q <= {sample_q, sample_i};
+        end
+      end else begin : g_next
+        always_ff @(posedge stage_clk) begin
+          data_q <= g_stage[k-1].data_q;
+        end
+      end
+    end
+
+    assign last_data[b] = g_stage[DEPTH-1].data_q;
+    assign last_valid[b] = stage_valid[DEPTH-1];
+    assign last_marker[b] = stage_marker[DEPTH-1];
+  end
+
+  // Delay line output register
+  logic [23:0] bank_data;
+  logic        bank_valid;
+  logic        bank_marker;
+  logic [23:0] delayed_data;
+  logic        delayed_valid;
+  logic        delayed_marker;
+
+  always_comb begin
+    bank_data = 24'd0;
+    bank_valid = 1'b0;
+    bank_marker = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_data = bank_data | (bank_next[b] ? last_data[b] : 24'd0);
+      bank_valid = bank_valid | (bank_next[b] & last_valid[b]);
+      bank_marker = bank_marker | (bank_next[b] & last_marker[b]);
     end
   end
 
   always_ff @(posedge clk) begin
+    delayed_data <= bank_data;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < DELAY; k++) begin
-        delay_valid[k] <= 1'b0;
-        delay_marker[k] <= 1'b0;
-      end
+      delayed_valid <= 1'b0;
+      delayed_marker <= 1'b0;
     end else begin
-      delay_valid[0] <= sample_valid;
-      delay_marker[0] <= sample_marker;
-      for (int k = 1; k < DELAY; k++) begin
-        delay_valid[k] <= delay_valid[k-1];
-        delay_marker[k] <= delay_marker[k-1];
-      end
+      delayed_valid <= bank_valid;
+      delayed_marker <= bank_marker;
     end
   end
 
@@ -310,40 +407,8 @@ module brc_derotator (
   logic signed [11:0] x_i;
   logic signed [11:0] x_q;
 
-  assign x_i = delay_data[DELAY-1][11:0];
-  assign x_q = delay_data[DELAY-1][23:12];
-
-  // Rotation, partial products with the coefficient split at bit 7
-  logic signed [6:0]  re_high;
-  logic signed [7:0]  re_low;
-  logic signed [6:0]  im_high;
-  logic signed [7:0]  im_low;
-  logic signed [18:0] term_i_re_high;
-  logic signed [18:0] term_i_re_low;
-  logic signed [18:0] term_q_im_high;
-  logic signed [18:0] term_q_im_low;
-  logic signed [18:0] term_i_im_high;
-  logic signed [18:0] term_i_im_low;
-  logic signed [18:0] term_q_re_high;
-  logic signed [18:0] term_q_re_low;
-  logic               term_valid;
-  logic               term_marker;
-
-  assign re_high = k_re[13:7];
-  assign re_low = {1'b0, k_re[6:0]};
-  assign im_high = k_im[13:7];
-  assign im_low = {1'b0, k_im[6:0]};
-
-  always_ff @(posedge clk) begin
-    term_i_re_high <= x_i * re_high;
-    term_i_re_low <= x_i * re_low;
-    term_q_im_high <= x_q * im_high;
-    term_q_im_low <= x_q * im_low;
-    term_i_im_high <= x_i * im_high;
-    term_i_im_low <= x_i * im_low;
-    term_q_re_high <= x_q * re_high;
-    term_q_re_low <= x_q * re_low;
-  end
+  assign x_i = delayed_data[11:0];
+  assign x_q = delayed_data[23:12];
 
   // Rotation, products
   logic signed [25:0] product_i_re;
@@ -354,10 +419,10 @@ module brc_derotator (
   logic               product_marker;
 
   always_ff @(posedge clk) begin
-    product_i_re <= (26'(term_i_re_high) <<< 7) + 26'(term_i_re_low);
-    product_q_im <= (26'(term_q_im_high) <<< 7) + 26'(term_q_im_low);
-    product_i_im <= (26'(term_i_im_high) <<< 7) + 26'(term_i_im_low);
-    product_q_re <= (26'(term_q_re_high) <<< 7) + 26'(term_q_re_low);
+    product_i_re <= x_i * k_re;
+    product_q_im <= x_q * k_im;
+    product_i_im <= x_i * k_im;
+    product_q_re <= x_q * k_re;
   end
 
   // Rotation, sums with rounding
@@ -371,27 +436,13 @@ module brc_derotator (
     rotated_im <= 16'((27'(product_i_im) + 27'(product_q_re) + 27'sd1024) >>> 11);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      term_valid <= 1'b0;
-      term_marker <= 1'b0;
-      product_valid <= 1'b0;
-      product_marker <= 1'b0;
-      rotated_valid <= 1'b0;
-      rotated_marker <= 1'b0;
-    end else begin
-      term_valid <= delay_valid[DELAY-1];
-      term_marker <= delay_marker[DELAY-1];
-      product_valid <= term_valid;
-      product_marker <= term_marker;
-      rotated_valid <= product_valid;
-      rotated_marker <= product_marker;
-    end
-  end
-
-  // Saturation into the output register
+  // Saturation
   logic signed [11:0] result_i;
   logic signed [11:0] result_q;
+  logic signed [11:0] limited_i;
+  logic signed [11:0] limited_q;
+  logic               limited_valid;
+  logic               limited_marker;
 
   always_comb begin
     if (rotated_re > 16'sd2047) begin
@@ -411,12 +462,36 @@ module brc_derotator (
   end
 
   always_ff @(posedge clk) begin
+    limited_i <= result_i;
+    limited_q <= result_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_marker <= 1'b0;
+      rotated_valid <= 1'b0;
+      rotated_marker <= 1'b0;
+      limited_valid <= 1'b0;
+      limited_marker <= 1'b0;
+    end else begin
+      product_valid <= delayed_valid;
+      product_marker <= delayed_marker;
+      rotated_valid <= product_valid;
+      rotated_marker <= product_marker;
+      limited_valid <= rotated_valid;
+      limited_marker <= rotated_marker;
+    end
+  end
+
+  // Output register
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       smp_data <= 24'd0;
       smp_marker <= 1'b0;
     end else begin
-      smp_data <= rotated_valid ? {result_q, result_i} : 24'd0;
-      smp_marker <= rotated_valid & rotated_marker;
+      smp_data <= limited_valid ? {limited_q, limited_i} : 24'd0;
+      smp_marker <= limited_valid & limited_marker;
     end
   end
 

@@ -126,19 +126,11 @@ module brc_tone_disc (
     end
   end
 
-  // Mix stage 2: partial products, table values split at bit 6
-  logic signed [5:0]  cos_high;
-  logic signed [6:0]  cos_low;
-  logic signed [5:0]  sin_high;
-  logic signed [6:0]  sin_low;
-  logic signed [17:0] mix2_ic_high;
-  logic signed [17:0] mix2_ic_low;
-  logic signed [17:0] mix2_qs_high;
-  logic signed [17:0] mix2_qs_low;
-  logic signed [17:0] mix2_qc_high;
-  logic signed [17:0] mix2_qc_low;
-  logic signed [17:0] mix2_is_high;
-  logic signed [17:0] mix2_is_low;
+  // Mix stage 2: products
+  logic signed [23:0] mix2_ic;
+  logic signed [23:0] mix2_qs;
+  logic signed [23:0] mix2_qc;
+  logic signed [23:0] mix2_is;
   logic               mix2_valid;
   logic               mix2_marker;
   logic               mix2_start;
@@ -146,20 +138,11 @@ module brc_tone_disc (
   logic               mix2_first;
   logic               mix2_tag;
 
-  assign cos_high = mix1_cos[11:6];
-  assign cos_low = {1'b0, mix1_cos[5:0]};
-  assign sin_high = mix1_sin[11:6];
-  assign sin_low = {1'b0, mix1_sin[5:0]};
-
   always_ff @(posedge clk) begin
-    mix2_ic_high <= mix1_i * cos_high;
-    mix2_ic_low <= mix1_i * cos_low;
-    mix2_qs_high <= mix1_q * sin_high;
-    mix2_qs_low <= mix1_q * sin_low;
-    mix2_qc_high <= mix1_q * cos_high;
-    mix2_qc_low <= mix1_q * cos_low;
-    mix2_is_high <= mix1_i * sin_high;
-    mix2_is_low <= mix1_i * sin_low;
+    mix2_ic <= mix1_i * mix1_cos;
+    mix2_qs <= mix1_q * mix1_sin;
+    mix2_qc <= mix1_q * mix1_cos;
+    mix2_is <= mix1_i * mix1_sin;
     mix2_marker <= mix1_marker;
     mix2_start <= mix1_start;
     mix2_end <= mix1_end;
@@ -175,7 +158,7 @@ module brc_tone_disc (
     end
   end
 
-  // Mix stage 3: products
+  // Mix stage 3: sums
   logic signed [23:0] mix3_i;
   logic signed [23:0] mix3_q;
   logic               mix3_valid;
@@ -186,8 +169,8 @@ module brc_tone_disc (
   logic               mix3_tag;
 
   always_ff @(posedge clk) begin
-    mix3_i <= (24'(mix2_ic_high) <<< 6) + 24'(mix2_ic_low) + (24'(mix2_qs_high) <<< 6) + 24'(mix2_qs_low);
-    mix3_q <= (24'(mix2_qc_high) <<< 6) + 24'(mix2_qc_low) - (24'(mix2_is_high) <<< 6) - 24'(mix2_is_low);
+    mix3_i <= mix2_ic + mix2_qs;
+    mix3_q <= mix2_qc - mix2_is;
     mix3_marker <= mix2_marker;
     mix3_start <= mix2_start;
     mix3_end <= mix2_end;
