@@ -15,7 +15,7 @@ name=$1
 work=$(realpath -m "$2")
 
 case $name in
-  cordic_angle_down)
+  cordic_angle_down | cordic_last_angle_down)
     top=brc_cordic
     sources=(brc_tables_pkg.sv brc_clock_gate.sv brc_cordic.sv)
     wrapper=() ;;
