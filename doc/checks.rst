@@ -49,6 +49,10 @@ that cannot run never passes.
      - the top's testbench on both netlists, alignment and the correction loop
      - every run passes, 6 core cycles from ``tone_valid`` to ``lo_valid``
      - both netlists
+   * - ``checks-abstract``
+     - outline, pins, their order, directions and shapes in the partition's LEF
+     - exactly those of release 1.1
+     - the routed partition's LEF and ``tests/cases/abstract/brc_band.pins``
 
 The targets live in ``scripts/checks.mk``. ``CHECK_STAGE`` picks the
 inputs, ``placed`` (the default) or ``routed``, and reports go to
@@ -62,6 +66,19 @@ include in ``tools/`` sets. ``SIMULATOR`` holds ``{files}`` (a file list)
 and ``{top}``. ``ROUTER`` is the command that runs a Tcl script in a
 session of the router. The flat scripts use only timer commands, and
 OpenROAD's ``sta`` ran them too, on the small bad input only.
+
+Partition abstract
+------------------
+
+The top is placed and routed against the partition's abstract, so a new
+build of the partition must keep the outline and every pin where the top
+expects it. ``scripts/check_abstract.py`` reads the LEF that the partition's
+flow writes and compares its size and, pin by pin in the LEF's order, the
+direction, use and every rectangle with ``tests/cases/abstract/brc_band.pins``.
+That list was written by the same script (``--write``) from the LEF of
+release 1.1. Supply pins are compared by layer only, since the routed
+view may draw their straps in more pieces. The check runs on the routed
+stage only, where the LEF exists.
 
 Scan shift
 ----------
@@ -447,12 +464,26 @@ figures as above.
 Mutant proofs
 -------------
 
-At seed 11 three of the partition's 30 drawn mutants survive the benches.
-Each changes no port of its module by our reading of the RTL, so no test
-can catch it, and we prove that instead. The equivalence checker proved
+Sign-off draws the mutants from the RTL at hand, so each release of the
+partition has its own. In release 1.2 one of the 30 drawn at seed 11
+survives the bench, and none of the 20 control mutants. Survivor 13
+inverts bit 0 of the angle constant (15) that the last CORDIC stage
+subtracts. The angle that reaches that stage is always odd, a sum of seven
+odd and seven even constants and perhaps a half turn, so the mutant's
+difference is even where the original's is odd one below it, and the two
+differ in bit 0 alone, which the phase drops with the three bits above it.
+The equivalence checker proved it equal to the original
+(``tools/mutant_proofs``, case ``cordic_last_angle_down``, 385 s).
+
+In release 1.1 three of the partition's 30 drawn mutants survived the
+benches. Each changes no port of its module by our reading of the RTL, so
+no test can catch it, and we prove that instead. The equivalence checker proved
 the CORDIC one (``tools/mutant_proofs``) and gave no answer on the other
 two within 1,200 s. ``scripts/prove_mutant.sh NAME WORK_DIR`` proves those
-two with Yosys and ABC, and ``make mutant-proofs`` runs both.
+two with Yosys and ABC. The delay line's patches apply to the RTL of tag
+``v1.1`` only, since release 1.2 rebuilt the delay line, and
+``make mutant-proofs`` now runs the sum tag's proof alone, which still
+applies and still gives EQUIVALENT on the changed discriminator.
 
 The mutant is the frozen RTL with ``tests/cases/mutants/NAME.patch``
 applied. Both versions are elaborated flat, and
@@ -532,8 +563,11 @@ Bad inputs
      - ``bench_cut_band5.sed``, which ties ``lo_valid`` of ``u_band5`` low in a copy of the top's netlist
      - the phase step fails from its first composite word, and ``u_band5`` sees no ``lo_valid``
    * - mutant proof
-     - ``derotator_delay_valid_35.patch``, the reset of ``delay_valid[35]`` dropped, whose stale slot meets the first new coefficient
-     - NOT EQUIVALENT, a counterexample in frame 53
+     - ``derotator_limited_valid.patch``, the reset of ``limited_valid`` dropped, so that a sample held in the saturation stage leaves after a core reset in mid-traffic (release 1.1: ``derotator_delay_valid_35.patch``, the reset of ``delay_valid[35]`` dropped)
+     - NOT EQUIVALENT, a counterexample in frame 54 (release 1.1: frame 53)
+   * - partition abstract
+     - ``abstract_moved.sed``, which moves ``algn_go`` one track along the east edge in a copy of the partition's LEF
+     - one pin shape missing and one new
 
 The bench's bad input is an edit rather than a netlist, so it follows the
 netlist of the chosen stage. The target checks that the edit changed the

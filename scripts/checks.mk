@@ -54,9 +54,10 @@ FLAT_FILES = $(TOP_CHECK_NETLIST) $(BAND_CHECK_NETLIST) $(sort $(TOP_CHECK_SPEF_
 
 .PHONY: checks checks-routed checks-eco checks-scan checks-reset checks-reset-early checks-reset-eco-rtl
 .PHONY: checks-utilization checks-gray checks-clocks checks-timing checks-bench checks-bad-inputs mutant-proofs
+.PHONY: checks-abstract
 
 checks: checks-scan checks-reset checks-utilization checks-gray checks-clocks checks-timing checks-bench \
-	$(if $(filter placed,$(CHECK_STAGE)),checks-reset-early)
+	$(if $(filter placed,$(CHECK_STAGE)),checks-reset-early) $(if $(filter routed,$(CHECK_STAGE)),checks-abstract)
 
 # Every check on the routed levels, all of them run even when one fails
 BAND_ROUTED := $(addprefix $(BAND)/final/brc_band,.v .def _slow.spef _fast.spef)
@@ -151,6 +152,10 @@ checks-timing: $(FLAT_FILES)
 
 # The top's bench on both levels' netlists, for alignment at both skew
 # extremes and the correction loop after a phase step
+# The partition's outline and pins, which the top was built with
+checks-abstract: $(BAND)/final/brc_band.lef
+	python3 scripts/check_abstract.py $< --out $(CHECK_OUT)/abstract
+
 checks-bench: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(CHECK_BENCH)
 	$(CHECK_TOOLS) python3 scripts/check_netlist_bench.py --netlist $(TOP_CHECK_NETLIST) \
 		--band-netlist $(BAND_CHECK_NETLIST) --bench $(CHECK_BENCH) --out $(CHECK_OUT)/bench
@@ -179,10 +184,12 @@ checks-bad-inputs: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	! cmp -s $(TOP_CHECK_NETLIST) $(CHECKS)/bad/brc_top_cut.v
 	$(CHECK_TOOLS) python3 scripts/check_netlist_bench.py --netlist $(CHECKS)/bad/brc_top_cut.v \
 		--band-netlist $(BAND_CHECK_NETLIST) --run phase_step --out $(CHECKS)/bad/bench; test $$? -eq 1
-	scripts/prove_mutant.sh derotator_delay_valid_35 $(CHECKS)/bad/proof; test $$? -eq 1
+	scripts/prove_mutant.sh derotator_limited_valid $(CHECKS)/bad/proof; test $$? -eq 1
+	sed -f $(BAD)/abstract_moved.sed $(BAND)/final/brc_band.lef > $(CHECKS)/bad/brc_band_moved.lef
+	python3 scripts/check_abstract.py $(CHECKS)/bad/brc_band_moved.lef --out $(CHECKS)/bad/abstract; test $$? -eq 1
 
-# Proofs that the partition's surviving mutants change no port
-MUTANT_PROOFS := derotator_delay_valid_37 tone_disc_sum_tag
+# Proofs that surviving mutants of the partition change no port
+MUTANT_PROOFS := tone_disc_sum_tag
 
 mutant-proofs:
 	status=0; \

@@ -24,7 +24,7 @@ fail() {
 }
 
 case $name in
-  derotator_delay_valid_37 | derotator_delay_valid_35)
+  derotator_limited_valid)
     top=brc_derotator
     proof=derotator_proof
     lemma=
