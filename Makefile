@@ -7,6 +7,7 @@
 #                         our own checks (SIGNOFF_FLAGS=--release applies the release bars)
 #   make pictures         pictures of both placed levels
 #   make figures          the routed top for the documents
+#   make brc_band-power   the partition's power on the workload, placed (see flow/power.mk)
 #   make LEVEL-STAGE      one stage and those before it (brc_band-place, brc_top-floorplan)
 #
 # A stage runs again only when the content of its inputs changes. Each one
@@ -258,3 +259,6 @@ FORCE:
 
 # The project's own checks
 include scripts/checks.mk
+
+# Power of the partition on the workload, placed or routed
+include flow/power.mk
