@@ -73,7 +73,7 @@ BAND_FINISH_SETTINGS := POST_FINAL_REPORT_TCL=$(FLOW)/final_report.tcl STAGE_REP
 # This file holds the settings of all these stages, so it is an input of the
 # first one.
 BAND_ROUTE_HOOKS := $(addprefix $(FLOW)/,route.mk wire_rc.tcl pre_cts.tcl post_cts.tcl clock_taps.tcl \
-	scan_reorder.tcl scan_procs.tcl mode_repair.tcl input_vt.tcl stage_report.tcl) tools/tools.mk
+	scan_reorder.tcl scan_procs.tcl mode_repair.tcl input_vt.tcl route_fixes.tcl stage_report.tcl) tools/tools.mk
 $(eval $(call key,brc_band,cts,$(BAND)/keys/place.key $(BAND_ROUTE_HOOKS)))
 $(eval $(call key,brc_band,grt,$(BAND)/keys/cts.key))
 $(eval $(call key,brc_band,route,$(BAND)/keys/grt.key))
@@ -99,6 +99,9 @@ $(BAND)/route/5_route.odb: $(BAND)/keys/route.key $(BAND)/grt/5_1_grt.odb
 	$(call band_mode_repair,route,5_2_route.odb,func,-skip_buffer_removal,4,$(BAND_INPUT_SIZING))
 	$(call band_input_vt,fast,hold)
 	$(call band_input_vt,slow,setup)
+	$(call orfs,brc_band,route) LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl REPAIR_ODB=5_2_route.odb \
+		PORT_BUFFER_CELL=BUFx2_ASAP7_75t_R LEAF_FANOUT_LIMIT=24 \
+		RUN_SCRIPT=$(FLOW)/route_fixes.tcl RUN_LOG_NAME_STEM=route_fixes run > /dev/null
 	$(call orfs,brc_band,route) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(BAND)/finish/6_final.gds: $(BAND)/keys/finish.key $(BAND)/route/5_route.odb
