@@ -85,3 +85,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops and are stitched into eight chains in the layout flow, and the RTL ties the scan outputs low"
+
+# Release 1.2 takes a tenth of the partition's power out
+[[goal]]
+figure = "power_mw"
+max = 8.84
