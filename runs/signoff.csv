@@ -2,19 +2,19 @@ name,figure,value
 brc_band,bench_lo_to_output_cycles,17
 brc_band,bench_loop_cycles,11
 brc_band,bench_tone_latency_cycles,29
-brc_band,cell_area_um2,3594.92
+brc_band,cell_area_um2,3467.33
 brc_band,core_area_um2,6073.68
 brc_band,die_area_um2,6073.68
 brc_band,excepted_endpoints,232
 brc_band,exceptions,19
-brc_band,hold_slack_ns,0.003802
+brc_band,hold_slack_ns,0.00129
 brc_band,max_delays_ns,1.00889
 brc_band,period_ns,0.888888
-brc_band,power_mw,9.82452
-brc_band,setup_slack_ns,0.004052
-brc_band,synth_cells,19418
-brc_band,timed_endpoints,20050
-brc_band,wire_length_um,85212.7
+brc_band,power_mw,6.89806
+brc_band,setup_slack_ns,0.000457
+brc_band,synth_cells,19101
+brc_band,timed_endpoints,19570
+brc_band,wire_length_um,83041.1
 brc_top,bench_align_restarts,10
 brc_top,bench_exact_windows,724
 brc_top,bench_lane_restart_to_output_cycles,241
@@ -42,16 +42,16 @@ brc_top_eco,bench_lane_restarts,9
 brc_top_eco,bench_marker_to_output_cycles,92
 brc_top_eco,bench_restart_to_output_cycles,234
 brc_top_eco,bench_samples_per_cycle,8
-brc_top_eco,cell_area_um2,4665.82
+brc_top_eco,cell_area_um2,4636.83
 brc_top_eco,core_area_um2,62495.7
 brc_top_eco,die_area_um2,63160.6
 brc_top_eco,excepted_endpoints,306
 brc_top_eco,exceptions,25
-brc_top_eco,hold_slack_ns,0.002125
+brc_top_eco,hold_slack_ns,0.001689
 brc_top_eco,max_delays_ns,1.80889
 brc_top_eco,period_ns,0.888888
-brc_top_eco,power_mw,138.726
-brc_top_eco,setup_slack_ns,0.005021
+brc_top_eco,power_mw,114.886
+brc_top_eco,setup_slack_ns,0.013266
 brc_top_eco,synth_cells,22013
 brc_top_eco,timed_endpoints,21241
-brc_top_eco,wire_length_um,293435
+brc_top_eco,wire_length_um,297326

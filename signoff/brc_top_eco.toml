@@ -96,6 +96,9 @@ stage = "layout"
 reason = "the top's flip-flops become scan flip-flops in the layout flow, and their eight chain segments are stitched in between the scan_in ports and the first partition's scan inputs"
 
 # ECO on the routed top of release 1.0
+# The swept gates are named as the top's synthesis and repair named them, so
+# each rebuild of the top lists its own. scripts/eco_except.py writes the
+# list from the ECO's report.
 [frozen]
 start = "build/brc_top/final/brc_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -104,29 +107,29 @@ except = [
   "u_cfg_port.align_loss_count*", "u_cfg_port.status_sticky[5]$_SDFF_PP0_",
   "_27484_", "_27490_", "_27494_", "_27501_", "_27502_", "_27506_",
   "_27511_", "_27516_", "_27520_", "_27521_", "_27529_", "_27536_",
-  "_27542_", "_27543_", "_27544_", "_27545_", "_27546_", "_27549_",
-  "_27550_", "_27551_", "_27552_", "_27553_", "_27554_", "_27555_",
-  "_27556_", "_27557_", "_27558_", "_27559_", "_27560_", "_27561_",
+  "_27537_", "_27538_", "_27542_", "_27543_", "_27544_", "_27545_",
+  "_27546_", "_27549_", "_27550_", "_27551_", "_27552_", "_27553_",
+  "_27554_", "_27557_", "_27558_", "_27559_", "_27560_", "_27561_",
   "_27562_", "_27564_", "_27565_", "_27566_", "_27567_", "_27568_",
-  "_27569_", "_27573_", "_27574_", "_27575_", "_27576_", "_27577_",
-  "_27578_", "_27579_", "_27580_", "_27581_", "_27582_", "_27583_",
-  "_27587_", "_27588_", "_27589_", "_27590_", "_27591_", "_27592_",
-  "_27593_", "_27594_", "_27595_", "_27596_", "_27597_", "_27598_",
-  "_27599_", "_27601_", "_27602_", "_27603_", "_27604_", "_27605_",
+  "_27569_", "_27570_", "_27571_", "_27573_", "_27574_", "_27575_",
+  "_27576_", "_27577_", "_27578_", "_27579_", "_27580_", "_27581_",
+  "_27582_", "_27583_", "_27587_", "_27588_", "_27589_", "_27590_",
+  "_27591_", "_27592_", "_27593_", "_27594_", "_27595_", "_27596_",
+  "_27597_", "_27601_", "_27602_", "_27603_", "_27604_", "_27605_",
   "_27606_", "_27607_", "_27608_", "_27609_", "_27610_", "_27611_",
   "_27615_", "_27616_", "_27617_", "_27618_", "_27619_", "_27620_",
   "_27621_", "_27622_", "_27623_", "_27624_", "_27625_", "_27626_",
   "_27627_", "_27629_", "_27630_", "_27631_", "_27632_", "_27633_",
   "_27648_", "_27649_", "_27650_", "_27651_", "_27652_", "_27653_",
-  "_27654_", "_27655_", "load_slew15558", "load_slew15573", "load_slew15575", "load_slew15579",
-  "load_slew15580", "load_slew15581", "load_slew15582", "load_slew15583", "load_slew15584", "load_slew15585",
-  "load_slew15603", "load_slew15604", "load_slew15605", "load_slew15618", "load_slew15619", "load_slew15621",
-  "load_slew16845", "load_slew16846", "load_slew16847", "rebuffer10066", "rebuffer10067", "rebuffer10068",
-  "rebuffer10069", "rebuffer10070", "rebuffer10071", "rebuffer1326", "rebuffer1333", "rebuffer1347",
-  "rebuffer1348", "rebuffer1349", "rebuffer1350", "rebuffer1351", "rebuffer1352", "rebuffer1353",
-  "rebuffer1354", "rebuffer6555", "rebuffer6557", "rebuffer6558", "rebuffer8839", "rebuffer8840",
-  "rebuffer8841", "rebuffer8842", "rebuffer8846", "remap13393", "remap13394", "remap13395",
-  "remap13396", "remap13397", "remap13398", "remap13409", "remap13410"
+  "load_slew14607", "load_slew14608", "load_slew14609", "load_slew14610", "load_slew14618", "load_slew14619",
+  "load_slew14620", "load_slew14634", "load_slew14635", "load_slew14642", "load_slew14649", "load_slew14650",
+  "load_slew15813", "rebuffer1344", "rebuffer1351", "rebuffer1354", "rebuffer1367", "rebuffer1368",
+  "rebuffer1369", "rebuffer1370", "rebuffer1371", "rebuffer1372", "rebuffer1373", "rebuffer6544",
+  "rebuffer6546", "rebuffer6547", "rebuffer6548", "rebuffer6549", "rebuffer8830", "rebuffer8835",
+  "rebuffer8836", "rebuffer8837", "rebuffer8838", "rebuffer8843", "rebuffer8844", "rebuffer9767",
+  "rebuffer9768", "rebuffer9769", "rebuffer9770", "remap11845", "remap11846", "remap11847",
+  "remap11848", "remap11849", "remap11850", "remap11855", "remap11856", "remap11857",
+  "remap11858"
 ]
 
 [[goal]]
@@ -139,3 +142,8 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# Release 1.2: the block less eight times the partition's cut
+[[goal]]
+figure = "power_mw"
+max = 131.0
