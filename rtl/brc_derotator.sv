@@ -68,7 +68,8 @@ module brc_derotator (
     end
   end
 
-  one_turn : assert property (@(posedge clk) disable iff (!rst_n) $onehot(bank_turn));
+  // A reset that is still unknown disables the check too, as in a simulation from X.
+  one_turn : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(bank_turn));
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic stage_valid [DEPTH];
