@@ -337,7 +337,7 @@ took about 3 minutes.
      - 0 ps
      - PASS
    * - netlist bench
-     - all three runs pass, 724 windows bit-exact in the phase step, loop 6 cycles at every copy's pins
+     - all three runs pass; the phase step's bench figure ``exact_windows`` is 724, and its 807 windows at each copy's pins all take 6 cycles from ``tone_valid`` to ``lo_valid``
      - every run
      - PASS
 
@@ -460,6 +460,85 @@ Before the ECO layout existed, the reset check with the read of 0x10 to
 0x13 passed on the routed netlists of release 1.0, on its RTL and
 synthesized netlist and on the RTL of the patched copy, with the same
 figures as above.
+
+Release 1.2
+-----------
+
+Release 1.2 rebuilds the partition from its changed RTL and the top from
+the same RTL as before with the new partition views, and replays the ECO
+of release 1.1 on the new top. ``make checks-eco`` runs the same checks on
+the same inputs as for release 1.1, and adds the partition abstract check.
+These figures come from ``make checks-eco`` on the views that commit
+``367b56c`` builds, whose build inputs ``6ff0a0f`` leaves unchanged but for
+an assertion that synthesis drops. Every check ran to its verdict and all
+passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 15 15
+
+   * - check
+     - figure
+     - limit
+     - verdict
+   * - partition abstract
+     - outline 61.128 x 99.360 um, 231 pins, every shape as in release 1.1
+     - exactly release 1.1's
+     - PASS
+   * - scan shift, partition
+     - 598, 599, 599, 599, 599, 599, 599, 599 flops
+     - stitched length
+     - PASS
+   * - scan shift, top
+     - shifts 5349, 5358, 5358, 5358, 5366, 5358, 5358, 5358 cycles
+     - stitched length
+     - PASS
+   * - reset, partition and top, routed
+     - 0 unknown samples on the 6 and 3 control outputs, 0 unknown bits in the 4 words read (``STATUS`` 0x00ff0100)
+     - none
+     - PASS
+   * - reset, RTL of the patched copy
+     - the same
+     - none
+     - PASS
+   * - SLVT share
+     - 10.0% (20,733 of 207,220 cells)
+     - 35%
+     - PASS
+   * - strip utilization
+     - 0.570 (partition 0.576, top 0.544)
+     - 0.519 to 0.619
+     - PASS
+   * - Gray spread
+     - 5.4 ps worst over 18 buses
+     - 150 ps
+     - PASS
+   * - ``core_clk``
+     - insertion 471.6 ps, skew 90.0 ps
+     - 595, 100 ps
+     - PASS
+   * - ``acq_clk``
+     - insertion 212.8 ps, skew 67.2 ps
+     - 350, 80 ps
+     - PASS
+   * - ``band<i>_rx_clk``
+     - insertion 222.6 ps, skew 40.5 ps
+     - 350, 80 ps
+     - PASS
+   * - flat timing
+     - worst setup +12.3 ps (the FIFO's write pointer into its synchronizer, slow ``func``), worst hold +2.6 ps (the same, fast ``shift``)
+     - 0 ps
+     - PASS
+   * - netlist bench, patched bench
+     - all three runs pass; the phase step's bench figure ``exact_windows`` is 724, and its 807 windows at each copy's pins all take 6 cycles from ``tone_valid`` to ``lo_valid``
+     - every run
+     - PASS
+
+Every partition chain is 18 or 19 flops shorter than in release 1.1, since
+the partition has 146 fewer registers, and every chain of the block is 144
+to 152 cycles shorter. The ``core_clk`` skew rose from 76.5 to 90.0 ps,
+still within its limit; the partition's gated delay line shifted the
+arrivals inside each partition by a few picoseconds (power_01).
 
 Mutant proofs
 -------------

@@ -10,22 +10,22 @@ inverse DFT, the synthesis filter and the output FIFO with its four SRAMs.
 Ports and registers are given in the Interface document, and the boundary
 between the two levels in the Partition interface document.
 
-This is release 1.1, which adds the sticky ``ALIGN_LOST`` bit and the
-``ALIGN_LOSS_COUNT`` register to the top. Its ports, pins, outline and
-partitions are those of release 1.0, which had no record of a loss of
-alignment.
+This is release 1.2. Release 1.1 added the sticky ``ALIGN_LOST`` bit and
+the ``ALIGN_LOSS_COUNT`` register to the top, and release 1.2 takes power
+out of the partitions. Ports, pins, outline, partitions, power grid and
+clock structure are those of release 1.0, and so are the partitions'
+outlines and pins. Two things that the chip sees
+changed in release 1.2: the power, and the length of every scan chain,
+since each partition has 146 fewer registers (see Scan and Power).
 
-The figures below are those of the signed-off layout of release 1.0 that
-``make`` builds from commit ``3e1112d``: runs route_05 (partition),
-top_route_05 (top) and signoff_03 (the release run of both levels), and
-the project's own checks on that layout as the Project checks document
-records them. Each table names its run. The ECO of release 1.1 (run
-eco_01) changed none of the outline, pins, partitions, power grid or clock
-structure, and moved the top's timing by a few picoseconds at most. Its
-figures are in eco_01 and in the release run of 1.1, signoff_04, and
-where they differ from release 1.0 the tables give both. A figure marked *estimate* rests on the SRAM's typical-only
-timing view, on the SRAM power that sign-off assumes, or on a partition
-abstract, as the last section explains.
+The figures below are those of release 1.0's layout where release 1.2
+did not change them, with their runs named in each table: route_05
+(partition), top_route_05 (top) and signoff_03. Release 1.2 rebuilt both
+levels and replayed the ECO of release 1.1 on the new top; its figures come
+from the sign-off runs and the project's checks on that build (power_01),
+and where they differ the tables give them. A figure marked *estimate* rests on
+the SRAM's typical-only timing view, on the SRAM power that sign-off
+assumes, or on a partition abstract, as the last section explains.
 
 Outline and pins
 ----------------
@@ -105,7 +105,8 @@ relation between them. ``scan_clk`` runs only in scan shift.
 Insertion and skew below are the project's clock check on the routed
 netlists and parasitics, which takes the latest rising arrival at the slow
 corner at every register, latch and SRAM clock pin of all nine pieces
-(top_route_05, Project checks). The rx clock figures are the worst band's.
+(release 1.2, power_01, Project checks). The rx clock figures are the
+worst band's.
 
 .. list-table::
    :header-rows: 1
@@ -119,25 +120,25 @@ corner at every register, latch and SRAM clock pin of all nine pieces
    * - ``core_clk``, 1.125 GHz
      - north, center region
      - spine along the strip with one tap at each partition's ``core_clk`` pin, planned at 320 ps for the spine and 230 ps in a partition
-     - 595 / 448.9
-     - 100 / 98.1
+     - 595 / 471.6
+     - 100 / 90.0
    * - ``band<i>_rx_clk``, 562.5 MHz
      - south, among lane i's pins
      - one top buffer, then the partition's tree
-     - 350 / 218.5
-     - 80 / 42.8
+     - 350 / 222.6
+     - 80 / 40.5
    * - ``acq_clk``, 1.25 GHz
      - north, center region
      - north center only, held between about 150 and 230 ps
-     - 350 / 142.8 to 208.7
-     - 80 / 65.9
+     - 350 / 145.6 to 212.8
+     - 80 / 67.2
    * - ``scan_clk``, 100 MHz
      - north, center region
      - spine to each partition's ``scan_clk`` pin
      - no limit
      - no limit
 
-The earliest ``acq_clk`` sink (142.8 ps) is a synchronizer's first stage on
+The earliest ``acq_clk`` sink (145.6 ps) is a synchronizer's first stage on
 its early tap. The composite outputs count from the ``acq_clk`` pin, which
 is why that tree is held short.
 
@@ -316,7 +317,7 @@ throughput, at the typical corner. The top counts each partition with the
 partition's own figure. Each SRAM is counted with the power of its
 typical-only Liberty at the workload plus the 4 mW that the sign-off
 configuration adds for it, so every figure that contains the SRAMs is an
-estimate.
+estimate. Release 1.2 took 2.93 mW out of each partition (power_01).
 
 .. list-table::
    :header-rows: 1
@@ -326,17 +327,17 @@ estimate.
      - power at the workload
      - run
    * - partition, each
-     - 9.82 mW
-     - signoff_03
+     - 6.90 mW (release 1.1: 9.82 mW)
+     - power_01
    * - eight partitions
-     - 78.6 mW
-     - signoff_03, eight times the above
+     - 55.2 mW (78.6 mW)
+     - power_01, eight times the above
    * - center region, SRAMs included
-     - 60.1 mW (estimate)
-     - signoff_03, the block less the partitions
+     - 59.7 mW (60.1 mW), an estimate
+     - power_01, the block less the partitions
    * - block
-     - 138.7 mW (estimate)
-     - signoff_03
+     - 114.9 mW (138.7 mW), an estimate
+     - power_01
 
 The static IR-drop limit of 3% is shared between the levels, since their
 drops add. A partition's drop counts from its M5 supply pins, and the top's
@@ -352,8 +353,8 @@ from the bumps down to those pins.
      - run
    * - partition
      - 1.0%
-     - 0.155% (1.08 mV) at 9.82 mW, fed at its M5 pins
-     - signoff_03
+     - 0.148% (1.04 mV) at 6.90 mW, fed at its M5 pins (release 1.1: 0.155% at 9.82 mW)
+     - power_01
    * - top
      - 2.0%
      - 1.84% (12.9 mV) at 138.7 mW, fed at the bumps (estimate)
@@ -414,9 +415,11 @@ number of flops (chain 0, and chain 4 in release 1.0) returns its pattern
 inverted.
 
 The lengths are those that the scan shift check measured on the routed
-netlists of release 1.1 (Project checks, Release 1.1). A top segment is the
-chain's length less eight partition chains. The ECO of release 1.1 put its
-nine new registers into the top's segment 4.
+netlists of release 1.2 (power_01, Project checks). A top segment is the
+chain's length less eight partition chains. Release 1.2 has 146 fewer
+registers in each partition, so every chain is 144 to 152 cycles shorter
+than in release 1.1, and a test program must take the new lengths. The
+ECO of release 1.1 put its nine new registers into the top's segment 4.
 
 .. list-table::
    :header-rows: 1
@@ -427,20 +430,20 @@ nine new registers into the top's segment 4.
      - shift length (cycles)
    * - 0
      - 565
-     - 617
-     - 5,501
+     - 598 (release 1.1: 617)
+     - 5,349 (release 1.1: 5,501)
    * - 1, 2, 3, 5, 6
      - 566
-     - 617
-     - 5,502
+     - 599 (617)
+     - 5,358 (5,502)
    * - 4
      - 574 (release 1.0: 565)
-     - 617
-     - 5,510 (release 1.0: 5,501)
+     - 599 (617)
+     - 5,366 (5,510)
    * - 7
      - 566
-     - 618
-     - 5,510
+     - 599 (618)
+     - 5,358 (5,510)
 
 Shift mode has ``scan_mode`` and ``scan_en`` at 1, with ``scan_clk`` at
 100 MHz. ``scan_mode`` puts ``scan_clk`` on every clock mux and holds the

@@ -26,3 +26,6 @@ top_route_04,brc_top,final,8.8,0.0,5.6,17,0,5234.0
 route_05,brc_band,final,4.1,0.0,3.8,0,0,3594.9
 top_route_05,brc_top,final,5.0,0.0,1.2,0,0,4653.8
 eco_01,brc_top_eco,final,5.0,0.0,2.1,not recorded,0,4665.8
+power_01,brc_band,place,8.3,0.0,-4.5,not recorded,not run,3408.3
+power_01,brc_band,final,0.5,0.0,1.3,3,0,3467.3
+power_01,brc_top_eco,final,13.3,0.0,1.7,not recorded,0,4636.8
