@@ -149,8 +149,8 @@ both levels over the whole strip: eight times the partition's cells over
 eight partition cores, plus the top's own cells (channel repeaters
 included) and its SRAMs over the center region. The target is the two
 levels' targets weighted by those areas, about 0.569, and the figure must
-lie within 0.05 of it. That band is wider than the floorplan check's one
-point, since the routed strip also holds the clock trees and the repair
+lie within 0.05 of it. That band is wider than the floorplan check's,
+since the routed strip also holds the clock trees and the repair
 buffers. The script uses that check's DEF reader and constants.
 
 Flat checks

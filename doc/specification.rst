@@ -400,7 +400,9 @@ figures below, and is fixed from then on. The floorplans take the
 partition's 61.128 x 99.360 um and the center region's width of 107.568 um
 as inputs, so that the partition abstract and the strip stay put whatever
 a synthesis run gives. The floorplan check fails when a level's placed
-utilization leaves its target by more than one point, and the locked
+utilization leaves its target by more than one point, except that the
+partition may lie up to four points below it, since release 1.2 took 3%
+of its cell area out for power in the same outline, and the locked
 limits hold the die area to 6,074 um2 for the partition and 63,161 um2
 for the top.
 
