@@ -357,8 +357,8 @@ from the bumps down to those pins.
      - power_01
    * - top
      - 2.0%
-     - 1.84% (12.9 mV) at 138.7 mW, fed at the bumps (estimate)
-     - signoff_03
+     - 1.84% (12.9 mV, VSS) at 114.9 mW, fed at the bumps (estimate); release 1.1: 1.84% at 138.7 mW
+     - signoff_05
    * - both
      - 3%
      - 2.0%

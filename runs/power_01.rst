@@ -7,7 +7,8 @@ takes power out of the partition without changing what any port shows
 in function, cycle for cycle, and rebuilds both levels with the ECO of release 1.1
 replayed on the new top. The goals were at most 8.84 mW in the partition
 (a tenth off) and 131.0 mW in the block. Sign-off gives 6.90 mW and
-114.9 mW on the rebuilt levels.
+114.9 mW on the rebuilt levels, and the release run signoff_05 gave the
+same figures again with SIGNOFF PASS at both levels.
 
 Where the power went
 --------------------
@@ -404,8 +405,10 @@ Open
    routed ones.
  * On the partition one of the 30 mutants at seed 11 survives the bench;
    the equivalence checker proved it equal to the original
-   (``tools/mutant_proofs``, ``cordic_last_angle_down``). The top's RTL did
-   not change, and its five survivors of release 1.1 (four of all, one of
-   control) stay open.
+   (``tools/mutant_proofs``, ``cordic_last_angle_down``). The changed
+   top's mutants are drawn over the whole block, and on release 1.2's RTL
+   six survive (four of all, two of control; release 1.1 had five), three
+   of them in the new delay line's marker flags (signoff_05). They stay
+   open, without a proof or a test.
  * The DRC deck ran on the windows that sign-off draws by default, not on
    the whole layout.
