@@ -45,20 +45,19 @@ BAND_INPUT_SIZING := REPAIR_SIZE_INPUTS="$(BAND_CORE_INPUTS)" REPAIR_SIZE_HOLD_S
 	REPAIR_SIZE_CELLS="BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L \
 	BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL"
 
-# Threshold voltage of the core input registers
+# Delay of the core inputs
 # Each corner is read in a session of its own, as sign-off reads it (see
-# flow/input_vt.tcl). The cells of both voltages share one footprint and
-# one set of pins, so a swap changes no wire. These sessions read the input
-# paths about 2 ps worse for hold and 5 to 6 ps worse for setup than
-# sign-off does (lo_valid at the slow corner: 14.3 ps here, 19.0 ps in
-# sign-off), so a change aims at 0 ps of hold here and stays while setup
-# here is above -5 ps.
-# $(call band_input_vt,CORNER,CHECK)
-band_input_vt = $(call orfs,brc_band,route) LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl \
+# flow/input_delay.tcl). These sessions read the input paths about 2 ps
+# worse for hold and 5 to 6 ps worse for setup than sign-off does, so a
+# change aims at 0 ps of hold here and stays while setup here is above
+# -5 ps. The longer cells of the ladder are wider, so the step legalizes
+# its changes before the touched nets are routed again.
+# $(call band_input_delay,CORNER,CHECK)
+band_input_delay = $(call orfs,brc_band,route) LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl \
 	REPAIR_ODB=5_2_route.odb MODE_SDC_FILE=$(abspath constraints/brc_band.func.sdc) CORNERS=$(1) \
-	INPUT_VT_CHECK=$(2) INPUT_VT_PORTS="$(BAND_CORE_INPUTS)" INPUT_VT_HOLD_MARGIN=0 INPUT_VT_SETUP_MARGIN=-5 \
-	INPUT_VT_FAST=SDFHx1_ASAP7_75t_L INPUT_VT_SLOW=SDFHx1_ASAP7_75t_R INPUT_VT_DELAY_CELLS="HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R" \
-	RUN_SCRIPT=$(FLOW)/input_vt.tcl RUN_LOG_NAME_STEM=input_vt_$(2) run > /dev/null
+	INPUT_DELAY_CHECK=$(2) INPUT_DELAY_PORTS="$(BAND_CORE_INPUTS)" INPUT_DELAY_HOLD_MARGIN=0 INPUT_DELAY_SETUP_MARGIN=-5 \
+	INPUT_DELAY_CELLS="HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R" \
+	RUN_SCRIPT=$(FLOW)/input_delay.tcl RUN_LOG_NAME_STEM=input_delay_$(2) run > /dev/null
 
 # Global route
 # Setup repair removes no buffers here, since those may be hold cells of the
@@ -73,7 +72,7 @@ BAND_FINISH_SETTINGS := POST_FINAL_REPORT_TCL=$(FLOW)/final_report.tcl STAGE_REP
 # This file holds the settings of all these stages, so it is an input of the
 # first one.
 BAND_ROUTE_HOOKS := $(addprefix $(FLOW)/,route.mk wire_rc.tcl pre_cts.tcl post_cts.tcl clock_taps.tcl \
-	scan_reorder.tcl scan_procs.tcl mode_repair.tcl input_vt.tcl route_fixes.tcl stage_report.tcl) tools/tools.mk
+	scan_reorder.tcl scan_procs.tcl mode_repair.tcl input_delay.tcl route_fixes.tcl stage_report.tcl) tools/tools.mk
 $(eval $(call key,brc_band,cts,$(BAND)/keys/place.key $(BAND_ROUTE_HOOKS)))
 $(eval $(call key,brc_band,grt,$(BAND)/keys/cts.key))
 $(eval $(call key,brc_band,route,$(BAND)/keys/grt.key))
@@ -97,8 +96,8 @@ $(BAND)/route/5_route.odb: $(BAND)/keys/route.key $(BAND)/grt/5_1_grt.odb
 	$(call orfs,brc_band,route) do-5_2_route
 	$(call band_mode_repair,route,5_2_route.odb,shift,-hold,2,$(BAND_SHIFT_REPAIR))
 	$(call band_mode_repair,route,5_2_route.odb,func,-skip_buffer_removal,4,$(BAND_INPUT_SIZING))
-	$(call band_input_vt,fast,hold)
-	$(call band_input_vt,slow,setup)
+	$(call band_input_delay,fast,hold)
+	$(call band_input_delay,slow,setup)
 	$(call orfs,brc_band,route) LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl REPAIR_ODB=5_2_route.odb \
 		PORT_BUFFER_CELL=BUFx2_ASAP7_75t_R LEAF_FANOUT_LIMIT=24 \
 		RUN_SCRIPT=$(FLOW)/route_fixes.tcl RUN_LOG_NAME_STEM=route_fixes run > /dev/null

@@ -1,16 +1,15 @@
-# Threshold voltage of the core input registers, one corner a session
+# Delay of the core inputs, one corner a session
 # The input budgets count from the register whose clock lies nearest the
 # mean arrival. Sign-off times each corner in a session of its own, where
 # that register sits on the corner's own mean, while the repair sessions,
-# which hold both corners, take one register for both and read these
-# inputs' setup about 20 ps short. Their hold at the fast corner was left
-# 1 to 2 ps short. The RVT scan flop needs 3 ps less hold there on a
-# falling input, and up to 11 ps more setup at the slow corner, which these
-# registers have to spare. So the fast corner's session swaps each input
-# register that is short of hold to RVT, and where that is not enough, its
-# input buffer up a ladder of slower delay cells. Each step adds about 2 ps
-# there and 4 to 7 ps at the slow corner. The slow corner's session steps
-# back, buffer first, wherever setup is left short.
+# which hold both corners, take one register for both and misread these
+# inputs by several picoseconds. So the fast corner's session steps the
+# input buffer of each register that is short of hold up a ladder of slower
+# delay cells, and the slow corner's session steps back wherever setup is
+# left short. A step adds 2 to 3 ps at the fast corner and about 2.5 times
+# that at the slow one. The registers keep the LVT flop: the RVT one needs
+# about 5 ps less hold at the fast corner but 20 ps more setup at the slow
+# one, a worse trade than the ladder's.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(REPAIR_ODB)
@@ -18,7 +17,7 @@ source $::env(LAYER_PARASITICS_FILE)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/input_vt.spef
+set spef $::env(RESULTS_DIR)/input_delay.spef
 write_spef $spef
 read_spef $spef
 
@@ -27,11 +26,9 @@ source $::env(MODE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set check $::env(INPUT_VT_CHECK)
-set fast_master [[ord::get_db] findMaster $::env(INPUT_VT_FAST)]
-set slow_master [[ord::get_db] findMaster $::env(INPUT_VT_SLOW)]
-set ladder $::env(INPUT_VT_DELAY_CELLS)
-set swaps_file $::env(RESULTS_DIR)/input_vt_buffers.txt
+set check $::env(INPUT_DELAY_CHECK)
+set ladder $::env(INPUT_DELAY_CELLS)
+set swaps_file $::env(RESULTS_DIR)/input_delay_buffers.txt
 
 # The buffer that drives a register's data input, where it drives nothing else
 proc input_buffer { inst } {
@@ -78,7 +75,7 @@ proc data_slack { inst delay } {
 }
 
 set registers {}
-foreach pattern $::env(INPUT_VT_PORTS) {
+foreach pattern $::env(INPUT_DELAY_PORTS) {
   foreach port [get_ports -quiet $pattern] {
     set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
     lappend registers {*}[registers_behind $net]
@@ -86,7 +83,7 @@ foreach pattern $::env(INPUT_VT_PORTS) {
 }
 set registers [lsort -unique $registers]
 if { [llength $registers] == 0 } {
-  utl::error FLW 980 "No register behind the ports $::env(INPUT_VT_PORTS)."
+  utl::error FLW 980 "No register behind the ports $::env(INPUT_DELAY_PORTS)."
 }
 
 # A changed buffer keeps its origin, and its two nets are routed again.
@@ -101,18 +98,11 @@ if { $check eq "setup" && [file exists $swaps_file] } {
   close $handle
 }
 foreach inst $registers {
-  set master [[$inst getMaster] getName]
   set buffer [input_buffer $inst]
   if { $check eq "hold" } {
     set slack [data_slack $inst min]
-    if { $slack >= $::env(INPUT_VT_HOLD_MARGIN) } {
+    if { $slack >= $::env(INPUT_DELAY_HOLD_MARGIN) } {
       continue
-    }
-    if { $master eq $::env(INPUT_VT_FAST) } {
-      $inst swapMaster $slow_master
-      incr changed
-      puts [format "Input register %s: hold %.1f ps, now %s" [$inst getName] $slack $::env(INPUT_VT_SLOW)]
-      set slack [data_slack $inst min]
     }
     if { $buffer eq "NULL" } {
       continue
@@ -122,7 +112,7 @@ foreach inst $registers {
     if { $step < 0 } {
       set step [expr { [llength $ladder] - 2 }]
     }
-    while { $slack < $::env(INPUT_VT_HOLD_MARGIN) && $step < [llength $ladder] - 1 } {
+    while { $slack < $::env(INPUT_DELAY_HOLD_MARGIN) && $step < [llength $ladder] - 1 } {
       if { ![dict exists $buffers [$buffer getName]] } {
         dict set buffers [$buffer getName] [[$buffer getMaster] getName]
       }
@@ -136,7 +126,7 @@ foreach inst $registers {
     set slack [data_slack $inst max]
     if { $buffer ne "NULL" && [dict exists $buffers [$buffer getName]] } {
       set step [lsearch -exact $ladder [[$buffer getMaster] getName]]
-      while { $slack < $::env(INPUT_VT_SETUP_MARGIN) && $step >= 0 } {
+      while { $slack < $::env(INPUT_DELAY_SETUP_MARGIN) && $step >= 0 } {
         incr step -1
         set back [expr { $step >= 0 ? [lindex $ladder $step] : [dict get $buffers [$buffer getName]] }]
         $buffer swapMaster [[ord::get_db] findMaster $back]
@@ -149,11 +139,6 @@ foreach inst $registers {
         }
       }
     }
-    if { $slack < $::env(INPUT_VT_SETUP_MARGIN) && $master eq $::env(INPUT_VT_SLOW) } {
-      $inst swapMaster $fast_master
-      incr changed
-      puts [format "Input register %s: setup %.1f ps, back to %s" [$inst getName] $slack $::env(INPUT_VT_FAST)]
-    }
   }
 }
 puts "Input registers: [llength $registers] read, $changed changes at the $check check"
@@ -161,7 +146,9 @@ set handle [open $swaps_file w]
 puts $handle $buffers
 close $handle
 
+# The longer delay cells are wider than the ones they replace.
+detailed_placement
 check_placement
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/input_vt_${check}_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/input_delay_${check}_drc.rpt -verbose 1
 write_db $::env(RESULTS_DIR)/$::env(REPAIR_ODB)
