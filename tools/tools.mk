@@ -30,3 +30,6 @@ ROUTER = $(LAYPNR) -exit -no_init -threads $(THREADS)
 # the router's repair also pads every end that meets hold narrowly
 # (RSZ-9495), which put 3,125 buffers into the top where no end missed.
 REPAIR_HOLD_OPTIONS := -hold_missed_only
+
+# The router's own count of opens, dead ends and rings in routed wires
+WIRING_CHECK_TCL := $(CURDIR)/tools/wiring_check.tcl
