@@ -9,7 +9,9 @@ plan. Rows R21 to R24 come from a review of the layout closure, which
 changed the top's pin plan, power grid, hold repair and scan chains. Rows
 R25 to R28 come from a review of release 1.2's power changes in the
 partition (the banked delay line and the whole products), under the same
-rules, with co-simulations of the old and new units of its own. A run
+rules, with co-simulations of the old and new units of its own. Rows R29 to
+R37 come from a review of release 1.3's ``CORR_HOLD`` setting, under the
+same rules, before its RTL was written. A run
 named in the last column is one of the testbench runs listed
 in the design descriptions (``designs/brc_top.json`` and
 ``designs/brc_band.json``).
@@ -163,3 +165,48 @@ in the design descriptions (``designs/brc_top.json`` and
      - The Project checks document and the proof scripts still named mutant patches of release 1.1's delay line, which no longer apply to the RTL.
      - The proofs and the bad input of the proof script follow the RTL of release 1.2. The old patches stay with the record of their proofs, for the RTL of release 1.1.
      - ``make mutant-proofs`` and ``make checks-bad-inputs``
+   * - R29
+     - serious
+     - Bands 0 to 7 carry harmonics 1 to 8. A host that holds the block by writing 0x10 to ``HARMONIC`` at target 15 and committing also sets every band's ``h`` to 0. Nothing shows during the hold, but the release by 0x00 at target 15 gives every band ``c = s``, so no band is corrected and no error is flagged.
+     - The specification holds the block by writing each band's own ``HARMONIC``, its ``h`` with bit 4 set, to targets 0 to 7 and one commit, and releases it the same way.
+     - the specification's text only; the partition runs ``hold`` write and read back the whole register
+   * - R30
+     - moderate
+     - Markers every 64 words, cycles at the partition pins from ``algn_go``. A commit that clears the bit at the slot of sample 256 (cycle 258) meets window 14's ``lo_valid`` at 261, so windows 14 and 15 take fresh coefficients 32 samples before the marker, while the commit's other settings start at window 16. The commit rule said that every setting applies from the ``tone_commit`` window.
+     - The request fixes the hold and the release at the first window whose LO phase arrives after the commit, and reading the bit there keeps the change to two registers and one gate at the derotator. The specification records the exception and its reason, and the commit rule names it.
+     - partition run ``hold``, which checks the first window held and released against the rule, bit-exact
+   * - R31
+     - moderate
+     - With the tone off, each band's unwrap follows noise and can end whole turns away. One turn lost in band 7 (weight 1,285 in 2**15) moves ``L`` by 0.039 turn, so after a release by commit alone band 7's correction is 0.31 turn off until the next realign, and nothing is flagged.
+     - After a hold with the tone off, the tone is switched on again and the bit is cleared by a commit together with a realign packet, so that the unwrap starts again from ``TONE_CAL``. The specification says so, and that the realign sets ``ALIGN_LOST``.
+     - the specification's text only; no bench run takes the tone out
+   * - R32
+     - moderate
+     - Markers every 64 words. A host that sends the write and the commit and switches the tone off at once has windows 4 and 5 measured without the tone taken before the commit lands at sample 128, and window 5's coefficient is then held for the whole capture.
+     - The tone is switched off only once the top's ``STATUS`` bit 9 (commit pending) reads 0. The specification says so.
+     - the specification's text only
+   * - R33
+     - serious
+     - The rebuild of release 1.3 stitches the spare flops into the scan chains, so every chain of the block is longer than release 1.2's, and a test program with the old lengths reads every response early.
+     - The integration notes give release 1.3's lengths as the scan shift check measures them on the routed netlists, and the README says that they changed. The metal change moves no chain.
+     - the scan shift check on the routed netlists of the base and of the ECO (``make checks-eco``)
+   * - R34
+     - minor
+     - The write data registers have no reset, so during a core reset bit 4 follows the host's data while ``HARMONIC``'s shadow gate is open. A shadow bit loaded on that gate's enable would read 1 after a reset held with the data at all ones, and the next commit would hold every band at the zero coefficient.
+     - The new shadow bit and its parity term are 0 while the core reset is asserted, whatever the write data. The specification says so.
+     - partition run ``hold_reset``, with the write data at all ones through the core reset
+   * - R35
+     - moderate
+     - Every case of the project had markers every 32 or 64 words, so the first held window's ``lo_valid`` always came 3 cycles after the commit, and a derotator reading the bit anywhere from 2 cycles before to 13 cycles after the pin would pass.
+     - A partition case with markers every 33 words, with commits where the first held window's ``lo_valid`` comes 1 and 15 cycles after the commit, the LO phase moving every window and ``h`` not 0.
+     - partition run ``hold``
+   * - R36
+     - not a fault
+     - A write packet followed at once by a commit packet reaches the band's shadow at least two cycles before the commit can land, as the rule for a write meeting a commit needs.
+     - None.
+     - partition run ``hold_commit`` for the boundary at the partition pins
+   * - R37
+     - not a fault
+     - The hold drops the valid only, so ``lo_valid`` keeps its cycle, the first window released gets its coefficient 48 cycles after its first sample as R2 needs, and the loop stays at 11 cycles.
+     - None.
+     - the check ``coefficient_at_window`` in the partition run ``hold``

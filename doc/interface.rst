@@ -254,6 +254,82 @@ Every sample of window ``w`` is rotated by the coefficient of window ``w``::
 ``sat12`` clips to ``[-2048, 2047]``. ``{r_q, r_i}`` is the corrected sample.
 Samples wait in a 48-cycle delay line, so that the coefficient of window
 ``w`` is ready in the cycle in which the window's first sample leaves it.
+A window held by ``CORR_HOLD`` is the one exception.
+
+Correction hold
+---------------
+
+``CORR_HOLD`` (bit 4 of ``HARMONIC``) freezes a band's rotation coefficient.
+It is written, committed, read and checked with the rest of ``HARMONIC``.
+While the band's active bit is 1, every ``lo_valid`` that reaches the band
+is ignored and the band forms no coefficient. The samples of those windows
+are rotated by the coefficient in use, which is that of the last window
+whose ``lo_valid`` was taken, or zero if none was taken since the last core
+reset (every sample then leaves as 0 with its marker flag). The tone discriminator, ``tone_commit``,
+``TONE_PHASE``, the fusion and ``LO_PHASE`` are not affected.
+
+The band reads the bit when ``lo_valid`` arrives, not when a window's
+samples begin. Cycles in this section are core cycles at the partition
+pins, counted as in the Partition interface document. A commit lands in the
+cycle ``C`` in which the first sample ``n`` of its marker slot is in the
+band's sample register, and the active bit has the committed value from
+``C+1`` on. A ``lo_valid`` at the pin in cycle ``X`` is ignored when the
+active bit is 1 in cycle ``X+1``, that is, when the last commit in cycle
+``X`` or earlier set the bit. The ``lo_valid`` of window ``w`` is at the pin
+in the cycle in which sample ``16*w+35`` is in the sample register, so in
+terms of samples window ``w`` follows the last commit whose marker slot
+starts at sample ``16*w+35`` or earlier. The other settings of that commit apply only from
+the first window that starts at or after the slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - first window held
+     - For a commit that sets the bit at a slot starting at sample ``n``,
+       the first window ``w`` with ``16*w+35 >= n``. Unless the slot is that
+       of the held marker (below), the window's ``lo_valid`` is at the pin
+       1 to 15 cycles after ``C``, and the window starts 20 to 34 samples
+       before the slot, two or three windows before the first window with
+       the commit's other settings.
+   * - first window released
+     - For a commit that clears the bit at a slot starting at sample ``n``,
+       again the first window ``w`` with ``16*w+35 >= n``. Its coefficient
+       is formed from its own ``L(w)`` and the settings that apply to it,
+       and rotates it from its first sample on.
+   * - commit at the held marker that ``algn_go`` releases
+     - The slot starts at sample 0, so the committed value applies from
+       window 0 of the new stream.
+   * - ``HARMONIC``, ``STATIC_PHASE`` or ``GAIN`` committed during a hold
+     - No coefficient changes until the hold ends. The first window released
+       uses the settings that apply to it, as any other window does.
+   * - write of ``HARMONIC`` meeting a commit
+     - At the block's ports they never meet, because a write packet taken
+       before the commit packet reaches the shadows before the commit can
+       land, and one taken while a commit is pending is refused. At the
+       partition pins, a write whose ``cfg_valid`` is at the pin in cycle
+       ``C-1`` or later misses the commit in cycle ``C``, which copies the
+       shadow's earlier value. The written value waits in the shadow for
+       the next commit. A write in cycle ``C-2`` or earlier is committed.
+   * - write with ``BAD_PARITY``
+     - ``HARMONIC``'s parity bit covers bits 4:0, and with ``BAD_PARITY``
+       the shadow stores its inverse. The commit copies it and the bit acts
+       as committed, since parity never blocks a commit. The band's
+       ``PARITY_ERROR`` is set as for any other register.
+   * - read
+     - Address 0x01 returns the shadow bit and 0x09 the active bit, in bit 4,
+       with bits 31:5 zero. A read of 0x09 whose ``cfg_valid`` is at the
+       pin in cycle ``C`` or later returns the committed value.
+   * - core reset
+     - The shadow and active bits return to 0 and the coefficient in use to
+       zero, so the hold ends and samples leave as 0 until the first
+       ``lo_valid`` after the reset.
+   * - lane reset of any band
+     - The bit and the coefficient in use are kept through the realignment.
+       While the bit stays 1, every window of the new stream is held and
+       rotated by the coefficient from before the reset.
 
 Inverse DFT
 -----------
@@ -397,7 +473,9 @@ when the first window that starts at or after that marker slot reaches the
 fusion, and the commit stops pending then. Every active setting applies from
 that window on. For the NCO this means the phase increment of that window's samples;
 for the fusion weights, the LO phase of that window; for the other band
-settings, the tone phase and coefficient of that window.
+settings, the tone phase and coefficient of that window. ``CORR_HOLD`` is
+the one exception: it acts from the first window whose ``lo_valid`` comes
+after the commit (Correction hold).
 
 Band registers
 --------------
@@ -420,10 +498,10 @@ Band registers
      - NCO phase increment a sample (shadow)
    * - 0x01
      - ``HARMONIC``
-     - 4
+     - 5
      - RW
      - 0
-     - harmonic number ``h`` (shadow)
+     - bits 3:0 harmonic number ``h``, bit 4 ``CORR_HOLD`` (shadow)
    * - 0x02
      - ``STATIC_PHASE``
      - 16

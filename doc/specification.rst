@@ -16,11 +16,9 @@ seen at the ports and in the registers, and the exact arithmetic, is in the
 Interface document. The boundary between top and partitions is in the
 Partition interface document.
 
-This is release 1.1. It adds a sticky record of each loss of alignment to
-the top's registers (``ALIGN_LOST`` and ``ALIGN_LOSS_COUNT``, in the
-Interface document's Loss of alignment section), made as an ECO on the
-routed top of release 1.0, which had no such record. The partitions are the
-same in both releases.
+This is release 1.3. It adds the band setting ``CORR_HOLD`` (Holding the
+correction, below) as a metal-only ECO on spare cells of the partition, and
+rebuilds both levels with spare cells for it.
 
 Units
 -----
@@ -263,6 +261,114 @@ partition pin in cycle ``g``, sample ``n`` is in the sample register at
 ``g+2+n``, the window's ``tone_valid`` leaves at ``g+31+16w``, ``lo_valid``
 must arrive at ``g+37+16w`` and the corrected sample leaves at ``g+54+n``.
 
+Holding the correction
+----------------------
+
+Bit 4 of a band's ``HARMONIC`` register, ``CORR_HOLD``, freezes that band's
+correction. While the active bit is 1 the derotator keeps the rotation
+coefficient that it has and takes no new one from ``lo_valid``. We use it
+when the reference tone is switched off for a spur-free capture, so that the
+correction does not follow the noise that the discriminators measure in the
+meantime. To hold the whole block, each band's own ``HARMONIC`` (its
+harmonic number with bit 4 set) is written to that band (targets 0 to 7)
+and one commit follows. A write to target 15 would give every band the
+same harmonic number. The release is made the same way, with bit 4 clear.
+
+The tone is switched off only once the top's ``STATUS`` bit 9 (commit
+pending) reads 0, because the hold is in effect from then on and every
+window taken before it was measured with the tone. After a hold with the
+tone off, the discriminators' unwrap may have gained or lost whole turns
+(see the end of this section), so the bit is cleared by a commit together
+with a realign packet, once the tone is back. The commit then lands at the
+marker that ``algn_go`` releases, and the unwrap starts again from
+``TONE_CAL``. The realign sets ``ALIGN_LOST`` and starts a new stream.
+
+Nothing else changes. The discriminator still sends a tone phase every
+window, and the fusion still forms the LO phase and sends it back with
+``lo_valid``, so ``TONE_PHASE`` and ``LO_PHASE`` keep moving. The top sees
+the usual tone phases, and the only difference at the composite output is
+that a held band's samples are rotated by its last coefficient.
+
+The derotator reads the active bit in the cycle in which the registered
+``lo_valid`` (the partition's input register, one cycle after the pin)
+enters it. When the bit is 1 that valid is dropped at the derotator's
+input, so no stage from the harmonic multiply to the last alignment
+register advances, and the last alignment register keeps the coefficient in
+use. A window whose valid was taken before the bit turned on still finishes
+its way through the stages. When the bit is 0 the derotator works as in
+release 1.2. Reading the bit where the LO phase enters keeps the change to
+two flip-flops and a few gates, because no flag has to travel with the
+window through the correction loop.
+
+The bit has its own shadow and active flip-flops, taken from spare cells.
+They are not clock gated but have an enable, and they load in the same
+cycles as the rest of ``HARMONIC``, the shadow on a write of address 0x01
+and the active copy at the commit. The core reset clears both, and the
+shadow bit and its parity term stay 0 while the core reset is asserted,
+whatever the write data. The bit is
+part of ``HARMONIC``'s parity, so ``BAD_PARITY`` and the parity check cover
+it too.
+
+Note that the hold does not start at the window from which the other
+settings of the same commit apply. The LO phase of a window reaches the
+band 35 cycles after the window's first sample is in the sample register
+(see the table above), so the first window whose LO phase arrives after
+the commit starts well before the marker slot. The hold therefore takes
+effect two or three windows earlier than the other settings, and a commit
+that clears the bit releases the band the same way. The Interface document
+gives the exact rule.
+
+As an example, take markers every 64 words (128 samples) and count cycles
+at the partition pins from ``algn_go``. A commit that sets the bit lands at
+the marker slot of sample 128, and a later one that clears it lands at the
+slot of sample 256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - event
+     - window
+     - cycle
+   * - ``lo_valid`` of the last window taken
+     - 5
+     - 117
+   * - commit that sets the bit, sample 128 in the sample register
+     -
+     - 130
+   * - coefficient of window 5 in use, sample 80 leaves the delay line
+     - 5
+     - 130
+   * - ``lo_valid`` of the first window held
+     - 6
+     - 133
+   * - ``tone_commit``, first window with the commit's other settings
+     - 8
+     - 159
+   * - ``lo_valid`` of the last window held
+     - 13
+     - 245
+   * - commit that clears the bit, sample 256 in the sample register
+     -
+     - 258
+   * - ``lo_valid`` of the first window released
+     - 14
+     - 261
+   * - coefficient of window 14 in use, sample 224 leaves the delay line
+     - 14
+     - 274
+
+Samples 96 to 223 (windows 6 to 13) are rotated by the coefficient of
+window 5 and leave the band in cycles 150 to 277. Windows 6 and 7 are held
+although they lie before the first marker slot, and windows 14 and 15 are
+released before the second.
+
+The discriminator's unwrap keeps following the tone phase while the tone is
+off, and noise can make it gain or lose whole turns. The fusion weights are
+not whole numbers, so a lost turn in one band moves the fused LO phase by a
+fraction of a turn once the tone is back. A realign packet starts the
+unwrap again from the first window after ``algn_go``.
+
 Elastic buffer depth
 --------------------
 
@@ -443,6 +549,286 @@ an end misses its margin. The one exception is the stock repair at global
 routing, which runs on the flow's constraints and mends only misses beyond
 25 ps. The hold buffers that remain are recorded in the runs record. The routed figures are recorded in the runs
 record (route_05, top_route_05).
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later change of function can be
+made in the metal layers alone. Such a change wires spares in and takes
+the pins it needs off their ties, and every base cell stays where it is.
+The spares serve only such changes.
+
+The spares are made after global placement, in clusters near the
+registers of each unit, so that a change reaches its spares over a short
+wire. A cluster is placed on the register of its unit (its anchors) that
+lies nearest to the median place of all of them, as global placement left
+them, and detailed placement then legalizes the spares with the rest. The
+median alone could fall on an SRAM or a partition at the top, while the
+nearest anchor always stands on a row. Every spare and tie cell is named
+``spare_<cluster>_<kind>_<n>`` (``spare_cfg_nand2_0``,
+``spare_cfg_flop_1``, ``spare_cfg_tie_0``), so ``spare_*`` finds them all,
+and the tie nets are ``spare_<cluster>_low_<n>`` and
+``spare_<cluster>_high_<n>``. The step writes each spare with its cluster,
+cell and place to ``reports/spare_cells.txt`` in the level's global
+placement folder, and the spare check compares the routed layout with that
+list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - pin
+     - connection
+   * - gate inputs
+     - a tie of the cluster, high for NAND2, AND2 and NAND4 and low for the rest
+   * - gate outputs
+     - open
+   * - flop ``D``
+     - a low tie of the cluster
+   * - flop ``CLK``
+     - the clock net of the ungated flop nearest to the cluster in the cluster's domain, which before the tree is the domain's root after the clock mux
+   * - flop ``SE``
+     - the scan enable net of that flop
+   * - flop ``SI`` and ``QN``
+     - the scan chain
+
+A cluster takes the clock domain of most of its anchors. Its flops stand
+on the root net, so the tree builder hangs each one on its nearest leaf,
+and a change that uses one adds no sink to the tree. The stitch after
+global placement and the stitch by clock leaf take them into the chains
+like every other scan flop, so full scan is kept. Each cluster owns its
+ties, so a change can move a pin from a tie net to a signal in metal
+without touching another cluster, and no tie net holds more than 24 pins,
+the fanout limit of the constraints. Spare gates and ties are marked
+dont_touch, so that no repair sizes or removes them. The spare flops are
+not, because the tree builder cannot take a dont_touch sink.
+
+Mix
+~~~
+
+We size the spares by the first change planned for them, ``CORR_HOLD``
+(Holding the correction), which is made later in the partition. It needs
+two one-bit registers with a load enable and a synchronous reset (the
+shadow and the active copy), a parity term, a read-back into the read mux
+(a decode of the 8-bit address and an AND-OR into the read data register's
+D) and one AND that drops ``lo_valid`` while the bit is set. In gates that
+comes to the first column below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - cell
+     - reference change
+     - standard
+     - settings
+     - small (top)
+   * - ``SDFHx1`` scan flop
+     - 2
+     - 3
+     - 4
+     - 2
+   * - ``INVx1``
+     - 3
+     - 3
+     - 4
+     - 2
+   * - ``NAND2x1``
+     - 3
+     - 2
+     - 4
+     - 2
+   * - ``NOR2x1``
+     - 2
+     - 2
+     - 3
+     - 2
+   * - ``AND2x2``
+     - 1
+     - 1
+     - 2
+     - 1
+   * - ``OR2x2``
+     - 1
+     - 1
+     - 2
+     - 1
+   * - ``XOR2x2`` and ``XNOR2x2``
+     - 2
+     - 1 and 1
+     - 2 and 2
+     - 1 and 1
+   * - ``AO22x1`` and ``AOI22x1``
+     - 2
+     - 1 and 1
+     - 2 and 2
+     - 1 and 1
+   * - ``NAND4xp75`` and ``NOR4xp75``
+     - 1
+     - 1 and 0
+     - 1 and 1
+     - 1 and 0
+   * - ``TIELOx1`` and ``TIEHIx1``
+     -
+     - 1 and 1
+     - 2 and 1
+     - 1 and 1
+   * - cells, area
+     - 17
+     - 19, 2.64 um2
+     - 32, 4.33 um2
+     - 17, 2.23 um2
+
+The settings mix holds the whole reference change but its AND, with one
+more cell of each kind, so that a second bit of the same sort, or a
+mistake in the first, still finds spares. The AND is taken from the
+derotator's cluster, which stands beside ``lo_valid_in`` and the
+derotator's ``partial_valid`` and partial gate, where the valid is
+dropped.
+
+The standard mix is a one-bit change of control, shaped by the cell
+statistics of release 1.2's routed partition (21,542 cells). Inverters
+are 25% of its cells and flops 22%, so the mix has three of each.
+Two-input NAND, NOR, AND and OR are 11%, XOR and XNOR 4% and the AO22
+family 1%, and the mix holds more of these than their share, because a
+change is built from simple gates. The complex AO and OA cells (21%) and
+the full adders (6%) come from the synthesis of arithmetic and muxes,
+which a change in metal does not rebuild. The top's small mix has two
+flops, since flops are 13% of the top's 34,888 routed cells and buffers
+37%.
+
+Every spare is LVT, like the design's flops, so the spares add nothing to
+the SLVT share. Each function takes the size that the design uses most:
+``SDFHx1`` (4,734 of the routed partition's 4,791 scan flops), ``INVx1`` (4,709
+of 5,330 inverters), ``NAND2x1`` and ``NOR2x1``, ``AND2x2`` and ``OR2x2``
+(the smallest sizes the flow allows), and ``XOR2x2`` and ``XNOR2x2`` (708
+of 829). The kit has NAND4 and NOR4 only in the sizes xp25 and xp75. The
+flow's list of barred cells keeps every xp size out of synthesis and
+repair, because a weak cell slows a critical path, but that list governs
+what the tools choose and not a cell we place, and the routed levels
+already hold xp cells that hold repair chose. We take xp75, three times
+as strong as xp25, since the four-input gate of a decode drives a wire
+across its cluster.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+The partition has nine clusters, one on the registers of each unit and
+one on its own port registers, in data-flow order. Their places below are
+those of our build with spares. The report gives each spare's
+coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 30 14
+
+   * - cluster
+     - anchors
+     - place
+     - mix
+   * - ``rx``
+     - ``u_lane_rx``
+     - south edge, over the lane pins (``rx_clk``)
+     - standard
+   * - ``ebuf``
+     - pointers, guards, read select and synchronizers of ``u_elastic_buf``
+     - middle of the west half
+     - standard
+   * - ``align``
+     - ``u_lane_align``
+     - west, lower third
+     - standard
+   * - ``tone``
+     - NCO, mix, sum and window registers of ``u_tone_disc``
+     - west, upper third
+     - standard
+   * - ``cordic``
+     - ``u_tone_disc.u_cordic``, the tone phase and the unwrap
+     - north edge, east of center
+     - standard
+   * - ``derot``
+     - ``lo_valid_in``, the derotator's ``partial_*`` and its partial gate
+     - east edge, mid-height
+     - standard
+   * - ``rotate``
+     - the derotator's products, rotation, limit and alignment registers
+     - east edge, lower quarter
+     - standard
+   * - ``cfg``
+     - ``u_band_cfg``
+     - east, upper third, 20 um north of ``derot``
+     - settings
+   * - ``ports``
+     - the band's own port registers (``access_*``, ``lo_phase_in`` and the alignment handshake)
+     - east edge, between ``cfg`` and ``derot``
+     - standard
+
+That makes 184 cells (165 spares, 28 of them flops, and 19 ties), 0.88%
+of the 20,942 cells placed in release 1.2, and 25.4 um2. The placed
+utilization rises from 56.1% to 56.5%, against the partition's 58%. We
+stay a little under the usual 1%, because that figure assumes changes
+spread over all the logic. Here about 2,700 of the 4,793 flops are the
+elastic buffer's words and the delay line's stages, and much of the rest
+is arithmetic, neither of which a change in metal can reshape. The likely
+changes are in settings and control, and the settings cluster, which
+serves them, gets the largest mix.
+
+The top has six clusters, one on each unit, all in ``core_clk``. The
+``cfg`` cluster takes the standard mix and the others the small one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 30 14
+
+   * - cluster
+     - anchors
+     - place
+     - mix
+   * - ``align``
+     - ``u_align_ctrl``
+     - between the SRAM pairs
+     - small
+   * - ``fusion``
+     - ``u_fusion``
+     - south-east of center
+     - small
+   * - ``idft``
+     - ``u_idft8``
+     - south-west of center
+     - small
+   * - ``synth``
+     - ``u_synth_filter``
+     - center, below the SRAMs
+     - small
+   * - ``fifo``
+     - pointers, handshakes and synchronizers of ``u_out_fifo``, and ``u_stream_ctrl``
+     - between the SRAM pairs
+     - small
+   * - ``cfg``
+     - ``u_cfg_port``
+     - center, south of ``synth``
+     - standard
+
+The FIFO's cluster stands on its control rather than on all its
+registers, whose median lies among the output registers at the north
+edge. In a first build it stood there, its spare flops shared the
+``acq_clk`` leaf of ``ready_q``, and the hold from ``comp_ready`` in
+``shift`` missed by 16 ps, where the same build without the top's spares
+met it.
+
+That makes 104 cells (92 spares, 13 of them flops, and 12 ties), 0.33% of
+the 31,145 cells placed in release 1.2, and 13.8 um2. The top takes a
+third of the usual share for two reasons. Its placed utilization was
+51.8% against its target of 52%, which leaves 18 um2 in the center
+region. Its likely changes lie in the configuration port, the alignment
+control and the FIFO's control, while 37% of its cells are buffers and
+the inverse DFT and synthesis filter are fixed-coefficient arithmetic.
+
+Note that the top's placed utilization also moves with the partition's
+timing views, through the buffering of timing-driven global placement. In
+our build the new partition views alone took the top from 51.8% to 52.1%,
+and the spares to 52.3%, which the floorplan check allows (one point above
+the target).
 
 Power grid
 ----------
