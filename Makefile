@@ -109,7 +109,8 @@ $(TOP)/synth/brc_top.v: $(TOP)/keys/synth.key
 
 # Partition
 $(eval $(call key,brc_band,floorplan,$(BAND)/keys/synth.key $(BAND_HOOKS)))
-$(eval $(call key,brc_band,gplace,$(BAND)/keys/floorplan.key $(FLOW)/scan_stitch.tcl $(FLOW)/scan_procs.tcl))
+$(eval $(call key,brc_band,gplace,$(BAND)/keys/floorplan.key $(FLOW)/post_global_place.tcl $(FLOW)/port_registers.tcl \
+	$(FLOW)/spare_cells.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/scan_procs.tcl))
 $(eval $(call key,brc_band,place,$(BAND)/keys/gplace.key $(FLOW)/place_report.tcl))
 
 $(BAND)/floorplan/2_floorplan.odb: $(BAND)/keys/floorplan.key $(BAND)/synth/brc_band.v
@@ -130,7 +131,8 @@ include flow/route.mk
 
 # Top
 $(eval $(call key,brc_top,floorplan,$(TOP)/keys/synth.key $(BAND)/keys/final.key $(TOP_HOOKS)))
-$(eval $(call key,brc_top,gplace,$(TOP)/keys/floorplan.key $(FLOW)/scan_stitch.tcl $(FLOW)/scan_procs.tcl))
+$(eval $(call key,brc_top,gplace,$(TOP)/keys/floorplan.key $(FLOW)/post_global_place.tcl $(FLOW)/spare_cells.tcl \
+	$(FLOW)/scan_stitch.tcl $(FLOW)/scan_procs.tcl))
 $(eval $(call key,brc_top,place,$(TOP)/keys/gplace.key $(FLOW)/place_report.tcl))
 
 $(TOP)/floorplan/2_floorplan.odb: $(TOP)/keys/floorplan.key $(TOP)/synth/brc_top.v $(BAND)/final/brc_band.lef

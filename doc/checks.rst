@@ -53,6 +53,10 @@ that cannot run never passes.
      - outline, pins, their order, directions and shapes in the partition's LEF
      - exactly those of release 1.1
      - the routed partition's LEF and ``tests/cases/abstract/brc_band.pins``
+   * - ``checks-spares``
+     - spare cells of each level by cluster: placed, used and left
+     - every planned spare present, of its cell and within 6 um of its cluster; after a change in metal, every base spare in its place
+     - both levels' routed DEFs and the spare reports of global placement, or a base layout's DEF
 
 The targets live in ``scripts/checks.mk``. ``CHECK_STAGE`` picks the
 inputs, ``placed`` (the default) or ``routed``, and reports go to
@@ -79,6 +83,27 @@ That list was written by the same script (``--write``) from the LEF of
 release 1.1. Supply pins are compared by layer only, since the routed
 view may draw their straps in more pieces. The check runs on the routed
 stage only, where the LEF exists.
+
+Spare cells
+-----------
+
+``scripts/check_spares.py`` lists the spares of a level by cluster, as
+placed, used and left, and fails on a spare that is missing, unplaced, of
+another cell or out of its place. It reads the level's routed DEF and one
+of two references. Against the spare report of the level's global
+placement (``--plan``), every planned spare must be there with its cell
+and lie within 6 um of its cluster's center once legalized. The farthest
+spare of our routed builds lay 3.7 um from its center. Against the routed DEF of a
+base layout (``--base``), every spare of the base must keep its cell, place
+and orientation, which is what a change in metal alone must leave. A spare
+gate counts as used when its output drives a load, and a spare flop when
+its ``D`` is no longer on a tie net. Ties are counted apart.
+
+``checks-spares`` runs on the routed stage only, as the abstract check
+does, with the spare reports of both levels' global placement.
+``BAND_SPARES`` and ``TOP_SPARES`` set another reference, and
+``checks-eco`` compares the changed top's spares with the routed top by
+``--base``.
 
 Scan shift
 ----------
@@ -647,6 +672,12 @@ Bad inputs
    * - partition abstract
      - ``abstract_moved.sed``, which moves ``algn_go`` one track along the east edge in a copy of the partition's LEF
      - one pin shape missing and one new
+   * - spare cells
+     - ``tests/cases/spares/spare_moved.sed``, which moves ``spare_cfg_flop_0`` to the south-west corner in a copy of the partition's DEF, against the spare report
+     - cluster ``cfg``, its flop 81.6 um from the center
+   * - spare cells, base
+     - ``tests/cases/spares/spare_deleted.sed``, which takes ``spare_derot_and2_0`` out of the spares by its name in a copy of the partition's DEF, against that DEF
+     - cluster ``derot``, one spare missing
 
 The bench's bad input is an edit rather than a netlist, so it follows the
 netlist of the chosen stage. The target checks that the edit changed the
@@ -658,6 +689,11 @@ where every other bad input failed as well. The top's reset stub was added
 with release 1.1, and its line of the target, run alone, gave FAIL (exit
 code 1) with 24 unknown bits in the ``LO_PHASE`` word and every other item
 passing. The whole target was not run again after that change.
+
+The two spare inputs came with the spare cells. Their lines of the
+target, run alone on the placed and on the routed DEF of the partition,
+gave FAIL (exit code 1), and the same DEF gave PASS against either
+reference.
 
 Known limits
 ------------

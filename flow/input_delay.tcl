@@ -30,19 +30,19 @@ set check $::env(INPUT_DELAY_CHECK)
 set ladder $::env(INPUT_DELAY_CELLS)
 set swaps_file $::env(RESULTS_DIR)/input_delay_buffers.txt
 
-# The buffer that drives a register's data input, where it drives nothing else
+# The buffer that drives a register's data input, where it drives nothing
+# but registers' data inputs (core_rst_n's buffer feeds five of them)
 proc input_buffer { inst } {
   set net [[$inst findITerm D] getNet]
   set driver NULL
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       set driver [$iterm getInst]
+    } elseif { ![string match SDFH* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "D" } {
+      return NULL
     }
   }
-  if { $driver eq "NULL" || [llength [$net getITerms]] != 2 } {
-    return NULL
-  }
-  if { ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
+  if { $driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] } {
     return NULL
   }
   return $driver

@@ -49,13 +49,13 @@ BAND_INPUT_SIZING := REPAIR_SIZE_INPUTS="$(BAND_CORE_INPUTS)" REPAIR_SIZE_HOLD_S
 # Each corner is read in a session of its own, as sign-off reads it (see
 # flow/input_delay.tcl). These sessions read the input paths about 2 ps
 # worse for hold and 5 to 6 ps worse for setup than sign-off does, so a
-# change aims at 0 ps of hold here and stays while setup here is above
-# -5 ps. The longer cells of the ladder are wider, so the step legalizes
-# its changes before the touched nets are routed again.
+# change aims at 2 ps of hold here, about 4 ps in sign-off, and stays while
+# setup here is above -5 ps. The longer cells of the ladder are wider, so
+# the step legalizes its changes before the touched nets are routed again.
 # $(call band_input_delay,CORNER,CHECK)
 band_input_delay = $(call orfs,brc_band,route) LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl \
 	REPAIR_ODB=5_2_route.odb MODE_SDC_FILE=$(abspath constraints/brc_band.func.sdc) CORNERS=$(1) \
-	INPUT_DELAY_CHECK=$(2) INPUT_DELAY_PORTS="$(BAND_CORE_INPUTS)" INPUT_DELAY_HOLD_MARGIN=0 INPUT_DELAY_SETUP_MARGIN=-5 \
+	INPUT_DELAY_CHECK=$(2) INPUT_DELAY_PORTS="$(BAND_CORE_INPUTS)" INPUT_DELAY_HOLD_MARGIN=2 INPUT_DELAY_SETUP_MARGIN=-5 \
 	INPUT_DELAY_CELLS="HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R" \
 	RUN_SCRIPT=$(FLOW)/input_delay.tcl RUN_LOG_NAME_STEM=input_delay_$(2) run > /dev/null
 

@@ -45,6 +45,10 @@ else
 $(error CHECK_STAGE is placed or routed, not '$(CHECK_STAGE)')
 endif
 CHECK_BENCH ?= tb/brc_top_tb.sv
+# Spare cells: the report of each level's spare step, or the DEF of a base
+# layout whose spares must keep their places
+BAND_SPARES ?= --plan $(BAND)/gplace/reports/spare_cells.txt
+TOP_SPARES ?= --plan $(TOP)/gplace/reports/spare_cells.txt
 
 FLAT_INPUTS = --top-netlist $(TOP_CHECK_NETLIST) --band-netlist $(BAND_CHECK_NETLIST) \
 	--top-spef slow=$(TOP_CHECK_SPEF_SLOW) --top-spef fast=$(TOP_CHECK_SPEF_FAST) \
@@ -54,10 +58,10 @@ FLAT_FILES = $(TOP_CHECK_NETLIST) $(BAND_CHECK_NETLIST) $(sort $(TOP_CHECK_SPEF_
 
 .PHONY: checks checks-routed checks-eco checks-scan checks-reset checks-reset-early checks-reset-eco-rtl
 .PHONY: checks-utilization checks-gray checks-clocks checks-timing checks-bench checks-bad-inputs mutant-proofs
-.PHONY: checks-abstract
+.PHONY: checks-abstract checks-spares
 
 checks: checks-scan checks-reset checks-utilization checks-gray checks-clocks checks-timing checks-bench \
-	$(if $(filter placed,$(CHECK_STAGE)),checks-reset-early) $(if $(filter routed,$(CHECK_STAGE)),checks-abstract)
+	$(if $(filter placed,$(CHECK_STAGE)),checks-reset-early) $(if $(filter routed,$(CHECK_STAGE)),checks-abstract checks-spares)
 
 # Every check on the routed levels, all of them run even when one fails
 BAND_ROUTED := $(addprefix $(BAND)/final/brc_band,.v .def _slow.spef _fast.spef)
@@ -82,7 +86,8 @@ checks-eco: $(BAND_ROUTED) $(ECO_ROUTED) $(ECO_CHAINS) $(BAND)/final/brc_band.le
 	$(MAKE) --no-print-directory -k CHECK_STAGE=routed CHECK_OUT=$(ECO_CHECKS) \
 		TOP_CHECK_NETLIST=$(ECO)/final/brc_top.v TOP_CHECK_DEF=$(ECO)/final/brc_top.def \
 		TOP_CHECK_SPEF_SLOW=$(ECO)/final/brc_top_slow.spef TOP_CHECK_SPEF_FAST=$(ECO)/final/brc_top_fast.spef \
-		TOP_CHAINS=$(ECO_CHAINS) CHECK_BENCH=$(ECO_COPY)/tb/brc_top_tb.sv checks checks-reset-eco-rtl
+		TOP_CHAINS=$(ECO_CHAINS) CHECK_BENCH=$(ECO_COPY)/tb/brc_top_tb.sv TOP_SPARES='--base $(TOP)/final/brc_top.def' \
+		checks checks-reset-eco-rtl
 
 $(ECO_ROUTED) $(ECO_CHAINS): $(ECO)/final/brc_top.gds ;
 
@@ -156,6 +161,13 @@ checks-timing: $(FLAT_FILES)
 checks-abstract: $(BAND)/final/brc_band.lef
 	python3 scripts/check_abstract.py $< --out $(CHECK_OUT)/abstract
 
+# Spare cells of both levels, in their clusters or where the base layout has them
+checks-spares: $(BAND_CHECK_DEF) $(TOP_CHECK_DEF)
+	status=0; \
+	python3 scripts/check_spares.py brc_band $(BAND_CHECK_DEF) $(BAND_SPARES) --out $(CHECK_OUT)/spares_brc_band || status=1; \
+	python3 scripts/check_spares.py brc_top $(TOP_CHECK_DEF) $(TOP_SPARES) --out $(CHECK_OUT)/spares_brc_top || status=1; \
+	exit $$status
+
 checks-bench: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST) $(CHECK_BENCH)
 	$(CHECK_TOOLS) python3 scripts/check_netlist_bench.py --netlist $(TOP_CHECK_NETLIST) \
 		--band-netlist $(BAND_CHECK_NETLIST) --bench $(CHECK_BENCH) --out $(CHECK_OUT)/bench
@@ -187,6 +199,14 @@ checks-bad-inputs: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	scripts/prove_mutant.sh derotator_limited_valid $(CHECKS)/bad/proof; test $$? -eq 1
 	sed -f $(BAD)/abstract_moved.sed $(BAND)/final/brc_band.lef > $(CHECKS)/bad/brc_band_moved.lef
 	python3 scripts/check_abstract.py $(CHECKS)/bad/brc_band_moved.lef --out $(CHECKS)/bad/abstract; test $$? -eq 1
+	sed -f tests/cases/spares/spare_moved.sed $(BAND_CHECK_DEF) > $(CHECKS)/bad/brc_band_spare_moved.def
+	! cmp -s $(BAND_CHECK_DEF) $(CHECKS)/bad/brc_band_spare_moved.def
+	python3 scripts/check_spares.py brc_band $(CHECKS)/bad/brc_band_spare_moved.def $(BAND_SPARES) \
+		--out $(CHECKS)/bad/spares; test $$? -eq 1
+	sed -f tests/cases/spares/spare_deleted.sed $(BAND_CHECK_DEF) > $(CHECKS)/bad/brc_band_spare_deleted.def
+	! cmp -s $(BAND_CHECK_DEF) $(CHECKS)/bad/brc_band_spare_deleted.def
+	python3 scripts/check_spares.py brc_band $(CHECKS)/bad/brc_band_spare_deleted.def --base $(BAND_CHECK_DEF) \
+		--out $(CHECKS)/bad/spares_base; test $$? -eq 1
 
 # Proofs that surviving mutants of the partition change no port
 MUTANT_PROOFS := tone_disc_sum_tag

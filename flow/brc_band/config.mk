@@ -38,9 +38,17 @@ export MAX_ROUTING_LAYER = M5
 
 # Placement
 export PLACE_DENSITY = 0.64
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+# Core inputs, whose registers stand within 5 um of their pins
+export PORT_REGISTER_INPUTS = algn_* cfg_* lo_* core_rst_n
+export PORT_REGISTER_REACH = 5
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export SCAN_CHAINS = 8
 # First stages of the synchronizers, which no lockup latch may follow
 export SCAN_SYNC_FIRST_STAGES = u_elastic_buf.u_sync_*.stage1*
 export SKIP_REPORT_METRICS = 1
+
+# Spare cells, made after global placement and before the scan stitch
+export SPARE_CLUSTERS = $(BAND_FLOW)/spares.tcl
+# The constraints' fanout limit, which every spare tie net keeps to
+export SPARE_TIE_FANOUT = 24

@@ -54,9 +54,14 @@ export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 export SCAN_CHAINS = 8
 # First stages of the synchronizers, which no lockup latch may follow
 export SCAN_SYNC_FIRST_STAGES = u_out_fifo.u_*_sync.stage1*
 export SKIP_REPORT_METRICS = 1
+
+# Spare cells, made after global placement and before the scan stitch
+export SPARE_CLUSTERS = $(TOP_FLOW)/spares.tcl
+# The constraints' fanout limit, which every spare tie net keeps to
+export SPARE_TIE_FANOUT = 24
