@@ -1,0 +1,93 @@
+{
+  "top": "brc_band",
+  "files": [
+    "build/eco/rtl/brc_tables_pkg.sv",
+    "build/eco/rtl/brc_synth_coef_pkg.sv",
+    "build/eco/rtl/brc_clock_gate.sv",
+    "build/eco/rtl/brc_clock_mux.sv",
+    "build/eco/rtl/brc_sync.sv",
+    "build/eco/rtl/brc_reset_sync.sv",
+    "build/eco/rtl/brc_lane_rx.sv",
+    "build/eco/rtl/brc_elastic_buf.sv",
+    "build/eco/rtl/brc_lane_align.sv",
+    "build/eco/rtl/brc_trig_table.sv",
+    "build/eco/rtl/brc_cordic.sv",
+    "build/eco/rtl/brc_tone_disc.sv",
+    "build/eco/rtl/brc_derotator.sv",
+    "build/eco/rtl/brc_band_cfg.sv",
+    "build/eco/rtl/brc_band.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888888,
+      "target_ns": 0.888888
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "brc_band_tb",
+    "files": [
+      "build/eco/tb/brc_band_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=lo_step +next=lane_reset",
+      "+test=settings +next=phase_step",
+      "+test=fullscale +then=half_turn",
+      "+test=hunt +next=overfill",
+      "+test=status +next=core_reset",
+      "+test=entries",
+      "+test=bands",
+      "+test=hold",
+      "+test=hold_commit",
+      "+test=hold_parity",
+      "+test=hold_reset"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/model/brc_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/brc_band/config.mk",
+    "sdc": [
+      "constraints/brc_band.flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
