@@ -121,7 +121,9 @@ no sample.
 The band applies a commit at the first marker slot that its read side
 produces while ``cfg_commit`` is 1, and not again until it has seen
 ``cfg_commit`` at 0. A committed value with a bad parity bit raises
-``stat_error`` in the cycle after the marker slot is in the sample
-register, at ``g+3+n`` for slot sample ``n``. The top drops ``cfg_commit``
+``stat_error`` two cycles after the marker slot is in the sample
+register, at ``g+4+n`` for slot sample ``n``: the active register takes
+the value at the end of the slot's cycle, and the sticky status and its
+output register follow one cycle apart. The top drops ``cfg_commit``
 when ``tone_commit`` arrives, and loads its own active weights from the
 shadows then, before it fuses that window.
