@@ -10,13 +10,15 @@ inverse DFT, the synthesis filter and the output FIFO with its four SRAMs.
 Ports and registers are given in the Interface document, and the boundary
 between the two levels in the Partition interface document.
 
-This is release 1.2. Release 1.1 added the sticky ``ALIGN_LOST`` bit and
-the ``ALIGN_LOSS_COUNT`` register to the top, and release 1.2 takes power
-out of the partitions. Ports, pins, outline, partitions, power grid and
+This is release 1.3. Release 1.1 added the sticky ``ALIGN_LOST`` bit and
+the ``ALIGN_LOSS_COUNT`` register to the top, release 1.2 took power out
+of the partitions, and release 1.3 rebuilds both levels with spare cells
+and adds the band setting ``CORR_HOLD`` (bit 4 of ``HARMONIC``) in the
+partition's metal alone. Ports, pins, outline, partitions, power grid and
 clock structure are those of release 1.0, and so are the partitions'
-outlines and pins. Two things that the chip sees
-changed in release 1.2: the power, and the length of every scan chain,
-since each partition has 146 fewer registers (see Scan and Power).
+outlines and pins. What the chip sees changed in release 1.3 is the new
+bit and the length of every scan chain, since the spare flops are in the
+chains (see Scan).
 
 The figures below are those of release 1.0's layout where release 1.2
 did not change them, with their runs named in each table: route_05
@@ -411,15 +413,17 @@ the top's segment 6 have one more where they change clock domain (core to
 rx, and core to acq), so each level holds nine lockup latches (place_05).
 A latch passes its bit in the low half of the cycle and adds no shift
 cycle. ASAP7's scan flop has only an inverted output, so a chain of an odd
-number of flops (chain 0, and chain 4 in release 1.0) returns its pattern
-inverted.
+number of flops returns its pattern inverted.
 
 The lengths are those that the scan shift check measured on the routed
-netlists of release 1.2 (power_01, Project checks). A top segment is the
-chain's length less eight partition chains. Release 1.2 has 146 fewer
-registers in each partition, so every chain is 144 to 152 cycles shorter
-than in release 1.1, and a test program must take the new lengths. The
-ECO of release 1.1 put its nine new registers into the top's segment 4.
+netlists of release 1.3 (``make checks-eco``). A top segment is the
+chain's length less eight partition chains. Release 1.3 stitches the spare
+flops into the chains, 28 in each partition and 13 in the top, so every
+chain is 20 to 34 cycles longer than in release 1.2, and a test program
+must take the new lengths. The metal-only ECO of release 1.3 uses two
+spare flops of each partition where they stand in the chains and moves no
+chain. The ECO of release 1.1 put its nine new registers into the top's
+segments 3 (six) and 4 (three).
 
 .. list-table::
    :header-rows: 1
@@ -428,22 +432,32 @@ ECO of release 1.1 put its nine new registers into the top's segment 4.
      - top segment (flops)
      - each partition (flops)
      - shift length (cycles)
-   * - 0
-     - 565
-     - 598 (release 1.1: 617)
-     - 5,349 (release 1.1: 5,501)
-   * - 1, 2, 3, 5, 6
-     - 566
-     - 599 (617)
-     - 5,358 (5,502)
+     - returns
+   * - 0, 1, 6
+     - 567 (release 1.2: 565 or 566)
+     - 602 (598 or 599)
+     - 5,383 (5,349 or 5,358)
+     - inverted
+   * - 2, 7
+     - 568 (566)
+     - 603 (599)
+     - 5,392 (5,358)
+     - true
+   * - 3
+     - 573 (566)
+     - 602 (599)
+     - 5,389 (5,358)
+     - inverted
    * - 4
-     - 574 (release 1.0: 565)
-     - 599 (617)
-     - 5,366 (5,510)
-   * - 7
-     - 566
-     - 599 (618)
-     - 5,358 (5,510)
+     - 570 (574)
+     - 602 (599)
+     - 5,386 (5,366)
+     - true
+   * - 5
+     - 568 (566)
+     - 603 (599)
+     - 5,392 (5,358)
+     - true
 
 Shift mode has ``scan_mode`` and ``scan_en`` at 1, with ``scan_clk`` at
 100 MHz. ``scan_mode`` puts ``scan_clk`` on every clock mux and holds the

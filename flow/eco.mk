@@ -38,8 +38,9 @@ eco-sources: $(ECO_COPY)/patched
 .PHONY: eco-sources
 
 # Synthesis of the copy, with the top's settings
-# It follows the RTL and the patches that change it, not the bench's.
-ECO_RTL_PATCHES := $(shell grep -l '^+++ b/rtl/' $(ECO_PATCHES) /dev/null)
+# It follows the RTL and the patches that change it, not the bench's, nor
+# the partition's, which its synthesis takes as a black box.
+ECO_RTL_PATCHES := $(filter-out $(BAND_ECO_RTL_PATCHES),$(shell grep -l '^+++ b/rtl/' $(ECO_PATCHES) /dev/null))
 $(eval $(call key,brc_top_eco,synth,$(wildcard rtl/*.sv) $(ECO_RTL_PATCHES) $(ECO_DESIGN) tools/synth.tcl \
 	$(TOP_CONSTRAINTS),$(TOP_SDC) $(TOP_APART)))
 

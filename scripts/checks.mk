@@ -73,23 +73,31 @@ checks-routed: $(BAND_ROUTED) $(TOP_ROUTED) $(BAND)/final/brc_band.lef
 $(BAND_ROUTED): $(BAND)/final/brc_band.lef ;
 $(TOP_ROUTED): $(TOP)/final/brc_top.gds ;
 
-# Release 1.1
-# The same checks on the partition and the top after the ECO, with reports
-# apart from release 1.0's. Only the top's inputs change: the ECO's views,
-# the chain report that its stitching rewrote and the patched copy's bench.
-# The RTL of the patched copy also gets the reset check.
+# What ships
+# The same checks on the two ECOs, with reports apart from the base's: the
+# top after release 1.1's ECO, and the partition after release 1.3's
+# metal-only ECO. The top takes its ECO's views, the chain report that its
+# stitching rewrote and the patched copy's bench; the partition takes its
+# ECO's views and keeps the base's chains. Each level's spares must stand
+# where its base has them. The RTL of the patched copy also gets the reset
+# check.
 ECO_CHECKS := $(CHECKS)/eco
 ECO_ROUTED := $(addprefix $(ECO)/final/brc_top,.v .def _slow.spef _fast.spef)
 ECO_CHAINS := $(ECO)/eco/reports/scan_chains.txt
+BAND_ECO_ROUTED := $(addprefix $(BAND_ECO)/final/brc_band,.v .def _slow.spef _fast.spef)
 
-checks-eco: $(BAND_ROUTED) $(ECO_ROUTED) $(ECO_CHAINS) $(BAND)/final/brc_band.lef $(ECO_COPY)/patched
+checks-eco: $(BAND_ECO_ROUTED) $(ECO_ROUTED) $(ECO_CHAINS) $(BAND_ECO)/final/brc_band.lef $(ECO_COPY)/patched
 	$(MAKE) --no-print-directory -k CHECK_STAGE=routed CHECK_OUT=$(ECO_CHECKS) \
 		TOP_CHECK_NETLIST=$(ECO)/final/brc_top.v TOP_CHECK_DEF=$(ECO)/final/brc_top.def \
 		TOP_CHECK_SPEF_SLOW=$(ECO)/final/brc_top_slow.spef TOP_CHECK_SPEF_FAST=$(ECO)/final/brc_top_fast.spef \
 		TOP_CHAINS=$(ECO_CHAINS) CHECK_BENCH=$(ECO_COPY)/tb/brc_top_tb.sv TOP_SPARES='--base $(TOP)/final/brc_top.def' \
+		BAND_CHECK_NETLIST=$(BAND_ECO)/final/brc_band.v BAND_CHECK_DEF=$(BAND_ECO)/final/brc_band.def \
+		BAND_CHECK_SPEF_SLOW=$(BAND_ECO)/final/brc_band_slow.spef BAND_CHECK_SPEF_FAST=$(BAND_ECO)/final/brc_band_fast.spef \
+		BAND_CHECK_LEF=$(BAND_ECO)/final/brc_band.lef BAND_SPARES='--base $(BAND)/final/brc_band.def' \
 		checks checks-reset-eco-rtl
 
 $(ECO_ROUTED) $(ECO_CHAINS): $(ECO)/final/brc_top.gds ;
+$(BAND_ECO_ROUTED): $(BAND_ECO)/final/brc_band.lef ;
 
 checks-reset-eco-rtl: $(ECO_COPY)/patched
 	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_top rtl --design $(ECO_DESIGN) \
@@ -158,7 +166,9 @@ checks-timing: $(FLAT_FILES)
 # The top's bench on both levels' netlists, for alignment at both skew
 # extremes and the correction loop after a phase step
 # The partition's outline and pins, which the top was built with
-checks-abstract: $(BAND)/final/brc_band.lef
+BAND_CHECK_LEF ?= $(BAND)/final/brc_band.lef
+
+checks-abstract: $(BAND_CHECK_LEF)
 	python3 scripts/check_abstract.py $< --out $(CHECK_OUT)/abstract
 
 # Spare cells of both levels, in their clusters or where the base layout has them

@@ -1,6 +1,14 @@
 include = ["signoff/brc_top.limits.toml", "signoff/brc_top.bumps.toml"]
-design = "designs/brc_top_eco.json"
+name = "brc_top_eco$variant"
+design = "designs/brc_top_eco$variant.json"
 patience = 3
+
+# The changed top ships with the partition of the metal-only ECO. The base
+# of release 1.3 is signed off with its own partition, as brc_top_eco-base:
+#   signoff run signoff/brc_top_eco.toml -D variant=-base -D band=brc_band
+[vars]
+variant = ""
+band = "brc_band_eco"
 
 [files]
 synth = "build/brc_top_eco/synth/brc_top.v"
@@ -23,9 +31,10 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "brc_band"
-lef = "build/brc_band/final/brc_band.lef"
-gds = "build/brc_band/final/brc_band.gds"
-lib = { slow = "build/brc_band/final/brc_band_slow.lib", typical = "build/brc_band/final/brc_band_typical.lib", fast = "build/brc_band/final/brc_band_fast.lib" }
+lef = "build/$band/final/brc_band.lef"
+gds = "build/$band/final/brc_band.gds"
+lib = { slow = "build/$band/final/brc_band_slow.lib", typical = "build/$band/final/brc_band_typical.lib", fast = "build/$band/final/brc_band_fast.lib" }
+report = "build/signoff/$band/report.json"
 
 # ports beyond the specification's budgets
 [[timing.port]]
@@ -113,23 +122,23 @@ except = [
   "_27562_", "_27564_", "_27565_", "_27566_", "_27567_", "_27568_",
   "_27569_", "_27570_", "_27571_", "_27573_", "_27574_", "_27575_",
   "_27576_", "_27577_", "_27578_", "_27579_", "_27580_", "_27581_",
-  "_27582_", "_27583_", "_27587_", "_27588_", "_27589_", "_27590_",
-  "_27591_", "_27592_", "_27593_", "_27594_", "_27595_", "_27596_",
-  "_27597_", "_27601_", "_27602_", "_27603_", "_27604_", "_27605_",
-  "_27606_", "_27607_", "_27608_", "_27609_", "_27610_", "_27611_",
-  "_27615_", "_27616_", "_27617_", "_27618_", "_27619_", "_27620_",
-  "_27621_", "_27622_", "_27623_", "_27624_", "_27625_", "_27626_",
-  "_27627_", "_27629_", "_27630_", "_27631_", "_27632_", "_27633_",
-  "_27648_", "_27649_", "_27650_", "_27651_", "_27652_", "_27653_",
-  "load_slew14607", "load_slew14608", "load_slew14609", "load_slew14610", "load_slew14618", "load_slew14619",
-  "load_slew14620", "load_slew14634", "load_slew14635", "load_slew14642", "load_slew14649", "load_slew14650",
-  "load_slew15813", "rebuffer1344", "rebuffer1351", "rebuffer1354", "rebuffer1367", "rebuffer1368",
-  "rebuffer1369", "rebuffer1370", "rebuffer1371", "rebuffer1372", "rebuffer1373", "rebuffer6544",
-  "rebuffer6546", "rebuffer6547", "rebuffer6548", "rebuffer6549", "rebuffer8830", "rebuffer8835",
-  "rebuffer8836", "rebuffer8837", "rebuffer8838", "rebuffer8843", "rebuffer8844", "rebuffer9767",
-  "rebuffer9768", "rebuffer9769", "rebuffer9770", "remap11845", "remap11846", "remap11847",
-  "remap11848", "remap11849", "remap11850", "remap11855", "remap11856", "remap11857",
-  "remap11858"
+  "_27582_", "_27583_", "_27584_", "_27585_", "_27587_", "_27588_",
+  "_27589_", "_27590_", "_27591_", "_27592_", "_27593_", "_27594_",
+  "_27595_", "_27596_", "_27597_", "_27598_", "_27599_", "_27601_",
+  "_27603_", "_27604_", "_27605_", "_27606_", "_27607_", "_27608_",
+  "_27609_", "_27610_", "_27611_", "_27615_", "_27617_", "_27618_",
+  "_27619_", "_27620_", "_27622_", "_27623_", "_27624_", "_27625_",
+  "_27626_", "_27627_", "_27629_", "_27631_", "_27632_", "_27648_",
+  "_27649_", "_27650_", "_27651_", "_27652_", "_27653_", "_27654_",
+  "_27655_", "load_slew13485", "load_slew13491", "load_slew13498", "load_slew13501", "load_slew13502",
+  "load_slew13503", "load_slew13505", "load_slew13511", "load_slew13512", "load_slew13927", "load_slew14604",
+  "load_slew15241", "rebuffer12993", "rebuffer12994", "rebuffer12995", "rebuffer1344", "rebuffer1348",
+  "rebuffer1351", "rebuffer1369", "rebuffer1370", "rebuffer1371", "rebuffer1374", "rebuffer1375",
+  "rebuffer6546", "rebuffer6548", "rebuffer6549", "rebuffer6550", "rebuffer6551", "rebuffer8508",
+  "rebuffer8839", "rebuffer8840", "rebuffer8841", "rebuffer8847", "rebuffer8848", "rebuffer8849",
+  "rebuffer9756", "remap11828", "remap12698", "remap12699", "remap12700", "remap12701",
+  "remap12702", "remap12703", "remap12717", "remap12737", "remap12738", "remap12739",
+  "remap12740"
 ]
 
 [[goal]]

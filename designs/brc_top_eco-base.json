@@ -1,0 +1,186 @@
+{
+  "top": "brc_top",
+  "files": [
+    "build/eco/rtl/brc_tables_pkg.sv",
+    "build/eco/rtl/brc_synth_coef_pkg.sv",
+    "build/eco/rtl/brc_clock_gate.sv",
+    "build/eco/rtl/brc_clock_mux.sv",
+    "build/eco/rtl/brc_sync.sv",
+    "build/eco/rtl/brc_reset_sync.sv",
+    "build/eco/rtl/brc_lane_rx.sv",
+    "build/eco/rtl/brc_elastic_buf.sv",
+    "build/eco/rtl/brc_lane_align.sv",
+    "build/eco/rtl/brc_trig_table.sv",
+    "build/eco/rtl/brc_cordic.sv",
+    "build/eco/rtl/brc_tone_disc.sv",
+    "rtl/brc_derotator.sv",
+    "rtl/brc_band_cfg.sv",
+    "rtl/brc_band.sv",
+    "build/eco/rtl/brc_align_ctrl.sv",
+    "build/eco/rtl/brc_cfg_port.sv",
+    "build/eco/rtl/brc_fusion.sv",
+    "build/eco/rtl/brc_idft8.sv",
+    "build/eco/rtl/brc_synth_filter.sv",
+    "build/eco/rtl/brc_sram_64x64.sv",
+    "build/eco/rtl/brc_out_fifo.sv",
+    "build/eco/rtl/brc_stream_ctrl.sv",
+    "build/eco/rtl/brc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.888888,
+      "target_ns": 0.888888
+    },
+    {
+      "port": "acq_clk",
+      "period_ns": 0.8,
+      "target_ns": 0.8
+    },
+    {
+      "port": "band0_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "band1_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "band2_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "band3_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "band4_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "band5_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "band6_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "band7_rx_clk",
+      "period_ns": 1.777777,
+      "target_ns": 1.777777
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "acq_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band0_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band1_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band2_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band3_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band4_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band5_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band6_rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "band7_rx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "brc_top_tb",
+    "files": [
+      "build/eco/tb/models/fakeregfile_64x64.sv",
+      "build/eco/tb/brc_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=align +skew=0",
+      "+test=align +skew=8 +shift=3",
+      "+test=align_lane +skew=8",
+      "+test=phase_step +skew=8 +reverse",
+      "+test=settings +skew=0",
+      "+test=fullscale +skew=4 +then=half_turn",
+      "+test=resets +skew=4",
+      "+test=pending +skew=8",
+      "+test=ready +skew=2",
+      "+test=overflow +skew=6",
+      "+test=scan_clocks"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/brc_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "brc_band"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/brc_top/config.mk",
+    "sdc": [
+      "constraints/brc_top.flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
