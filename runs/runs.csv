@@ -29,3 +29,8 @@ eco_01,brc_top_eco,final,5.0,0.0,2.1,not recorded,0,4665.8
 power_01,brc_band,place,8.3,0.0,-4.5,not recorded,not run,3408.3
 power_01,brc_band,final,0.5,0.0,1.3,3,0,3467.3
 power_01,brc_top_eco,final,13.3,0.0,1.7,not recorded,0,4636.8
+spares_01,brc_band,final attempt 1,1.1,0.0,-7.2,not recorded,not run,not recorded
+spares_01,brc_band,final attempt 2,2.9,0.0,1.7,not recorded,not run,not recorded
+spares_01,brc_band,final attempt 3,5.1,0.0,3.2,not recorded,not run,not recorded
+spares_01,brc_band,final,5.8,0.0,4.0,not recorded,0,3504.9
+spares_01,brc_top_eco-base,final,11.4,0.0,2.3,not recorded,0,4611.6

@@ -2,19 +2,19 @@ name,figure,value
 brc_band,bench_lo_to_output_cycles,17
 brc_band,bench_loop_cycles,11
 brc_band,bench_tone_latency_cycles,29
-brc_band,cell_area_um2,3467.33
+brc_band,cell_area_um2,3504.89
 brc_band,core_area_um2,6073.68
 brc_band,die_area_um2,6073.68
 brc_band,excepted_endpoints,232
 brc_band,exceptions,19
-brc_band,hold_slack_ns,0.00129
+brc_band,hold_slack_ns,0.004006
 brc_band,max_delays_ns,1.00889
 brc_band,period_ns,0.888888
-brc_band,power_mw,6.89806
-brc_band,setup_slack_ns,0.000457
+brc_band,power_mw,6.9046
+brc_band,setup_slack_ns,0.005805
 brc_band,synth_cells,19101
-brc_band,timed_endpoints,19570
-brc_band,wire_length_um,83041.1
+brc_band,timed_endpoints,19626
+brc_band,wire_length_um,84054.1
 brc_top,bench_align_restarts,10
 brc_top,bench_exact_windows,724
 brc_top,bench_lane_restart_to_output_cycles,241
@@ -55,3 +55,23 @@ brc_top_eco,setup_slack_ns,0.013266
 brc_top_eco,synth_cells,22013
 brc_top_eco,timed_endpoints,21241
 brc_top_eco,wire_length_um,297326
+brc_top_eco-base,bench_align_restarts,10
+brc_top_eco-base,bench_exact_windows,724
+brc_top_eco-base,bench_lane_restart_to_output_cycles,241
+brc_top_eco-base,bench_lane_restarts,9
+brc_top_eco-base,bench_marker_to_output_cycles,92
+brc_top_eco-base,bench_restart_to_output_cycles,234
+brc_top_eco-base,bench_samples_per_cycle,8
+brc_top_eco-base,cell_area_um2,4611.6
+brc_top_eco-base,core_area_um2,62495.7
+brc_top_eco-base,die_area_um2,63160.6
+brc_top_eco-base,excepted_endpoints,306
+brc_top_eco-base,exceptions,25
+brc_top_eco-base,hold_slack_ns,0.002288
+brc_top_eco-base,max_delays_ns,1.80889
+brc_top_eco-base,period_ns,0.888888
+brc_top_eco-base,power_mw,114.977
+brc_top_eco-base,setup_slack_ns,0.011377
+brc_top_eco-base,synth_cells,22013
+brc_top_eco-base,timed_endpoints,21267
+brc_top_eco-base,wire_length_um,294457.0
