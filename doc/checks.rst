@@ -64,7 +64,8 @@ inputs, ``placed`` (the default) or ``routed``, and reports go to
 ``make checks`` runs every check on the chosen stage, and
 ``make checks-routed``, which ``make signoff`` calls, runs them all on the
 routed levels and goes on past a failing one. ``make checks-eco`` does the
-same for release 1.1 (see Release 1.1 below). The simulator and the router
+same for what ships, the ECOs of releases 1.1 and 1.3 (see Release 1.1 and
+Release 1.3 below). The simulator and the router
 are taken from ``SIMULATOR`` and ``ROUTER``, which the team tools' make
 include in ``tools/`` sets. ``SIMULATOR`` holds ``{files}`` (a file list)
 and ``{top}``. ``ROUTER`` is the command that runs a Tcl script in a
@@ -564,6 +565,48 @@ the partition has 146 fewer registers, and every chain of the block is 144
 to 152 cycles shorter. The ``core_clk`` skew rose from 76.5 to 90.0 ps,
 still within its limit; the partition's gated delay line shifted the
 arrivals inside each partition by a few picoseconds (power_01).
+
+Release 1.3
+-----------
+
+Release 1.3 rebuilds both levels with spare cells and makes ``CORR_HOLD``
+as a metal-only ECO on the routed partition. ``make checks-eco`` now runs
+every check on what ships: the changed top of release 1.1 and the changed
+partition of release 1.3, whose views replace the base partition's. The
+partition keeps the base's chain report, since the ECO moves no chain, and
+the spare check of each level compares its ECO with its base's routed DEF.
+These figures come from ``make checks-eco`` on the build of commit
+``f316832``. Every check ran to its verdict, and all but flat timing
+passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - the changed partition's chains 602 or 603 cycles with both used spare flops in them; the block's 5,383 to 5,392 cycles
+   * - control outputs after reset
+     - no unknown on the changed partition's netlist, the changed top's netlist or the patched RTL
+   * - SLVT share, strip utilization (routed)
+     - 11.8%, 0.575
+   * - Gray pointer spread
+     - 10.9 ps at worst over 18 buses
+   * - core_clk insertion and skew
+     - 442.5 ps, 94.5 ps
+   * - flat timing
+     - setup +7.4 ps; hold -0.9 ps in scan shift at FF, ``cfg_in_data[0]`` into the top's ``u_cfg_port.in_word[0]`` (FAIL, open)
+   * - netlist bench
+     - 3 runs, 27 items, all pass
+   * - partition abstract
+     - the changed partition's LEF equals the base's, 231 pins
+   * - spares
+     - both levels: every spare of the base in its place; the partition uses 18 and has 147 left
+
+The flat hold miss comes from the partition's scan clock tree, which came
+out 10 ps shorter at FF than release 1.2's, so the block's mean
+``scan_clk`` arrival, from which the top's input budgets count, moved
+earlier (eco_02).
 
 Mutant proofs
 -------------
