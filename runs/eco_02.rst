@@ -151,6 +151,44 @@ read answer and the derotator.
 Proofs and checks
 -----------------
 
+``signoff run signoff/brc_band_eco.toml`` in a whole run (20 min, with
+``--record``, which wrote the configuration's first rows): SIGNOFF PASS,
+28 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (``brc_band``)
+     - changed partition (``brc_band_eco``)
+   * - setup, hold WNS
+     - +5.8 ps, +4.0 ps
+     - +5.7 ps, +4.0 ps
+   * - power at the workload, typical
+     - 6.905 mW
+     - 6.906 mW (goal 8.84)
+   * - static IR drop
+     - 0.170%
+     - 0.170%
+   * - wire length
+     - 84,054 um
+     - 84,454 um
+   * - cells added, removed, moved, resized
+     -
+     - 0, 0, 0, 0 (goals at most 0)
+   * - nets rerouted
+     -
+     - 42
+   * - mutants of the patched RTL, all and control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+   * - coverage, lines and branches
+     - 99.65%, 99.5%
+     - 99.65%, 99.5%
+
+The one mutant that survives in both is the CORDIC mutant that
+mutant_proofs_01 proved to change no port; no patch touches that module.
+
 * Sign-off's ``equiv`` proves the changed partition's netlist equal to the
   synthesis of the patched RTL: 86 of 86 outputs, 4,808 of 4,808 register
   next states, clocks and resets (the two spare flops paired with
@@ -204,5 +242,4 @@ What is open
   mean scan_clk arrival, from which the top's input budgets count, moved
   earlier, while the top's own repair sees only its own registers. The
   metal ECO does not touch these paths. The fix belongs to the top.
-* The changed top has not yet been signed off with the changed
-  partition's views, and no release run of 1.3 has been made.
+* No release run of 1.3 has been made.

@@ -15,6 +15,22 @@ brc_band,setup_slack_ns,0.005805
 brc_band,synth_cells,19101
 brc_band,timed_endpoints,19626
 brc_band,wire_length_um,84054.1
+brc_band_eco,bench_lo_to_output_cycles,17
+brc_band_eco,bench_loop_cycles,11
+brc_band_eco,bench_tone_latency_cycles,29
+brc_band_eco,cell_area_um2,3504.89
+brc_band_eco,core_area_um2,6073.68
+brc_band_eco,die_area_um2,6073.68
+brc_band_eco,excepted_endpoints,232
+brc_band_eco,exceptions,19
+brc_band_eco,hold_slack_ns,0.003954
+brc_band_eco,max_delays_ns,1.00889
+brc_band_eco,period_ns,0.888888
+brc_band_eco,power_mw,6.90589
+brc_band_eco,setup_slack_ns,0.005676
+brc_band_eco,synth_cells,19200
+brc_band_eco,timed_endpoints,19630
+brc_band_eco,wire_length_um,84453.8
 brc_top,bench_align_restarts,10
 brc_top,bench_exact_windows,724
 brc_top,bench_lane_restart_to_output_cycles,241
@@ -74,4 +90,4 @@ brc_top_eco-base,power_mw,114.977
 brc_top_eco-base,setup_slack_ns,0.011377
 brc_top_eco-base,synth_cells,22013
 brc_top_eco-base,timed_endpoints,21267
-brc_top_eco-base,wire_length_um,294457.0
+brc_top_eco-base,wire_length_um,294457
