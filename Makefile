@@ -51,7 +51,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
-all: $(BAND)/final/brc_band.lef $(TOP)/final/brc_top.gds $(ECO)/final/brc_top.gds $(BAND_ECO)/final/brc_band.lef
+all: $(BAND)/final/brc_band.lef $(TOP)/final/brc_top.gds $(ECO)/final/brc_top.gds $(BAND_ECO)/final/brc_band.lef \
+	$(ECO)/ship/brc_top.gds
 
 # Keys
 # $(call key,LEVEL,STAGE,INPUTS,SETTINGS)
@@ -251,7 +252,7 @@ ci-equivalence: $(BAND)/gplace/3_3_place_gp.odb
 # Every step runs, so that one pass shows all that fails. It takes a few
 # hours and runs outside CI. The bump feed points in the top's configuration
 # are committed, and must match the layout at hand.
-signoff: $(BAND)/final/brc_band.lef $(ECO)/final/brc_top.gds $(BAND_ECO)/final/brc_band.lef
+signoff: $(BAND)/final/brc_band.lef $(ECO)/final/brc_top.gds $(BAND_ECO)/final/brc_band.lef $(ECO)/ship/brc_top.gds
 	python3 scripts/bump_sources.py $(ECO)/final/brc_top.def --out $(BUILD)/brc_top.bumps.toml
 	cmp $(BUILD)/brc_top.bumps.toml signoff/brc_top.bumps.toml
 	status=0; \
@@ -269,7 +270,7 @@ signoff-base: $(BAND)/final/brc_band.lef $(ECO)/final/brc_top.gds
 	cmp $(BUILD)/brc_top.bumps.toml signoff/brc_top.bumps.toml
 	status=0; \
 	$(SIGNOFF) run signoff/brc_band.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/brc_top_eco.toml -D variant=-base -D band=brc_band -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/brc_top_eco.toml -D variant=-base -D band=brc_band -D merged=final -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 .PHONY: signoff-base
 

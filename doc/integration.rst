@@ -525,10 +525,15 @@ What must not change
 Hand-off views
 --------------
 
-``make`` writes every view of both levels into ``build/brc_band/final/``
-and ``build/brc_top/final/``, and the views of release 1.1's top, which
-is the one that ships, into ``build/brc_top_eco/final/`` under the same
-names. The partition's views serve the top and the top's views serve the
+``make`` writes every view of both levels of the base into
+``build/brc_band/final/`` and ``build/brc_top/final/``, the views of the
+changed top of release 1.1 into ``build/brc_top_eco/final/`` and those of
+the changed partition of release 1.3 into ``build/brc_band_eco/final/``,
+under the same names. What ships is the changed partition and the changed
+top, whose GDS with the changed partition's layout merged in is
+``build/brc_top_eco/ship/brc_top.gds``; its other views are those of
+``build/brc_top_eco/final/``, since the metal-only ECO changes no pin and
+no path from or to a port of the top passes through what it rewires. The partition's views serve the top and the top's views serve the
 chip. The table names the views of release 1.0; those of release 1.1 are
 made by the same steps from the layout after the ECO. The last column names only what was run on
 them: sign-off (signoff_03), the top's layout flow (top_route_05) and the

@@ -85,3 +85,18 @@ brc_band_eco-eco: $(BAND_ECO)/eco/6_1_fill.odb
 brc_band_eco-finish: $(BAND_ECO)/finish/6_final.gds
 brc_band_eco-final: $(BAND_ECO)/final/brc_band.lef
 .PHONY: brc_band_eco-eco brc_band_eco-finish brc_band_eco-final
+
+# The changed top's GDS with the changed partition's layout
+# The top's database is not touched: its final DEF is streamed out again
+# with the changed partition's GDS merged in, where the released merge took
+# the base partition's.
+$(eval $(call key,brc_top_eco,ship,$(ECO)/keys/finish.key $(BAND_ECO)/keys/final.key))
+
+$(ECO)/ship/brc_top.gds: $(ECO)/keys/ship.key $(ECO)/finish/6_final.gds $(BAND_ECO)/final/brc_band.lef
+	$(call fresh,$(@D),$(ECO)/finish/6_final.def)
+	mkdir -p $(@D)/logs
+	$(call eco_orfs,ship) ADDITIONAL_GDS=$(STAGE_ROOT)/brc_band_eco/final/brc_band.gds do-gds
+	cp $(@D)/6_final.gds $@
+
+brc_top_eco-ship: $(ECO)/ship/brc_top.gds
+.PHONY: brc_top_eco-ship

@@ -3,17 +3,19 @@ name = "brc_top_eco$variant"
 design = "designs/brc_top_eco$variant.json"
 patience = 3
 
-# The changed top ships with the partition of the metal-only ECO. The base
-# of release 1.3 is signed off with its own partition, as brc_top_eco-base:
-#   signoff run signoff/brc_top_eco.toml -D variant=-base -D band=brc_band
+# The changed top ships with the partition of the metal-only ECO, whose
+# layout a second stream merge of the same DEF takes in (ship). The base of
+# release 1.3 is signed off with its own partition, as brc_top_eco-base:
+#   signoff run signoff/brc_top_eco.toml -D variant=-base -D band=brc_band -D merged=final
 [vars]
 variant = ""
 band = "brc_band_eco"
+merged = "ship"
 
 [files]
 synth = "build/brc_top_eco/synth/brc_top.v"
 def = "build/brc_top_eco/final/brc_top.def"
-gds = "build/brc_top_eco/final/brc_top.gds"
+gds = "build/brc_top_eco/$merged/brc_top.gds"
 
 # modes
 [[mode]]
