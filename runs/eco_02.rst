@@ -242,4 +242,17 @@ What is open
   mean scan_clk arrival, from which the top's input budgets count, moved
   earlier, while the top's own repair sees only its own registers. The
   metal ECO does not touch these paths. The fix belongs to the top.
+* The changed top with the changed partition's views
+  (``signoff run signoff/brc_top_eco.toml --record``, 91 min) passed 29
+  checks, LVS and DRC of the block with the changed partition among them,
+  with the same setup (+11.4 ps) and hold (+2.3 ps) as on the base. Its
+  levels check failed: the ECO stage ran again after the partition's
+  sign-off, since its key follows ``flow/band_eco.mk``, which the stream
+  merge of the shipped top had just been added to, and wrote the
+  partition's GDS anew, so no run of the partition had judged that file.
+  Without a judged partition run the block's power counts only the
+  partitions' Liberty (59.7 mW, an estimate), so the rows of
+  ``runs/signoff.csv`` for ``brc_top_eco`` are taken from the base's run,
+  whose figures this run repeats but for power. The release run signs off
+  the partition and the top on the same files in one pass.
 * No release run of 1.3 has been made.

@@ -35,3 +35,4 @@ spares_01,brc_band,final attempt 3,5.1,0.0,3.2,not recorded,not run,not recorded
 spares_01,brc_band,final,5.8,0.0,4.0,not recorded,0,3504.9
 spares_01,brc_top_eco-base,final,11.4,0.0,2.3,not recorded,0,4611.6
 eco_02,brc_band_eco,final,5.7,0.0,4.0,not recorded,0,3504.9
+eco_02,brc_top_eco,final,11.4,0.0,2.3,not recorded,0,4611.6

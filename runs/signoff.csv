@@ -58,19 +58,19 @@ brc_top_eco,bench_lane_restarts,9
 brc_top_eco,bench_marker_to_output_cycles,92
 brc_top_eco,bench_restart_to_output_cycles,234
 brc_top_eco,bench_samples_per_cycle,8
-brc_top_eco,cell_area_um2,4636.83
+brc_top_eco,cell_area_um2,4611.6
 brc_top_eco,core_area_um2,62495.7
 brc_top_eco,die_area_um2,63160.6
 brc_top_eco,excepted_endpoints,306
 brc_top_eco,exceptions,25
-brc_top_eco,hold_slack_ns,0.001689
+brc_top_eco,hold_slack_ns,0.002288
 brc_top_eco,max_delays_ns,1.80889
 brc_top_eco,period_ns,0.888888
-brc_top_eco,power_mw,114.886
-brc_top_eco,setup_slack_ns,0.013266
+brc_top_eco,power_mw,114.977
+brc_top_eco,setup_slack_ns,0.011377
 brc_top_eco,synth_cells,22013
-brc_top_eco,timed_endpoints,21241
-brc_top_eco,wire_length_um,297326
+brc_top_eco,timed_endpoints,21267
+brc_top_eco,wire_length_um,294457
 brc_top_eco-base,bench_align_restarts,10
 brc_top_eco-base,bench_exact_windows,724
 brc_top_eco-base,bench_lane_restart_to_output_cycles,241
