@@ -23,6 +23,10 @@ case $name in
     top=window_path
     sources=(brc_tables_pkg.sv brc_clock_gate.sv brc_trig_table.sv brc_cordic.sv brc_lane_align.sv brc_tone_disc.sv)
     wrapper=("$cases/window_path.sv") ;;
+  synth_filter_low_compare_2)
+    top=brc_synth_filter
+    sources=(brc_synth_coef_pkg.sv brc_synth_filter.sv)
+    wrapper=() ;;
   derotator_delay_valid_37)
     top=brc_derotator
     sources=(brc_tables_pkg.sv brc_clock_gate.sv brc_trig_table.sv brc_derotator.sv)
