@@ -628,9 +628,10 @@ no test can catch it, and we prove that instead. The equivalence checker proved
 the CORDIC one (``tools/mutant_proofs``) and gave no answer on the other
 two within 1,200 s. ``scripts/prove_mutant.sh NAME WORK_DIR`` proves those
 two with Yosys and ABC. The delay line's patches apply to the RTL of tag
-``v1.1`` only, since release 1.2 rebuilt the delay line, and
-``make mutant-proofs`` now runs the sum tag's proof alone, which still
-applies and still gives EQUIVALENT on the changed discriminator.
+``v1.1`` only, since release 1.2 rebuilt the delay line. Of those two,
+``make mutant-proofs`` runs the sum tag's proof, which still applies and
+still gives EQUIVALENT on the changed discriminator, and it runs the
+proofs of the changed top's survivors below.
 
 The mutant is the frozen RTL with ``tests/cases/mutants/NAME.patch``
 applied. Both versions are elaborated flat, and
@@ -643,8 +644,9 @@ cycle. Every register starts at zero, every input is free in every cycle
 benches hold it. ABC merges the registers that match in both versions
 (signal correspondence) and proves the rest with its sequential
 equivalence engine (``dprove``, induction up to depth 16, then
-interpolation). The script exits with 0 on a proof, 1 on a counterexample
-and 2 on no answer or a failed step.
+interpolation), or with plain induction where the proof module asserts
+enough internal state. The script exits with 0 on a proof, 1 on a
+counterexample and 2 on no answer or a failed step.
 
 .. list-table::
    :header-rows: 1
@@ -677,6 +679,75 @@ took it 0.2 s, and with that fact as a constraint the correspondence left
 55 of 1,955 registers, which it closed in under a second. The split is
 sound, since the original half of the proof module is exactly the lemma's
 design on the same inputs.
+
+The changed top's survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed top's mutant check draws over the whole block, partitions
+included, and six of its mutants survived release 1.2's benches
+(signoff_05). Each changes nothing that a port shows, so no test drawn
+from the specification can catch it, and the table gives the proof or the
+part of it that was made. The sign-off's numbers are those of its
+``mutants.csv``. Every partition holds the same RTL, so one proof covers a
+mutant in any band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - survivor, case
+     - why no port shows it
+     - proof
+   * - 17, ``synth_filter_low_compare_2``: bit 2 of branch 2's imaginary sum
+       inverted where the lower saturation compares it
+     - The limit is -32768, a multiple of 8, so inverting bit 2 moves a sum
+       by 4 inside its block of 8 and never across the limit.
+     - ``synth_filter_proof.sv``: EQUIVALENT, the correspondence leaves no
+       register and the miter is unsatisfiable (14 s)
+   * - 27, ``derotator_marker_set_7``: the marker flag of bank 1, stage 7,
+       reset to 1
+     - Valid and marker flags move together down the line and the
+       rotation, and the output register keeps a marker only with a valid
+       sample. The reset clears the valid flag beside the set marker.
+     - ``derotator_proof.sv``: EQUIVALENT (27 s)
+   * - 100 and 105, ``derotator_marker_kept_9``: the reset of the marker flag
+       of bank 1, stage 9, dropped
+     - As for 27, with the flag keeping its old value.
+     - ``derotator_proof.sv``: EQUIVALENT (30 s)
+   * - 5, ``tone_disc_sum_bit_26``: bit 26 of the q sum cleared in every
+       cycle without an add
+     - The sum is read only at the dump, right after the window's last add,
+       and an add reads it only in the cycle after another add. A reset
+       loads the CORDIC and the unwrap's last difference with the held
+       sums, but the first window that the unwrap takes after a reset is a
+       first window, which does not read the last difference.
+     - ``window_sum_lemma.sv`` proves these facts on the original alone,
+       and ``window_sum_proof.sv`` assumes them and asserts the outputs,
+       the sums after an add, every CORDIC stage that holds a window, and
+       the last difference once a window has passed since the reset:
+       EQUIVALENT (296 s)
+   * - 1, ``lane_align_sample_q_reset``: the reset of the sample register's
+       q half dropped
+     - In the first cycle of a reset in RUN the register takes a word while
+       its valid flag is cleared. The discriminator adds only valid
+       products, and the derotator's output register sends only valid
+       samples.
+     - Partly proved. ``lane_align_proof.sv`` proves that the read side's
+       outputs are those of the original, but for the q half in cycles
+       without a valid sample (EQUIVALENT, 1 s). That the discriminator and
+       the derotator ignore those values is not proved (below).
+
+The proofs of 5 and 1 assert enough internal state to make their claim
+inductive (``engine=induction`` in the script). A bounded check covers the
+first 24 cycles, and induction over four cycles the rest. For the rest of
+survivor 1 we took the read side, discriminator and derotator together,
+and each of the last two alone, with every data stage asserted equal while
+its valid flag is set, and ABC gave no answer in 30 minutes on any of them
+(mutant_proofs_02). The multipliers of the discriminator's mix and of the
+derotator's rotation are the likely cause: on a pair of 12 by 14 bit
+multipliers alone, with equal inputs given as two sets of variables, ABC's
+solver gave no answer in 24 minutes either. The proof of survivor 1
+therefore stops at the read side's outputs.
 
 Bad inputs
 ----------
@@ -712,6 +783,18 @@ Bad inputs
    * - mutant proof
      - ``derotator_limited_valid.patch``, the reset of ``limited_valid`` dropped, so that a sample held in the saturation stage leaves after a core reset in mid-traffic (release 1.1: ``derotator_delay_valid_35.patch``, the reset of ``delay_valid[35]`` dropped)
      - NOT EQUIVALENT, a counterexample in frame 54 (release 1.1: frame 53)
+   * - mutant proof, synthesis filter
+     - ``synth_filter_low_compare_15.patch``, bit 15 of the same sum inverted where the lower saturation compares it
+     - NOT EQUIVALENT, a counterexample in frame 2
+   * - mutant proof, delay line flags
+     - ``derotator_flags_kept_9.patch``, the resets of both the valid and the marker flag of bank 1, stage 9, dropped, so that a stale marker leaves with a stale sample
+     - NOT EQUIVALENT, a counterexample in frame 53
+   * - mutant proof, q sum
+     - ``tone_disc_sum_bit_26_dump.patch``, bit 26 of the q sum cleared at the window's last add
+     - NOT EQUIVALENT, a counterexample in frame 23
+   * - mutant proof, read side
+     - ``lane_align_sample_reset.patch``, the resets of both the sample register's q half and its valid flag dropped
+     - NOT EQUIVALENT, a counterexample in frame 4
    * - partition abstract
      - ``abstract_moved.sed``, which moves ``algn_go`` one track along the east edge in a copy of the partition's LEF
      - one pin shape missing and one new
@@ -737,6 +820,12 @@ The two spare inputs came with the spare cells. Their lines of the
 target, run alone on the placed and on the routed DEF of the partition,
 gave FAIL (exit code 1), and the same DEF gave PASS against either
 reference.
+
+The four mutant proof inputs came with the proofs of the changed top's
+survivors. Each was run alone through ``scripts/prove_mutant.sh`` and gave
+NOT EQUIVALENT (exit code 1), in the frames that the table gives, and
+``derotator_limited_valid`` gave NOT EQUIVALENT again with the changed
+script. The whole target was not run with them.
 
 Known limits
 ------------

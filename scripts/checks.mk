@@ -207,6 +207,9 @@ checks-bad-inputs: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	$(CHECK_TOOLS) python3 scripts/check_netlist_bench.py --netlist $(CHECKS)/bad/brc_top_cut.v \
 		--band-netlist $(BAND_CHECK_NETLIST) --run phase_step --out $(CHECKS)/bad/bench; test $$? -eq 1
 	scripts/prove_mutant.sh derotator_limited_valid $(CHECKS)/bad/proof; test $$? -eq 1
+	for name in $(MUTANT_PROOF_BAD); do \
+		scripts/prove_mutant.sh $$name $(CHECKS)/bad/$$name; test $$? -eq 1 || exit 1; \
+	done
 	sed -f $(BAD)/abstract_moved.sed $(BAND)/final/brc_band.lef > $(CHECKS)/bad/brc_band_moved.lef
 	python3 scripts/check_abstract.py $(CHECKS)/bad/brc_band_moved.lef --out $(CHECKS)/bad/abstract; test $$? -eq 1
 	sed -f tests/cases/spares/spare_moved.sed $(BAND_CHECK_DEF) > $(CHECKS)/bad/brc_band_spare_moved.def
@@ -218,8 +221,13 @@ checks-bad-inputs: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	python3 scripts/check_spares.py brc_band $(CHECKS)/bad/brc_band_spare_deleted.def --base $(BAND_CHECK_DEF) \
 		--out $(CHECKS)/bad/spares_base; test $$? -eq 1
 
-# Proofs that surviving mutants of the partition change no port
-MUTANT_PROOFS := tone_disc_sum_tag
+# Proofs that surviving mutants change no port of their module: the
+# partition's of release 1.1 and the changed top's of release 1.2, which
+# draws over the whole block. The read side's proof covers the first half of
+# survivor 1's argument only. Each new kind of proof has a bad input.
+MUTANT_PROOFS := tone_disc_sum_tag synth_filter_low_compare_2 derotator_marker_set_7 derotator_marker_kept_9 \
+	tone_disc_sum_bit_26 lane_align_sample_q_reset
+MUTANT_PROOF_BAD := synth_filter_low_compare_15 derotator_flags_kept_9 tone_disc_sum_bit_26_dump lane_align_sample_reset
 
 mutant-proofs:
 	status=0; \

@@ -24,7 +24,7 @@ fail() {
 }
 
 case $name in
-  derotator_limited_valid)
+  derotator_marker_set_7 | derotator_marker_kept_9 | derotator_flags_kept_9 | derotator_limited_valid)
     top=brc_derotator
     proof=derotator_proof
     lemma=
@@ -32,6 +32,44 @@ case $name in
     extra=()
     original_probes=()
     mutant_probes=() ;;
+  synth_filter_low_compare_2 | synth_filter_low_compare_15)
+    top=brc_synth_filter
+    proof=synth_filter_proof
+    lemma=
+    sources=(brc_synth_coef_pkg.sv brc_synth_filter.sv)
+    gated=no
+    extra=()
+    original_probes=()
+    mutant_probes=() ;;
+  tone_disc_sum_bit_26 | tone_disc_sum_bit_26_dump)
+    top=window_path
+    proof=window_sum_proof
+    lemma=window_sum_lemma
+    sources=(brc_tables_pkg.sv brc_clock_gate.sv brc_trig_table.sv brc_cordic.sv brc_lane_align.sv brc_tone_disc.sv)
+    extra=("$cases/window_path.sv")
+    # The q sum, the unwrap's last difference and every CORDIC stage in both
+    # versions, and the flags that say which of them are in use
+    mutant_probes=(sum_q difference_last "u_tone_disc.u_cordic.g_stage[7].g_angle.phase_q=phase")
+    for stage in $(seq 0 6); do
+      for part in x y z; do
+        mutant_probes+=("u_tone_disc.u_cordic.g_stage[$stage].g_vector.${part}_q=${part}_$stage")
+      done
+    done
+    original_probes=("${mutant_probes[@]}" mix3_valid mix3_start sum_done angle_done angle_first)
+    for stage in $(seq 0 7); do
+      original_probes+=("u_tone_disc.u_cordic.g_stage[$stage].valid_q=valid_$stage")
+    done
+    engine=induction ;;
+  lane_align_sample_q_reset | lane_align_sample_reset)
+    top=brc_lane_align
+    proof=lane_align_proof
+    lemma=
+    sources=(brc_lane_align.sv)
+    gated=no
+    extra=()
+    original_probes=()
+    mutant_probes=()
+    engine=induction ;;
   tone_disc_sum_tag)
     top=window_path
     proof=tone_disc_proof
@@ -66,9 +104,13 @@ for version in original mutant; do
   for source in "${sources[@]}"; do
     files+=("$folder/$source")
   done
+  # A probe is a signal of the discriminator, or PATH=NAME for any other
   expose=""
   for probe in "${probes[@]}"; do
-    expose+="rename u_tone_disc.$probe probe_$probe; "
+    case $probe in
+      *=*) expose+="rename ${probe%%=*} probe_${probe#*=}; " ;;
+      *) expose+="rename u_tone_disc.$probe probe_$probe; " ;;
+    esac
   done
   if [ -n "$expose" ]; then
     expose="cd $top; $expose cd ..; expose w:probe_*; "
@@ -76,8 +118,12 @@ for version in original mutant; do
   yosys -q -l "$work/$version.log" -p "read_slang --ignore-assertions ${files[*]} ${extra[*]} $cases/clock_gate_cell.sv --top $top; \
     hierarchy -top $top; proc; flatten; memory -nomap; memory_map; opt_clean; $expose write_json $work/$version.json" \
     > /dev/null 2>&1 || fail "elaboration of the $version failed, see $work/$version.log"
-  python3 "$root/scripts/clock_enables.py" "$work/$version.json" "$work/${version}_enables.json" \
-    || fail "clock gates of the $version not replaced"
+  if [ "${gated:-yes}" = yes ]; then
+    python3 "$root/scripts/clock_enables.py" "$work/$version.json" "$work/${version}_enables.json" \
+      || fail "clock gates of the $version not replaced"
+  else
+    cp "$work/$version.json" "$work/${version}_enables.json"
+  fi
 done
 
 # AIGER model of a wrapper around the versions that it instantiates.
@@ -118,18 +164,53 @@ fi
 
 # Sequential equivalence, with the lemma as a constraint where there is one
 model "$proof"
-timeout "$budget" yosys-abc -c "read_aiger $work/$proof.aig; print_stats; scorr -c -v; print_stats; fold; \
-  dprove -v -F 16 -T 600" > "$work/$proof.abc.log" 2>&1
-status=$?
+log=$work/$proof.abc.log
+if [ "${engine:-dprove}" = dprove ]; then
+  timeout "$budget" yosys-abc -c "read_aiger $work/$proof.aig; print_stats; scorr -c -v; print_stats; fold; \
+    dprove -v -F 16 -T 600" > "$log" 2>&1
+  status=$?
+else
+  # The proof module asserts enough of the state to make its claim
+  # inductive: a bounded check covers the first 24 cycles and induction
+  # over four cycles the rest. Where the correspondence leaves no register,
+  # a combinational check of the miter stands in for both.
+  timeout "$budget" yosys-abc -c "read_aiger $work/$proof.aig; print_stats; scorr -c -v; print_stats; fold; \
+    write_aiger $work/$proof.reduced.aig" > "$log" 2>&1
+  status=$?
+  if [ $status -eq 0 ] && grep "i/o =" "$log" | tail -1 | grep -q "lat = *0 "; then
+    echo "prove_mutant: combinational check" >> "$log"
+    timeout "$budget" yosys-abc -c "read_aiger $work/$proof.reduced.aig; iprove" >> "$log" 2>&1
+    status=$?
+  elif [ $status -eq 0 ]; then
+    timeout "$budget" yosys-abc -c "read_aiger $work/$proof.reduced.aig; bmc2 -F 24; ind -v -F 4 -u" >> "$log" 2>&1
+    status=$?
+  fi
+fi
 [ $status -eq 0 ] || fail "the prover stopped with status $status on $proof"
-if grep -q "^Networks are equivalent" "$work/$proof.abc.log"; then
-  echo "prove_mutant: $name EQUIVALENT"
-  verdict=pass
-  exit 0
-elif grep -q "^Networks are NOT EQUIVALENT" "$work/$proof.abc.log"; then
-  grep "was asserted in frame" "$work/$proof.abc.log"
+
+# A counterexample first, since a bounded check may find one before the
+# induction runs. Where the correspondence leaves no register, the engine
+# ends in a combinational check, which reports an unsatisfiable miter.
+if grep -q -e "was asserted in frame" -e "^Networks are NOT EQUIVALENT" "$log"; then
+  grep "was asserted in frame" "$log"
   echo "prove_mutant: $name NOT EQUIVALENT"
   verdict=fail
   exit 1
+elif grep -A2 -e "^The network has no latches. Running CEC." -e "^prove_mutant: combinational check" "$log" |
+    grep -q "^SATISFIABLE"; then
+  echo "prove_mutant: $name NOT EQUIVALENT"
+  verdict=fail
+  exit 1
+elif grep -A2 -e "^The network has no latches. Running CEC." -e "^prove_mutant: combinational check" "$log" |
+    grep -q "^UNSATISFIABLE"; then
+  echo "prove_mutant: $name EQUIVALENT"
+  verdict=pass
+  exit 0
+elif [ "${engine:-dprove}" = induction ] && ! grep -q "^Reached limit on the number of timeframes (24)" "$log"; then
+  fail "the bounded check of $proof stopped short, see $log"
+elif grep -q "^Networks are equivalent" "$log"; then
+  echo "prove_mutant: $name EQUIVALENT"
+  verdict=pass
+  exit 0
 fi
-fail "$name UNDECIDED, see $work/$proof.abc.log"
+fail "$name UNDECIDED, see $log"
