@@ -59,17 +59,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=lo_step",
-      "+test=settings",
-      "+test=phase_step",
+      "+test=lo_step +next=lane_reset",
+      "+test=settings +next=phase_step",
       "+test=fullscale +then=half_turn",
-      "+test=hunt",
-      "+test=lane_reset",
-      "+test=core_reset",
-      "+test=status",
+      "+test=hunt +next=overfill",
+      "+test=status +next=core_reset",
       "+test=entries",
-      "+test=overfill",
-      "+test=bands"
+      "+test=bands",
+      "+test=hold",
+      "+test=hold_commit",
+      "+test=hold_parity",
+      "+test=hold_reset"
     ]
   },
   "spec": "doc/specification.rst",
