@@ -2,11 +2,8 @@
 #
 #   make                  both levels routed, with their hand-off views
 #   make ci               the landing checks (see CI below)
-#   make eco              the changed top of release 1.1, from the routed top of the base
-#   make brc_band_eco-final  the changed partition of release 1.3, a metal-only ECO on
-#                         the routed partition of the base (flow/band_eco.mk)
-#   make signoff          both levels to GDS with the ECOs, the sign-off command and
-#                         our own checks (SIGNOFF_FLAGS=--release applies the release bars)
+#   make signoff          both levels to GDS, the sign-off command and our own
+#                         checks (SIGNOFF_FLAGS=--release applies the release bars)
 #   make pictures         pictures of both placed levels
 #   make figures          the routed top for the documents
 #   make brc_band-power   the partition's power on the workload, placed (see flow/power.mk)
@@ -29,9 +26,6 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 BAND := $(BUILD)/brc_band
 TOP := $(BUILD)/brc_top
-ECO := $(BUILD)/brc_top_eco
-BAND_ECO := $(BUILD)/brc_band_eco
-ECO_COPY := $(BUILD)/eco
 
 BAND_DESIGN ?= designs/brc_band.json
 TOP_DESIGN ?= designs/brc_top.json
@@ -46,13 +40,12 @@ TOP_CONSTRAINTS := $(sort $(wildcard constraints/brc_top.*.sdc) $(TOP_SDC) $(TOP
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-.PHONY: all ci ci-signoff ci-signoff-band ci-signoff-top ci-signoff-eco ci-signoff-band-eco ci-place ci-early ci-early-band ci-early-top
+.PHONY: all ci ci-signoff ci-signoff-band ci-signoff-top ci-place ci-early ci-early-band ci-early-top
 .PHONY: ci-floorplan ci-equivalence figures clean FORCE
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
-all: $(BAND)/final/brc_band.lef $(TOP)/final/brc_top.gds $(ECO)/final/brc_top.gds $(BAND_ECO)/final/brc_band.lef \
-	$(ECO)/ship/brc_top.gds
+all: $(BAND)/final/brc_band.lef $(TOP)/final/brc_top.gds
 
 # Keys
 # $(call key,LEVEL,STAGE,INPUTS,SETTINGS)
@@ -132,7 +125,6 @@ $(BAND)/place/3_place.odb: $(BAND)/keys/place.key $(BAND)/gplace/3_3_place_gp.od
 
 # Partition after placement, to the routed layout and its views
 include flow/route.mk
-include flow/band_eco.mk
 
 # Top
 $(eval $(call key,brc_top,floorplan,$(TOP)/keys/synth.key $(BAND)/keys/final.key $(TOP_HOOKS)))
@@ -159,9 +151,6 @@ $(TOP)/place/3_place.odb: $(TOP)/keys/place.key $(TOP)/gplace/3_3_place_gp.odb
 # Top after placement, to the routed layout and its hand-off files
 include flow/route_top.mk
 
-# Release 1.1: the ECO on the routed top
-include flow/eco.mk
-
 # Pictures of the placed levels, drawn by OpenROAD from the DEF
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 $(BAND)/place/brc_band.png: $(BAND)/place/3_place.odb $(FLOW)/picture.tcl
@@ -174,12 +163,12 @@ $(TOP)/place/brc_top.png: $(TOP)/place/3_place.odb $(FLOW)/picture.tcl
 pictures: $(BAND)/place/brc_band.png $(TOP)/place/brc_top.png
 .PHONY: pictures
 
-# The routed top of release 1.1 at document size
-doc/figures/brc_top_routed.png: $(ECO)/final/brc_top.gds $(FLOW)/picture.tcl
+# The routed top at document size
+doc/figures/brc_top_routed.png: $(TOP)/final/brc_top.gds $(FLOW)/picture.tcl
 	mkdir -p $(@D)
 	PICTURE_LEFS='$(CELL_LEFS) $(BAND)/final/brc_band.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef' \
-		PICTURE_DEF=$(ECO)/final/brc_top.def PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1200 \
-		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(FLOW)/picture.tcl > $(ECO)/final/figure.log 2>&1
+		PICTURE_DEF=$(TOP)/final/brc_top.def PICTURE_FILE=$(abspath $@) PICTURE_WIDTH=1200 \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(THREADS) $(FLOW)/picture.tcl > $(TOP)/final/figure.log 2>&1
 figures: doc/figures/brc_top_routed.png
 
 # Stage names as targets
@@ -201,24 +190,18 @@ brc_top-place: $(TOP)/place/3_place.odb
 # partition on its placed DEF, the top on its netlist), the floorplan check
 # of the placed partition and the equivalence of its netlist with the RTL.
 # Every step fails the landing. The steps are independent but for the
-# placement, so .ci/run runs three at a time, four threads each. The
-# changed top of release 1.1 and the changed partition of release 1.3 get
-# the lock, design and bench checks on the patched copy of the sources.
+# placement, so .ci/run runs three at a time, four threads each.
 CI := $(BUILD)/ci
 CI_CHECKS := lock,design,bench,mutants,coverage
 SIGNOFF := signoff
 
 ci: ci-signoff ci-place ci-early ci-floorplan ci-equivalence
 
-ci-signoff: ci-signoff-band ci-signoff-top ci-signoff-eco ci-signoff-band-eco
+ci-signoff: ci-signoff-band ci-signoff-top
 ci-signoff-band:
 	$(SIGNOFF) run signoff/brc_band.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI)/so_band
 ci-signoff-top:
 	$(SIGNOFF) run signoff/brc_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI)/so_top
-ci-signoff-eco: $(ECO_COPY)/patched
-	$(SIGNOFF) run signoff/brc_top_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI)/so_eco
-ci-signoff-band-eco: $(ECO_COPY)/patched
-	$(SIGNOFF) run signoff/brc_band_eco.toml --only lock,design,bench -j $(THREADS) --out $(CI)/so_band_eco
 
 ci-place: $(BAND)/gplace/3_3_place_gp.odb
 	echo 'source $(abspath $(BAND_SDC))' > $(BAND)/gplace/checks.sdc
@@ -244,38 +227,24 @@ ci-equivalence: $(BAND)/gplace/3_3_place_gp.odb
 	$(call equivalence,$(BAND_DESIGN),$(BAND)/gplace/3_3_place_gp_no_scan_out.v,$(BAND)/synth/stages,$(BAND)/equivalence)
 
 # Sign-off
-# Both levels of the base from their sources to GDS, the ECO of release 1.1
-# on its routed top and the metal-only ECO of release 1.3 on its routed
-# partition, and the sign-off command on the base partition and on what
-# ships: the changed partition before the changed top, which reads its
-# verdict and its views. Our own checks then run on the two ECOs.
-# Every step runs, so that one pass shows all that fails. It takes a few
-# hours and runs outside CI. The bump feed points in the top's configuration
-# are committed, and must match the layout at hand.
-signoff: $(BAND)/final/brc_band.lef $(ECO)/final/brc_top.gds $(BAND_ECO)/final/brc_band.lef $(ECO)/ship/brc_top.gds
-	python3 scripts/bump_sources.py $(ECO)/final/brc_top.def --out $(BUILD)/brc_top.bumps.toml
+# Both levels from their sources to GDS, the sign-off command on the
+# partition and then on the top, which reads the partition's verdict and
+# views, and our own checks on the routed levels and the RTL. Every step
+# runs, so that one pass shows all that fails. It takes a few hours and runs
+# outside CI. The bump feed points in the top's configuration are
+# committed, and must match the layout at hand.
+signoff: $(BAND)/final/brc_band.lef $(TOP)/final/brc_top.gds
+	python3 scripts/bump_sources.py $(TOP)/final/brc_top.def --out $(BUILD)/brc_top.bumps.toml
 	cmp $(BUILD)/brc_top.bumps.toml signoff/brc_top.bumps.toml
 	status=0; \
 	$(SIGNOFF) run signoff/brc_band.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/brc_band_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/brc_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks-eco || status=1; \
+	$(SIGNOFF) run signoff/brc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks-routed checks-reset-early || status=1; \
 	exit $$status
 .PHONY: signoff
 
-# The base of release 1.3 on its own: the partition, and the changed top
-# with the base partition's views, as they stood before the metal-only ECO
-signoff-base: $(BAND)/final/brc_band.lef $(ECO)/final/brc_top.gds
-	python3 scripts/bump_sources.py $(ECO)/final/brc_top.def --out $(BUILD)/brc_top.bumps.toml
-	cmp $(BUILD)/brc_top.bumps.toml signoff/brc_top.bumps.toml
-	status=0; \
-	$(SIGNOFF) run signoff/brc_band.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/brc_top_eco.toml -D variant=-base -D band=brc_band -D merged=final -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
-.PHONY: signoff-base
-
 clean:
-	rm -rf $(BAND) $(TOP) $(ECO) $(ECO_COPY) $(CI)
+	rm -rf $(BAND) $(TOP) $(CI)
 
 FORCE:
 

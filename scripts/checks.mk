@@ -2,8 +2,7 @@
 #
 # CHECK_STAGE picks the inputs: the placed levels (the default) or the routed
 # ones with their extracted parasitics. checks-routed runs every check on the
-# routed levels, and checks-eco the same on the partition and the top of
-# release 1.1. SIMULATOR and ROUTER come from the tools' make include.
+# routed levels. SIMULATOR and ROUTER come from the tools' make include.
 
 CHECKS := $(BUILD)/checks
 CHECK_PLACED := $(CHECKS)/placed
@@ -56,7 +55,7 @@ FLAT_INPUTS = --top-netlist $(TOP_CHECK_NETLIST) --band-netlist $(BAND_CHECK_NET
 FLAT_FILES = $(TOP_CHECK_NETLIST) $(BAND_CHECK_NETLIST) $(sort $(TOP_CHECK_SPEF_SLOW) $(TOP_CHECK_SPEF_FAST) \
 	$(BAND_CHECK_SPEF_SLOW) $(BAND_CHECK_SPEF_FAST))
 
-.PHONY: checks checks-routed checks-eco checks-scan checks-reset checks-reset-early checks-reset-eco-rtl
+.PHONY: checks checks-routed checks-scan checks-reset checks-reset-early
 .PHONY: checks-utilization checks-gray checks-clocks checks-timing checks-bench checks-bad-inputs mutant-proofs
 .PHONY: checks-abstract checks-spares
 
@@ -72,36 +71,6 @@ checks-routed: $(BAND_ROUTED) $(TOP_ROUTED) $(BAND)/final/brc_band.lef
 
 $(BAND_ROUTED): $(BAND)/final/brc_band.lef ;
 $(TOP_ROUTED): $(TOP)/final/brc_top.gds ;
-
-# What ships
-# The same checks on the two ECOs, with reports apart from the base's: the
-# top after release 1.1's ECO, and the partition after release 1.3's
-# metal-only ECO. The top takes its ECO's views, the chain report that its
-# stitching rewrote and the patched copy's bench; the partition takes its
-# ECO's views and keeps the base's chains. Each level's spares must stand
-# where its base has them. The RTL of the patched copy also gets the reset
-# check.
-ECO_CHECKS := $(CHECKS)/eco
-ECO_ROUTED := $(addprefix $(ECO)/final/brc_top,.v .def _slow.spef _fast.spef)
-ECO_CHAINS := $(ECO)/eco/reports/scan_chains.txt
-BAND_ECO_ROUTED := $(addprefix $(BAND_ECO)/final/brc_band,.v .def _slow.spef _fast.spef)
-
-checks-eco: $(BAND_ECO_ROUTED) $(ECO_ROUTED) $(ECO_CHAINS) $(BAND_ECO)/final/brc_band.lef $(ECO_COPY)/patched
-	$(MAKE) --no-print-directory -k CHECK_STAGE=routed CHECK_OUT=$(ECO_CHECKS) \
-		TOP_CHECK_NETLIST=$(ECO)/final/brc_top.v TOP_CHECK_DEF=$(ECO)/final/brc_top.def \
-		TOP_CHECK_SPEF_SLOW=$(ECO)/final/brc_top_slow.spef TOP_CHECK_SPEF_FAST=$(ECO)/final/brc_top_fast.spef \
-		TOP_CHAINS=$(ECO_CHAINS) CHECK_BENCH=$(ECO_COPY)/tb/brc_top_tb.sv TOP_SPARES='--base $(TOP)/final/brc_top.def' \
-		BAND_CHECK_NETLIST=$(BAND_ECO)/final/brc_band.v BAND_CHECK_DEF=$(BAND_ECO)/final/brc_band.def \
-		BAND_CHECK_SPEF_SLOW=$(BAND_ECO)/final/brc_band_slow.spef BAND_CHECK_SPEF_FAST=$(BAND_ECO)/final/brc_band_fast.spef \
-		BAND_CHECK_LEF=$(BAND_ECO)/final/brc_band.lef BAND_SPARES='--base $(BAND)/final/brc_band.def' \
-		checks checks-reset-eco-rtl
-
-$(ECO_ROUTED) $(ECO_CHAINS): $(ECO)/final/brc_top.gds ;
-$(BAND_ECO_ROUTED): $(BAND_ECO)/final/brc_band.lef ;
-
-checks-reset-eco-rtl: $(ECO_COPY)/patched
-	$(CHECK_TOOLS) python3 scripts/check_reset_x.py brc_top rtl --design $(ECO_DESIGN) \
-		--out $(ECO_CHECKS)/reset_brc_top_rtl
 
 # Placed levels: netlist and estimated parasitics
 $(CHECK_PLACED)/%.v: $(BUILD)/%/place/3_place.odb $(FLOW)/export_netlist.tcl
