@@ -43,6 +43,38 @@ if { [env_var_exists_and_non_empty REPAIR_PARTITION_HOLD_UNCERTAINTY] } {
   set_clock_uncertainty -hold $::env(REPAIR_PARTITION_HOLD_UNCERTAINTY) \
     [get_pins $::env(REPAIR_PARTITION_CLOCK_PINS)]
 }
+
+# Wider hold margin behind the inputs
+# The inputs are timed from the mean scan_clk arrival of the registers at
+# hand. Flat timing takes that mean over the partitions' registers too, and
+# it can fall several picoseconds earlier than the top's own mean (10 ps at
+# FF in release 1.3), which takes the same from hold at the registers behind
+# the inputs. For this session only, their hold uncertainty is raised.
+if { [env_var_exists_and_non_empty REPAIR_INPUT_HOLD_UNCERTAINTY] } {
+  set block [ord::get_db_block]
+  set input_clock_pins {}
+  set nets [lmap port [get_ports $::env(REPAIR_INPUT_PORTS)] { $block findNet [get_full_name [get_nets -of_objects $port]] }]
+  while { [llength $nets] } {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set clock [$inst findITerm CLK]
+        if { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif { $clock ne "NULL" } {
+          lappend input_clock_pins [get_pins [$inst getName]/CLK]
+        }
+      }
+    }
+    set nets $next
+  }
+  puts "hold uncertainty $::env(REPAIR_INPUT_HOLD_UNCERTAINTY) ps at [llength $input_clock_pins] registers behind the inputs"
+  set_clock_uncertainty -hold $::env(REPAIR_INPUT_HOLD_UNCERTAINTY) $input_clock_pins
+}
 if { !$routed } {
   estimate_parasitics -placement
 }

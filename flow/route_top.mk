@@ -54,6 +54,13 @@ TOP_CONTROL_INPUTS := cfg_in_valid cfg_out_ready
 TOP_SHIFT_REPAIR := REPAIR_KEEP_INPUTS="$(TOP_CONTROL_INPUTS)" REPAIR_KEEP_SYNCHRONIZERS=1
 TOP_PARTITION_MARGIN := REPAIR_PARTITION_CLOCK_PINS="u_band*/core_clk u_band*/rx_clk u_band*/scan_clk" \
 	REPAIR_PARTITION_HOLD_UNCERTAINTY=14
+# While shifting, the paths from the data inputs to the top's registers are
+# repaired to 20 ps, which covers the earlier mean scan_clk arrival that flat
+# timing counts their budgets from. The partitions' registers move with that
+# mean, but a lane input still read 0.3 ps short flat at 14 ps, so the
+# partitions' scan_clk pins get 16 ps in this mode.
+TOP_SHIFT_INPUT_MARGIN := REPAIR_PARTITION_CLOCK_PINS="u_band*/scan_clk" REPAIR_PARTITION_HOLD_UNCERTAINTY=16 \
+	REPAIR_INPUT_PORTS="cfg_in_data[*] comp_ready scan_in[*]" REPAIR_INPUT_HOLD_UNCERTAINTY=20
 
 # Global route
 # Setup repair removes no buffers here, since those may be hold cells of the
@@ -91,7 +98,7 @@ $(TOP)/grt/5_1_grt.odb: $(TOP)/keys/grt.key $(TOP)/cts/4_cts.odb
 $(TOP)/route/5_route.odb: $(TOP)/keys/route.key $(TOP)/grt/5_1_grt.odb
 	$(call fresh,$(@D),$(TOP)/grt/5_1_grt.odb $(TOP)/grt/5_1_grt.sdc $(TOP)/grt/route.guide)
 	$(call orfs,brc_top,route) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final do-5_2_route
-	$(call top_mode_repair,route,5_2_route.odb,shift,-hold,2,$(TOP_SHIFT_REPAIR) $(TOP_PARTITION_MARGIN))
+	$(call top_mode_repair,route,5_2_route.odb,shift,-hold,2,$(TOP_SHIFT_REPAIR) $(TOP_SHIFT_INPUT_MARGIN))
 	$(call top_mode_repair,route,5_2_route.odb,func,-skip_buffer_removal,4,$(TOP_PARTITION_MARGIN))
 	$(call orfs,brc_top,route) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final do-5_3_fillcell do-5_route do-5_route.sdc
 
