@@ -38,7 +38,7 @@ that cannot run never passes.
      - 150 ps
      - both netlists and SPEFs, slow corner, ``func``
    * - ``checks-clocks``
-     - insertion delay and skew of every functional clock
+     - insertion delay and skew of every functional clock, at SS with OCV
      - ``core_clk`` 595 and 100 ps, ``acq_clk`` and rx clocks 350 and 80 ps
      - both netlists and SPEFs, slow corner, ``func``
    * - ``checks-timing``
@@ -170,7 +170,8 @@ SLVT share and strip utilization
 The SLVT share counts cells, without taps, fill and decap, in the
 partition's DEF eight times and in the top's DEF once, and must stay at
 or below 35%. The utilization of each level against its own target is
-the floorplan check's (``scripts/check_floorplan.py``). This check sums
+the floorplan check's (``scripts/check_floorplan.py``), which holds the
+placed figure within one point of the target either way. This check sums
 both levels over the whole strip: eight times the partition's cells over
 eight partition cores, plus the top's own cells (channel repeaters
 included) and its SRAMs over the center region. The target is the two
@@ -217,12 +218,44 @@ Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A sink is the clock pin of a register, a latch or an SRAM, each counted
-once. Clock gates are not sinks. For every clock the script takes the
-latest arrival of the rising edge at each sink, at the slow corner with
-the SDC's late derate. Insertion is the largest of these, and skew is the
-largest minus the smallest. ``core_clk`` is counted over the top and all
-eight partition copies, and each ``band<i>_rx_clk`` over its own
-partition.
+once. Clock gates are not sinks. ``core_clk`` is counted over the top and
+all eight partition copies, each ``band<i>_rx_clk`` over its own partition
+and ``acq_clk`` over the top. The session runs at the slow corner with the
+SDC's derates, 5% early and late on cells and nets. For the rising edge at
+every sink it takes the late and the early arrival, and the same at every
+pin of the tree above the sink.
+
+Insertion is the largest late arrival. Skew is the latest sink's late
+arrival minus the earliest sink's early arrival, less the common path
+credit at the last pin that the two sinks' clock paths share. As in the
+timer, the credit is the late minus the early arrival at that pin, or the
+smaller of the two edges' figures where the paths pass it with opposite
+edges. For example, the top's earliest ``core_clk`` sink and a
+partition's latest share the path down to the top's clock mux output,
+which arrives 59.0 ps late and 45.9 ps early, so the pair gets a credit of
+13.1 ps.
+
+Two sinks that share a long path get a large credit, so a pair that
+shares less can read more than the latest and earliest sink. The script
+therefore also walks the tree, and at every pin where it branches it takes
+the latest sink below one branch against the earliest below another, less
+the credit at that pin. The largest of these is the worst pair. Both
+figures must stay within the limit, and the report gives each one's two
+sinks, their arrivals, the common pin and the credit, and the spread of
+the late arrivals alone.
+
+The clock muxes take their clock on two inputs (the consensus term of an
+AND-OR mux), so a sink's late and early paths can enter a mux by different
+pins. The timer meets one sink's late path with the other's early path at
+the first pin that both contain. The script stops without a verdict if a
+common pin lies on a stretch of the late path that the early path does
+not take, since the credit would then differ from the timer's.
+
+We compared the credits with the timer on a routed build of both levels.
+For the worst 400 setup and the worst 400 hold paths of every path group
+at the slow corner, 7,184 paths between two sinks of one clock, the credit
+that the script finds for the launch and capture clock pins equals the
+timer's clock reconvergence pessimism within 0.001 ps.
 
 Flat timing
 ~~~~~~~~~~~
@@ -777,6 +810,9 @@ Bad inputs
    * - Gray, clocks, timing
      - ``flat_skewed/``, a small two-level netlist with delay chains, without parasitics
      - a spread of 486 ps, ``core_clk`` insertion of 630 ps, setup slack of -800 ps
+   * - clocks, OCV
+     - ``clock_ocv/``, a top whose ``core_clk`` splits after one buffer into two chains of five hold buffers, with the partition of ``flat_skewed/`` and derates of 20%
+     - ``core_clk`` skew and worst pair of 193.2 ps, where the late arrivals spread by 17.1 ps
    * - netlist bench
      - ``bench_cut_band5.sed``, which ties ``lo_valid`` of ``u_band5`` low in a copy of the top's netlist
      - the phase step fails from its first composite word, and ``u_band5`` sees no ``lo_valid``
@@ -827,6 +863,12 @@ NOT EQUIVALENT (exit code 1), in the frames that the table gives, and
 ``derotator_limited_valid`` gave NOT EQUIVALENT again with the changed
 script. The whole target was not run with them.
 
+The OCV input came with the measure at SS with OCV. Its line of the
+target, run alone, gave FAIL (exit code 1) on the skew and the worst pair
+with every other item passing. The clock check that took skew between
+late arrivals passed the same input at 17.1 ps. The whole target was not
+run with it.
+
 Known limits
 ------------
 
@@ -836,8 +878,8 @@ Known limits
   when placed to 0.545, against the top's target of 0.52.
 * The partition's own 120 ps bound on its Gray pointers is not applied
   flat, which the Gray spread check covers.
-* Skew is taken between late arrivals. With the early derate on the
-  earliest sink it would read larger.
+* The clock check takes the rising edge at every sink. The worst pair is
+  taken over all pairs of sinks, whether or not a path joins them.
 * The reset check drives one traffic pattern with aligned lanes and no
   configuration writes, so it shows unknown outputs on those paths only.
   It reads the top's registers once, so ``ALIGN_LOST``,

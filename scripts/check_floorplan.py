@@ -20,11 +20,8 @@ SRAMS = 4
 
 # Our own margins on those targets
 # The outline is frozen, so the placed figure may move only by what a
-# synthesis or placement run changes, one point either way. Release 1.2
-# took 3% of the partition's cell area out for power in the same outline,
-# so the partition may lie up to four points below its target.
+# synthesis or placement run changes, one point either way.
 UTILIZATION_BAND = 0.01
-UTILIZATION_BELOW = {"brc_band": 0.04, "brc_top": 0.01}
 SOUTH_MARGIN_MIN_UM = 2.0
 SRAM_NORTH_UM = 15.0
 CHAIN_BALANCE = 0.10
@@ -282,9 +279,9 @@ def check_settings(level, settings, report):
             report.item("settings", abs(value - target) < 1e-9, f"{name} is {value:g} (target {target:g})")
 
 
-def check_utilization(name, used, region, target, below, report):
+def check_utilization(name, used, region, target, report):
     value = used / region
-    low, high = target - below, target + UTILIZATION_BAND
+    low, high = target - UTILIZATION_BAND, target + UTILIZATION_BAND
     report.item("utilization", low <= value <= high,
                 f"{name}: {used:.1f} of {region:.1f} um2 is {value:.3f} (target {target:.2f}, allowed {low:.2f} to {high:.2f})")
 
@@ -331,8 +328,7 @@ def check_partition(design, cells, report):
 
     boxes = {name: box_of(component, cells) for name, component in design["components"].items()}
     counted = [name for name, component in design["components"].items() if not re.match(r"(FILLER|DECAP)", component["master"])]
-    check_utilization("partition core", sum(area(boxes[name]) for name in counted), area(core), UTILIZATION["brc_band"],
-                      UTILIZATION_BELOW["brc_band"], report)
+    check_utilization("partition core", sum(area(boxes[name]) for name in counted), area(core), UTILIZATION["brc_band"], report)
 
     outside = [name for name, box in boxes.items() if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6]
     report.item("keep-outs", not outside, "every cell lies in the core" if not outside else f"{len(outside)} cells leave the core, such as {outside[0]}")
@@ -406,7 +402,7 @@ def check_top(design, cells, report):
     # Utilization over the center region
     own = [name for name in components if name not in macros and not re.match(r"(FILLER|DECAP)", components[name]["master"])]
     used = sum(area(boxes[name]) for name in own) + sum(area(boxes[name]) for name in srams)
-    check_utilization("center region", used, area(center), UTILIZATION["brc_top"], UTILIZATION_BELOW["brc_top"], report)
+    check_utilization("center region", used, area(center), UTILIZATION["brc_top"], report)
 
     # SRAMs as two facing pairs near the north edge of the center region
     inside = all(center[0] <= boxes[name][0] and boxes[name][2] <= center[2] for name in srams)

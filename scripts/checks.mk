@@ -157,6 +157,10 @@ BAD := tests/cases/checks
 BAD_FLAT = --top-netlist $(BAD)/flat_skewed/brc_top.v --band-netlist $(BAD)/flat_skewed/brc_band.v \
 	--top-spef slow=none --top-spef fast=none --band-spef slow=none --band-spef fast=none \
 	--sdc func=$(BAD)/flat_skewed/constraints.sdc --sdc shift=$(BAD)/flat_skewed/constraints.sdc
+# Late arrivals within the skew limit, early against late beyond it
+BAD_OCV = --top-netlist $(BAD)/clock_ocv/brc_top.v --band-netlist $(BAD)/flat_skewed/brc_band.v \
+	--top-spef slow=none --top-spef fast=none --band-spef slow=none --band-spef fast=none \
+	--sdc func=$(BAD)/clock_ocv/constraints.sdc
 
 checks-bad-inputs: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 	$(CHECK_TOOLS) python3 scripts/check_scan_shift.py brc_band --netlist $(BAND_CHECK_NETLIST) \
@@ -169,6 +173,7 @@ checks-bad-inputs: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 		--band-lef $(BAD)/utilization_band.lef --out $(CHECKS)/bad/utilization; test $$? -eq 1
 	$(CHECK_TOOLS) python3 scripts/check_gray_spread.py $(BAD_FLAT) --out $(CHECKS)/bad/gray; test $$? -eq 1
 	$(CHECK_TOOLS) python3 scripts/check_clock_tree.py $(BAD_FLAT) --out $(CHECKS)/bad/clocks; test $$? -eq 1
+	$(CHECK_TOOLS) python3 scripts/check_clock_tree.py $(BAD_OCV) --out $(CHECKS)/bad/clocks_ocv; test $$? -eq 1
 	$(CHECK_TOOLS) python3 scripts/check_flat_timing.py $(BAD_FLAT) --out $(CHECKS)/bad/timing; test $$? -eq 1
 	mkdir -p $(CHECKS)/bad
 	sed -f $(BAD)/bench_cut_band5.sed $(TOP_CHECK_NETLIST) > $(CHECKS)/bad/brc_top_cut.v
