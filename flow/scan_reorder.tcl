@@ -248,6 +248,79 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 close $report
 
+# Lockup latches on a leaf
+# A latch goes on the net above its flop's leaf when that leaf is full, or
+# on a full clock gate, which the route fixes later move to the gate's
+# input. Either way it is clocked 40 ps ahead of its flops and becomes the
+# earliest sink of its clock. It moves to the nearest leaf of its domain
+# that has room instead, so that it sits at the depth of the flops.
+proc net_loads_and_driver { net } {
+  set loads 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    } elseif { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  return [list $loads $driver]
+}
+
+set domain_leaves [dict create]
+foreach inst $flops {
+  set leaf [[$inst findITerm CLK] getNet]
+  lassign [net_loads_and_driver $leaf] loads driver
+  if { $driver eq "NULL" || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]] \
+    || [string match tapped_clock_* [$leaf getName]] } {
+    continue
+  }
+  dict set domain_leaves $domain($inst) $leaf $driver
+}
+
+set moved_latches 0
+foreach latch [$block getInsts] {
+  if { ![string match scan_lockup_* [$latch getName]] } {
+    continue
+  }
+  set clock_pin [$latch findITerm CLK]
+  set clock_net [$clock_pin getNet]
+  lassign [net_loads_and_driver $clock_net] loads driver
+  set above_leaf 0
+  foreach iterm [$clock_net getITerms] {
+    if { [$iterm isInputSignal] && [regexp {^(BUF|CKBUF)} [[[$iterm getInst] getMaster] getName]] } {
+      set above_leaf 1
+    }
+  }
+  set full_gate [expr { $loads > $::leaf_fanout_limit && $driver ne "NULL" \
+    && [string match ICG* [[$driver getMaster] getName]] }]
+  set root [clock_root $clock_pin]
+  if { !($above_leaf || $full_gate) || ![dict exists $domain_leaves $root] } {
+    continue
+  }
+  lassign [$latch getLocation] latch_x latch_y
+  set best NULL
+  set best_distance Inf
+  dict for { leaf buffer } [dict get $domain_leaves $root] {
+    if { [lindex [net_loads_and_driver $leaf] 0] >= $::leaf_fanout_limit } {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    set distance [expr { abs($x - $latch_x) + abs($y - $latch_y) }]
+    if { $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if { $best ne "NULL" } {
+    $clock_pin disconnect
+    $clock_pin connect $best
+    incr moved_latches
+    puts "Lockup latch [$latch getName] moved from [$clock_net getName] to [$best getName]"
+  }
+}
+puts "Scan reorder: $moved_latches lockup latches moved onto a leaf"
+
 # Nets and buffers that the old links leave without a load
 set removed 0
 foreach name [lsort -unique $loose_nets] {
