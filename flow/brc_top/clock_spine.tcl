@@ -125,9 +125,11 @@ build_spine core_clk $core_root core_clk
 build_spine scan_clk $scan_root scan_clk
 
 # SRAM clock pins
-# Each gets a buffer of its own beside the pin, fed from the net above the
-# nearest leaf of its clock's tree that drives flops alone, so that it is
-# clocked as a leaf of that tree.
+# Each gets a buffer of its own beside the pin, fed from the net two levels
+# above the nearest leaf of its clock's tree that drives flops alone. One
+# level above, as a leaf, the pin's load left it about 28 ps behind the
+# tree's median, the latest sink of the top in both clocks. Two levels up
+# it lands some 25 ps ahead, inside the spread of the flops.
 foreach entry $sram_pins {
   lassign $entry inst_name pin driver
   set iterm [[$block findInst $inst_name] findITerm $pin]
@@ -177,6 +179,10 @@ foreach entry $sram_pins {
     if { [$input isInputSignal] } {
       set parent [$input getNet]
     }
+  }
+  set above [net_of_driver_inst $parent]
+  if { [regexp {^BUF} [[$above getMaster] getName]] } {
+    set parent [[$above findITerm A] getNet]
   }
   set name [string map {\\ "" [ "" ] "" . _} $inst_name]_$pin
   $iterm connect [add_buffer $name $::tap_cell [expr { $pin_x / double($dbu) }] [expr { $pin_y / double($dbu) }] $parent]
@@ -252,6 +258,17 @@ proc partition_mean { pin } {
   return [expr { $mean + ([clock_tree_path $pin min] + [clock_tree_path $pin max]) / 2 }]
 }
 
+# The same from the longest clock tree path
+# The shortest path ends at the partition's early taps, while its median
+# flop lies within 10 ps of the longest one. The top aims 5 ps below that
+# path, where its latest flops against the partitions' earliest sinks and
+# its early taps against the partitions' latest flops read about the same
+# skew.
+proc partition_bulk { pin } {
+  lassign [arrivals [get_pins u_band*/$pin]] earliest mean latest
+  return [expr { $mean + [clock_tree_path $pin max] - 5.0 }]
+}
+
 # Balance
 # A chain of buffers grows in front of the given loads of a clock net until
 # a figure reaches its goal, to within half a buffer.
@@ -278,6 +295,29 @@ proc delay_chain { name net loads figure goal } {
   return $count
 }
 
+# The chain's last buffer takes the cell of the list that lands nearest the
+# goal, since one buffer of the chain moves the figure by about 19 ps.
+proc trim_chain { name figure goal cells } {
+  set inst [lindex $::built_clock_cells end]
+  if { ![string match ${name}_delay* $inst] } {
+    return
+  }
+  set best [get_property [get_cells $inst] ref_name]
+  set best_error [expr { abs($goal - [{*}$figure]) }]
+  foreach cell $cells {
+    replace_cell [get_cells $inst] $cell
+    estimate_parasitics -placement
+    set error [expr { abs($goal - [{*}$figure]) }]
+    if { $error < $best_error } {
+      set best $cell
+      set best_error $error
+    }
+  }
+  replace_cell [get_cells $inst] $best
+  estimate_parasitics -placement
+  puts [format "%s: last delay buffer %s, %.1f ps against %.1f ps" $name $best [{*}$figure] $goal]
+}
+
 proc loads_except { net names } {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -289,11 +329,23 @@ proc loads_except { net names } {
 }
 
 # core_clk: the top's flops wait for the partitions' flops.
+# The top's own tree hangs on the spine's center buffer rather than on the
+# clock mux, so that it shares the spine's root and trunk with the
+# partitions. The common path then reaches the center for every pair of
+# sinks, and less of the top's insertion is left to the derates.
 hold_mode func
 set core_flops [flop_clock_pins core_clk]
 set acq_flops [flop_clock_pins acq_clk]
-set core_chain [delay_chain core_clk $core_root [loads_except $core_root core_clk_spine_root] \
-  [list apply { { pins } { lindex [arrivals $pins] 1 } } $core_flops] [partition_mean core_clk]]
+set top_tree_loads [loads_except $core_root core_clk_spine_root]
+set center_net [[[$block findInst core_clk_spine_center] findITerm Y] getNet]
+foreach iterm $top_tree_loads {
+  $iterm disconnect
+  $iterm connect $center_net
+}
+set core_mean [list apply { { pins } { lindex [arrivals $pins] 1 } } $core_flops]
+set core_chain [delay_chain core_clk $center_net $top_tree_loads $core_mean [partition_bulk core_clk]]
+trim_chain core_clk $core_mean [partition_bulk core_clk] {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R \
+  BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
 
 # acq_clk: the earliest flop must lie in the window of 150 to 230 ps.
 set acq_root [net_of_driver [lindex [lsearch -inline -index 1 $sram_pins rclk] 2]]
@@ -387,8 +439,15 @@ foreach iterm [lrange $scan_inputs 1 end] {
     odb::dbNet_destroy $old_net
   }
 }
-set acq_scan_chain [delay_chain acq_scan_clk [[lindex $scan_inputs 0] getNet] $scan_inputs \
-  [list apply { { pins } { lindex [arrivals $pins] 1 } } $acq_flops] $scan_goal]
+# That chain is some ten buffers long and runs ahead of the core_clk tree
+# at FF, which takes hold from the Gray pointers into the core_clk
+# synchronizers while shifting. Its goal lies 12 ps later, which parts that
+# hold about evenly with the pointers the other way.
+set acq_mean [list apply { { pins } { lindex [arrivals $pins] 1 } } $acq_flops]
+set acq_scan_chain [delay_chain acq_scan_clk [[lindex $scan_inputs 0] getNet] $scan_inputs $acq_mean \
+  [expr { $scan_goal + 12.0 }]]
+trim_chain acq_scan_clk $acq_mean [expr { $scan_goal + 12.0 }] {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L \
+  BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
 detailed_placement
 release_modes
 
