@@ -140,6 +140,13 @@ module brc_band (
     .wr_marker  (write_marker)
   );
 
+  // The buffer sets its clear requests asynchronously from its resets, so
+  // scan mode holds the read side's reset released, as the reset
+  // synchronizers do with theirs.
+  logic buffer_reset_n;
+
+  assign buffer_reset_n = reset_align_n | scan_mode;
+
   brc_elastic_buf u_elastic_buf (
     .scan_en     (scan_en),
     .wr_clk      (lane_clk),
@@ -148,7 +155,7 @@ module brc_band (
     .wr_data     (write_data),
     .wr_marker   (write_marker),
     .rd_clk      (clk),
-    .rd_rst_n    (reset_align_n),
+    .rd_rst_n    (buffer_reset_n),
     .rd_take     (buffer_take),
     .rd_data     (buffer_data),
     .rd_marker   (buffer_marker),

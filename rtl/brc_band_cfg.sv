@@ -1,8 +1,10 @@
 // Band settings and status.
 // Writes load the shadow registers, and a pending commit copies every
 // shadow to its active register at the first marker slot of the sample
-// stream. Each value carries a parity bit, and the active copies are checked
-// in every cycle. Reads are answered from the input registers in one cycle.
+// stream, and again at sample 0 of each new stream while it stays
+// pending. Each value carries a parity bit, and the active copies are
+// checked in every cycle. Reads are answered from the input registers in
+// one cycle.
 module brc_band_cfg (
   input  logic        clk,
   input  logic        rst_n,
@@ -153,6 +155,10 @@ module brc_band_cfg (
   end
 
   // Commit at the first marker slot while the commit is pending
+  // commit_done falls whenever the read side leaves RUN, so a commit that is
+  // still pending lands again at sample 0 of the next stream. A hunt or a
+  // lane reset may have cut the window that carried its tag, and without a
+  // tone_commit the top would keep it pending for good.
   logic marker_last;
   logic slot_start;
   logic commit_done;
@@ -166,7 +172,7 @@ module brc_band_cfg (
       commit_done <= 1'b0;
     end else begin
       marker_last <= sample_valid & sample_marker;
-      commit_done <= commit_pending & (commit_done | commit);
+      commit_done <= commit_pending & state_run & (commit_done | commit);
     end
   end
 

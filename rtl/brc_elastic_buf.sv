@@ -1,8 +1,9 @@
 // Two-clock buffer of 32 lane words between the rx side and the core side.
 // Entries are flip-flops written through one clock gate each, and the 6-bit
 // Gray pointers cross through two-stage synchronizers. A reset of either side
-// raises that side's clear request, the other side clears its pointer and
-// acknowledges, and no word moves on either side until both are down again.
+// raises that side's clear request at once, even with its clock stopped. The
+// other side clears its pointer and acknowledges, the requesting side then
+// clears its own, and no word moves on either side until both are down again.
 module brc_elastic_buf (
   input  logic        scan_en,
 
@@ -36,6 +37,7 @@ module brc_elastic_buf (
   logic        rd_request_sync;
   logic        rd_acknowledge_sync;
   logic        wr_blocked;
+  logic        wr_pointer_clear;
   logic        wr_full;
   logic        wr_write;
 
@@ -59,6 +61,7 @@ module brc_elastic_buf (
   logic        wr_request_sync;
   logic        wr_acknowledge_sync;
   logic        rd_blocked;
+  logic        rd_pointer_clear;
   logic        rd_advance;
   logic [5:0]  wr_pointer_seen;
   logic [5:0]  count_stay;
@@ -92,6 +95,18 @@ module brc_elastic_buf (
   );
 
   // Write side handshake
+  // The request is set by the synchronized reset itself, so the read side
+  // sees a lane reset whose rx clock has stopped. It can only end after the
+  // reset is released, and the clock edges that release it have cleared the
+  // guard and the acknowledge first.
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_request <= 1'b1;
+    end else if (wr_release) begin
+      wr_request <= 1'b0;
+    end
+  end
+
   // A request is held for at least GUARD_CYCLES before an acknowledge is
   // taken. That is longer than the round trip, so an acknowledge left over
   // from an earlier request is never taken for this one.
@@ -99,18 +114,15 @@ module brc_elastic_buf (
 
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
-      wr_request <= 1'b1;
       wr_guard <= '0;
-    end else if (wr_release) begin
-      wr_request <= 1'b0;
     end else if (wr_request && wr_guard != GUARD_CYCLES) begin
       wr_guard <= wr_guard + 4'd1;
     end
   end
 
   // The acknowledge is the synchronized request registered once. A reset
-  // drops it in the same cycle as it raises this side's own request, so the
-  // other side never sees the drop as the end of a handshake.
+  // drops it at its first clock edge, after this side's own request has
+  // risen, so the other side never sees the drop as the end of a handshake.
   always_ff @(posedge wr_clk) begin
     if (!wr_rst_n) begin
       wr_acknowledge <= 1'b0;
@@ -126,11 +138,17 @@ module brc_elastic_buf (
   assign wr_write = wr_valid & wr_rst_n & ~wr_blocked & ~wr_full;
   assign wr_pointer_next = wr_pointer + 6'd1;
 
-  // The pointer returns to zero on a reset of this side and on a request of
-  // the other side. Other handshake states only hold it, because a pointer
-  // that jumps without a request would be taken for real words.
+  // The pointer returns to zero on a request of the other side, and for this
+  // side's own request only once the other side acknowledges it. That side
+  // judges no pointer from then until a cycle after the request falls, while
+  // a pointer that jumped with the request could reach it first, through its
+  // faster synchronizer, and read as a full buffer or as words. Other
+  // handshake states only hold it, because a pointer that jumps without a
+  // request would be taken for real words.
+  assign wr_pointer_clear = rd_request_sync | (wr_request & rd_acknowledge_sync);
+
   always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n || rd_request_sync) begin
+    if (wr_pointer_clear) begin
       wr_pointer <= '0;
       wr_gray <= '0;
     end else if (wr_write) begin
@@ -169,14 +187,19 @@ module brc_elastic_buf (
   end
 
   // Read side handshake
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_request <= 1'b1;
+    end else if (rd_release) begin
+      rd_request <= 1'b0;
+    end
+  end
+
   assign rd_release = rd_rst_n & rd_request & (rd_guard == GUARD_CYCLES) & wr_acknowledge_sync;
 
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
-      rd_request <= 1'b1;
       rd_guard <= '0;
-    end else if (rd_release) begin
-      rd_request <= 1'b0;
     end else if (rd_request && rd_guard != GUARD_CYCLES) begin
       rd_guard <= rd_guard + 4'd1;
     end
@@ -216,9 +239,11 @@ module brc_elastic_buf (
     end
   end
 
-  // Read pointer
+  // Read pointer, cleared as the write pointer is
+  assign rd_pointer_clear = wr_request_sync | (rd_request & wr_acknowledge_sync);
+
   always_ff @(posedge rd_clk) begin
-    if (!rd_rst_n || wr_request_sync) begin
+    if (rd_pointer_clear) begin
       rd_pointer <= '0;
       rd_gray <= '0;
       read_select <= 32'd1;
@@ -231,8 +256,7 @@ module brc_elastic_buf (
 
   // Count, empty flag and head marker are registered, so that the read
   // decision starts from flip-flops. They lag the synchronized write pointer
-  // by one cycle, which also keeps a write pointer that jumps at a clear from
-  // being used before its request is seen.
+  // by one cycle.
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n || rd_blocked) begin
       rd_count <= '0;

@@ -1,9 +1,10 @@
 // Output FIFO of 64 words of 256 bits in four two-clock register files,
 // written at core_clk while the stream runs and read at acq_clk. The
 // pointers cross in Gray code, and a reset of either side clears both by a
-// request and acknowledge handshake. A two-entry skid stage takes the SRAM
-// read in flight when comp_ready falls, and the output register holds on
-// the comp_ready pin itself.
+// request and acknowledge handshake, whose request rises with the reset
+// even while that side's clock is stopped. A two-entry skid stage takes the
+// SRAM read in flight when comp_ready falls, and the output register holds
+// on the comp_ready pin itself.
 module brc_out_fifo (
   input  logic         write_clk,
   input  logic         write_rst_n,
@@ -65,6 +66,7 @@ module brc_out_fifo (
   logic [6:0] write_ptr;
   logic [6:0] write_next;
   logic       write_busy;
+  logic       write_clear;
   logic       full;
   logic       write_enable;
 
@@ -76,25 +78,42 @@ module brc_out_fifo (
   // Words that meet a clear are lost without being counted
   assign overflow = write_valid & ~write_busy & full;
 
-  always_ff @(posedge write_clk) begin
+  // Clear handshake
+  // Each request is set by its synchronized reset itself, so the other side
+  // sees a reset whose clock has stopped. It ends only after the reset is
+  // released, and the clock edges that release it have cleared the rest of
+  // the side.
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_request <= 1'b1;
+    end else if (read_acknowledge_sync) begin
+      write_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (!write_rst_n) begin
       write_acknowledge <= 1'b0;
+    end else begin
+      write_acknowledge <= read_request_sync;
+    end
+  end
+
+  // Write pointer
+  // A side clears its own pointer for its request only once the other side
+  // acknowledges. From then until a cycle after the request falls, the other
+  // side judges nothing from the pointer. A pointer that jumped with the
+  // request could arrive there first, through its faster synchronizer, and
+  // read as a full FIFO or as words to read.
+  assign write_clear = read_request_sync | (write_request & read_acknowledge_sync);
+
+  always_ff @(posedge write_clk) begin
+    if (write_clear) begin
       write_ptr <= '0;
       write_gray <= '0;
-    end else begin
-      // Clear handshake
-      if (read_acknowledge_sync) begin
-        write_request <= 1'b0;
-      end
-      write_acknowledge <= read_request_sync;
-      if (read_request_sync) begin
-        write_ptr <= '0;
-        write_gray <= '0;
-      end else if (write_enable) begin
-        write_ptr <= write_next;
-        write_gray <= to_gray(write_next);
-      end
+    end else if (write_enable) begin
+      write_ptr <= write_next;
+      write_gray <= to_gray(write_next);
     end
   end
 
@@ -102,6 +121,7 @@ module brc_out_fifo (
   logic [6:0]   read_ptr;
   logic [6:0]   read_next;
   logic         read_busy;
+  logic         read_clear;
   logic         flush;
   logic         empty;
   logic         ready_q;
@@ -139,32 +159,36 @@ module brc_out_fifo (
   // always asks for a word, so that a consumer that waits for valid is served.
   assign read_enable = ~read_busy & ~empty & ((2'(in_flight) + skid_count) <= 2'd1) & (ready_q | ~out_valid);
 
-  always_ff @(posedge read_clk) begin
+  // Read side handshake and pointer, as on the write side
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_request <= 1'b1;
+    end else if (write_acknowledge_sync) begin
+      read_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n) begin
       read_acknowledge <= 1'b0;
-      read_ptr <= '0;
-      read_gray <= '0;
       in_flight <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      // Clear handshake
-      if (write_acknowledge_sync) begin
-        read_request <= 1'b0;
-      end
       read_acknowledge <= write_request_sync;
+      in_flight <= read_enable;
       ready_q <= out_ready;
-      if (flush) begin
-        read_ptr <= '0;
-        read_gray <= '0;
-        in_flight <= 1'b0;
-      end else begin
-        in_flight <= read_enable;
-        if (read_enable) begin
-          read_ptr <= read_next;
-          read_gray <= to_gray(read_next);
-        end
-      end
+    end
+  end
+
+  assign read_clear = flush | (read_request & write_acknowledge_sync);
+
+  always_ff @(posedge read_clk) begin
+    if (read_clear) begin
+      read_ptr <= '0;
+      read_gray <= '0;
+    end else if (read_enable) begin
+      read_ptr <= read_next;
+      read_gray <= to_gray(read_next);
     end
   end
 

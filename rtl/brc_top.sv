@@ -585,11 +585,13 @@ module brc_top (
   );
 
   // Output FIFO
+  // The write side takes the synchronizer output, not top_rst_n, because
+  // its clear request must rise with the pin even while core_clk is stopped.
   logic comp_valid_reg;
 
   brc_out_fifo u_out_fifo (
     .write_clk    (clk_core),
-    .write_rst_n  (top_rst_n),
+    .write_rst_n  (core_reset_sync_n),
     .write_valid  (write_run),
     .write_data   (composite),
     .overflow     (fifo_overflow),

@@ -50,7 +50,7 @@ load_ff = 3.0
 [[crossing]]
 scheme = "synchroniser"
 from = ["*wr_gray*", "*rd_gray*"]
-reason = "Gray pointers of the elastic buffer change one bit per word, so a synchronizer sees the old or the new count"
+reason = "Gray pointers of the elastic buffer change one bit per word, so a synchronizer sees the old or the new count. A clear zeroes a pointer in one step, but only once the other side is blocked by the handshake: a side zeroes its pointer when it sees the other side's request, or for its own request when it sees the acknowledge. The other side then judges nothing from the pointer until a cycle after it has seen the request and the acknowledge fall, and the jump leaves no later than that fall and is bounded at 120 ps"
 
 [[crossing]]
 scheme = "synchroniser"
