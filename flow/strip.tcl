@@ -12,9 +12,9 @@ set ::grid_y 2.16
 # partition abstract and the strip do not move with a synthesis run. The
 # floorplans report the utilization that a run's synthesized area gives
 # in them, and the floorplan check holds the placed figure to the targets.
-set ::partition_width 61.128
+set ::partition_width 59.832
 set ::partition_height 99.360
-set ::center_width 107.568
+set ::center_width 109.296
 set ::partition_utilization 0.58
 set ::top_utilization 0.52
 
