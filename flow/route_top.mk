@@ -62,6 +62,12 @@ TOP_PARTITION_MARGIN := REPAIR_PARTITION_CLOCK_PINS="u_band*/core_clk u_band*/rx
 TOP_SHIFT_INPUT_MARGIN := REPAIR_PARTITION_CLOCK_PINS="u_band*/scan_clk" REPAIR_PARTITION_HOLD_UNCERTAINTY=16 \
 	REPAIR_INPUT_PORTS="cfg_in_data[*] comp_ready scan_in[*]" REPAIR_INPUT_HOLD_UNCERTAINTY=20
 
+# The last shift-mode hold misses on the routed top are padded at their
+# endpoints' data pins, after both repairs (flow/hold_eco.tcl).
+TOP_HOLD_ECO := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl REPAIR_ODB=5_2_route.odb MODE=shift \
+	MODE_SDC_FILE=$(abspath constraints/brc_top.shift.sdc) HOLD_ECO_MARGIN=4 HOLD_ECO_MAX_CELLS=4 \
+	HOLD_ECO_CELL=HB1xp67_ASAP7_75t_R RUN_SCRIPT=$(FLOW)/hold_eco.tcl RUN_LOG_NAME_STEM=hold_eco
+
 # Global route
 # Setup repair removes no buffers here, since those may be hold cells of the
 # shift mode, which this stage does not see.
@@ -78,7 +84,7 @@ TOP_FINISH_SETTINGS := PRE_FINAL_REPORT_TCL=$(FLOW)/brc_top/supply_rc.tcl \
 # This file holds the settings of all these stages, so it is an input of the
 # first one.
 TOP_ROUTE_HOOKS := $(addprefix $(FLOW)/,route_top.mk wire_rc.tcl pre_cts.tcl clock_taps.tcl scan_reorder.tcl \
-	scan_procs.tcl mode_repair.tcl stage_report.tcl) tools/tools.mk
+	scan_procs.tcl mode_repair.tcl hold_eco.tcl stage_report.tcl) tools/tools.mk
 $(eval $(call key,brc_top,cts,$(TOP)/keys/place.key $(TOP_ROUTE_HOOKS)))
 $(eval $(call key,brc_top,grt,$(TOP)/keys/cts.key))
 $(eval $(call key,brc_top,route,$(TOP)/keys/grt.key))
@@ -100,6 +106,7 @@ $(TOP)/route/5_route.odb: $(TOP)/keys/route.key $(TOP)/grt/5_1_grt.odb
 	$(call orfs,brc_top,route) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final do-5_2_route
 	$(call top_mode_repair,route,5_2_route.odb,shift,-hold,2,$(TOP_SHIFT_REPAIR) $(TOP_SHIFT_INPUT_MARGIN))
 	$(call top_mode_repair,route,5_2_route.odb,func,-skip_buffer_removal,4,$(TOP_PARTITION_MARGIN))
+	$(call orfs,brc_top,route) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final $(TOP_HOLD_ECO) run > /dev/null
 	$(call orfs,brc_top,route) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP)/finish/6_final.gds: $(TOP)/keys/finish.key $(TOP)/route/5_route.odb

@@ -360,6 +360,34 @@ set acq_chain [delay_chain acq_clk $acq_root [loads_except $acq_root {}] \
 # balance, whose window they are meant to leave.
 source [file join [file dirname [info script]] .. clock_taps.tcl]
 
+# Delay chains in front of the taps of a clock's flops whose earliest sink
+# runs ahead of a given arrival by more than a given lead
+proc delay_taps { clock reference lead } {
+  set taps [dict create]
+  foreach pin [flop_clock_pins $clock] {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    if { [string match tapped_clock_* [$net getName]] } {
+      set tap [net_of_driver_inst $net]
+      dict lappend taps [[$tap findITerm A] getNet] [$tap findITerm A]
+    }
+  }
+  set chains 0
+  dict for { source loads } $taps {
+    set loads [lsort -unique $loads]
+    set tapped {}
+    foreach load $loads {
+      foreach iterm [[[[$load getInst] findITerm Y] getNet] getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend tapped [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    incr chains [delay_chain ${clock}_tap_[$source getId] $source $loads \
+      [list apply { { pins } { lindex [arrivals $pins] 0 } } $tapped] [expr { $reference - $lead }]]
+  }
+  return $chains
+}
+
 # How early a tap lands depends on the depth of the tree above it, and the
 # acq_clk tree is short. Taps of acq_clk flops that run ahead of that
 # clock's latest sink by more than 70 ps get a delay chain in front, which
@@ -368,28 +396,14 @@ source [file join [file dirname [info script]] .. clock_taps.tcl]
 # shifting, at the fast corner.
 set acq_sinks [concat [flop_clock_pins acq_clk] [get_pins u_out_fifo.*/rclk]]
 set acq_latest [lindex [arrivals $acq_sinks] 2]
-set acq_taps [dict create]
-foreach pin [flop_clock_pins acq_clk] {
-  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
-  if { [string match tapped_clock_* [$net getName]] } {
-    set tap [net_of_driver_inst $net]
-    dict lappend acq_taps [[$tap findITerm A] getNet] [$tap findITerm A]
-  }
-}
-set acq_tap_chains 0
-dict for { source loads } $acq_taps {
-  set loads [lsort -unique $loads]
-  set tapped {}
-  foreach load $loads {
-    foreach iterm [[[[$load getInst] findITerm Y] getNet] getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend tapped [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  incr acq_tap_chains [delay_chain acq_tap_[$source getId] $source $loads \
-    [list apply { { pins } { lindex [arrivals $pins] 0 } } $tapped] [expr { $acq_latest - 70.0 }]]
-}
+set acq_tap_chains [delay_taps acq_clk $acq_latest 70.0]
+
+# The core_clk taps are the earliest sinks of all nine pieces, some 110 ps
+# ahead of the partitions' latest flops once routed, which with the derates
+# took core_clk's skew to 108 ps against its limit of 100. Taps more than
+# 95 ps ahead of the partitions' bulk get a chain. The read pointer into
+# these synchronizers kept 14 ps of hold at FF while shifting without it.
+set core_tap_chains [delay_taps core_clk [partition_bulk core_clk] 95.0]
 detailed_placement
 
 # scan_clk: the partitions' flops and the top's acq_clk flops wait for the
@@ -439,14 +453,12 @@ foreach iterm [lrange $scan_inputs 1 end] {
     odb::dbNet_destroy $old_net
   }
 }
-# That chain is some ten buffers long and runs ahead of the core_clk tree
-# at FF, which takes hold from the Gray pointers into the core_clk
-# synchronizers while shifting. Its goal lies 12 ps later, which parts that
-# hold about evenly with the pointers the other way.
+# The goal is the core_clk flops' own mean. A goal 12 ps later left the
+# write pointer into its acq_clk synchronizers 2.6 ps short of hold at FF
+# and comp_ready 29 ps short at SS, where the read pointer kept 26 ps.
 set acq_mean [list apply { { pins } { lindex [arrivals $pins] 1 } } $acq_flops]
-set acq_scan_chain [delay_chain acq_scan_clk [[lindex $scan_inputs 0] getNet] $scan_inputs $acq_mean \
-  [expr { $scan_goal + 12.0 }]]
-trim_chain acq_scan_clk $acq_mean [expr { $scan_goal + 12.0 }] {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L \
+set acq_scan_chain [delay_chain acq_scan_clk [[lindex $scan_inputs 0] getNet] $scan_inputs $acq_mean $scan_goal]
+trim_chain acq_scan_clk $acq_mean $scan_goal {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L \
   BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
 detailed_placement
 release_modes
