@@ -10,6 +10,7 @@
 #   make pictures         pictures of both placed levels
 #   make figures          the routed top for the documents
 #   make brc_band-power   the partition's power on the workload, placed (see flow/power.mk)
+#   make bench-units      the unit benches in the simulator (tb/benches.mk)
 #   make LEVEL-STAGE      one stage and those before it (brc_band-place, brc_top-floorplan)
 #
 # A stage runs again only when the content of its inputs changes. Each one
@@ -281,6 +282,9 @@ FORCE:
 
 # The project's own checks
 include scripts/checks.mk
+
+# Unit benches
+include tb/benches.mk
 
 # Power of the partition on the workload, placed or routed
 include flow/power.mk

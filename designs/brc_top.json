@@ -153,12 +153,12 @@
       "+test=align +skew=8 +shift=3",
       "+test=align_lane +skew=8",
       "+test=phase_step +skew=8 +reverse",
-      "+test=settings +skew=0",
+      "+test=settings +skew=0 +next=core_stop",
       "+test=fullscale +skew=4 +then=half_turn",
-      "+test=resets +skew=4",
-      "+test=pending +skew=8",
+      "+test=resets +skew=4 +next=lane_stop",
+      "+test=pending +skew=8 +next=commit_cut",
       "+test=ready +skew=2",
-      "+test=overflow +skew=6",
+      "+test=overflow +skew=6 +next=acq_stop",
       "+test=scan_clocks"
     ]
   },

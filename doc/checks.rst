@@ -57,6 +57,10 @@ that cannot run never passes.
      - spare cells of each level by cluster: placed, used and left
      - every planned spare present, of its cell and within 6 um of its cluster; after a change in metal, every base spare in its place
      - both levels' routed DEFs and the spare reports of global placement, or a base layout's DEF
+   * - ``bench-units``
+     - the output FIFO alone through 200 acquisition resets, with synchronizers that may resolve a cycle late
+     - no overflow counted for a word that a clear dropped, every word in order, none lost outside a clear
+     - the FIFO's RTL with ``tb/models/brc_sync.sv``
 
 The targets live in ``scripts/checks.mk``. ``CHECK_STAGE`` picks the
 inputs, ``placed`` (the default) or ``routed``, and reports go to
@@ -270,6 +274,67 @@ harmonic multiply and add, correction register) that makes the loop 11
 cycles against its bound of 13, and the phase step's bit-exact windows
 show that those inner cycles kept their count. Every copy must see at least one
 window, and every window exactly 6 cycles.
+
+Runs with two tests
+-------------------
+
+Sign-off takes at most twelve runs of the top's testbench, so four runs
+take a second test with ``+next=NAME``. The second test starts again from
+every reset, with the bench's own state as it was at time 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - run
+     - plusargs
+     - shows
+   * - ``pending``, then ``commit_cut``
+     - ``+test=pending +skew=8 +next=commit_cut``
+     - a commit whose first window is cut by a realign packet 11 cycles after the commit header, or by a lane reset of band 6 14 cycles after it, lands again at ``algn_go``: after window 0 of the new stream every band's ``TONE_PHASE`` is that of the committed ``NCO_FREQ``, ``LO_PHASE`` that of the committed ``WEIGHT[0]``, ``STATUS`` bit 9 is down and writes are taken
+   * - ``resets``, then ``lane_stop``
+     - ``+test=resets +skew=4 +next=lane_stop``
+     - lane resets of bands 4 and 7 with their rx clocks stopped for 300 and 220 core cycles: the aligned state ends within 12 core cycles of the pin, the band shows CLEAR, ``ALIGN_LOST`` is set and counted, composite words stop, and alignment returns with the lane
+   * - ``overflow``, then ``acq_stop``
+     - ``+test=overflow +skew=6 +next=acq_stop``
+     - an acquisition reset in mid-stream with ``acq_clk`` stopped for 150 core cycles counts no overflow and drops no more words than the Interface's Resets section names
+   * - ``settings``, then ``core_stop``
+     - ``+test=settings +skew=0 +next=core_stop``
+     - a core reset with ``core_clk`` stopped for 150 core cycles and about 36 words in the FIFO: only the word in the output register leaves, and the block aligns again from reset values
+
+The commit test times each commit from the lanes. Within one alignment a
+marker's slot follows band 0's sending of that marker by a fixed number of
+cycles, and the bench finds it to the cycle by committing ``NCO_FREQ`` of
+band 0 and reading its active copy at chosen cycles. The new stream is cut
+again after its window 0, and the bench's own model of the tone
+discriminator, held to the case files first, gives the tone phases that
+every band must then read. The lane test takes the time from the pin to
+the end of the aligned state from the old-stream words that follow the
+pin, against those of a lane reset of the same band with its clock
+running, whose exit the Interface puts at 6 to 8 cycles (Loss of
+alignment).
+
+Unit benches
+------------
+
+``make bench-units`` runs the unit benches in the simulator, each in
+``build/benches/NAME``, and fails unless every run ends with ``BENCH PASS``.
+``tb/brc_out_fifo_tb.sv`` drives the output FIFO alone, with
+``tb/models/brc_sync.sv`` in place of ``rtl/brc_sync.sv``. The model's
+first stage keeps a changed bit's old value for one more edge at random,
+bit by bit, as a metastable flop can, so a Gray pointer that jumps to zero
+at a clear can arrive a cycle before the clear request, or partly old and
+partly new. Its draws are seeded from each instance's name, so every run
+repeats itself.
+
+The bench runs 150 nearly full trials and 50 full ones, each ending with an
+acquisition reset while the core side writes on. In a nearly full trial
+the FIFO holds at most 57 words and the write pointer stands at 60 to 66
+when the reset comes. A write pointer of 64 is the full pattern of a
+cleared read pointer. Any overflow there fails. In a full trial an overflow fails from
+the fifth write edge after the read side's first edge in reset. Words may
+be lost to a clear until 16 write cycles after the reset ends, which covers
+the round trip of the request and acknowledge after a reset of one cycle.
 
 Inputs
 ------

@@ -127,8 +127,11 @@ module brc_top_tb;
   // inputs at the falling edge, so no bench process races the design.
   // In the scan_clocks test the rx and acq clocks stop and scan_clk follows
   // the core clock, so that every clock mux can be seen to take it.
+  // A stopped clock stays low, while its domain's sample events go on.
   bit rx_stopped = 1'b0;
+  bit rx_halted [BANDS] = '{default: 1'b0};
   bit acq_stopped = 1'b0;
+  bit core_stopped = 1'b0;
   bit scan_follows_core = 1'b0;
 
   initial begin : core_clock
@@ -138,7 +141,7 @@ module brc_top_tb;
       core_cycle++;
       ->core_sample;
       #(SAMPLE_LEAD_NS);
-      core_clk = 1'b1;
+      core_clk = !core_stopped;
       if (scan_follows_core)
         scan_clk = 1'b1;
       #(core_half_ns);
@@ -207,13 +210,16 @@ module brc_top_tb;
     end
   endtask
 
+  // A halted lane's clock stays low, but its source goes on, so that the
+  // lane keeps its place against the others when the clock returns, as a
+  // PHY's lane does once it has locked again.
   for (genvar band = 0; band < BANDS; band++) begin : rx_lane
     initial begin
       wait (setup_done);
       #(rx_phase_ps[band] / 1000.0);
       forever begin
         #(rx_half_ns + drift_ps / 1000.0);
-        rx_clk[band] = !rx_stopped;
+        rx_clk[band] = !rx_stopped && !rx_halted[band];
         #(rx_half_ns + drift_ps / 1000.0);
         rx_clk[band] = 1'b0;
         if (!rx_stopped)
@@ -309,6 +315,8 @@ module brc_top_tb;
   int gap_words = -1;
   longint lane_reset_mark = -1;
   int tail_most = 0;
+  int tail_last = -1;
+  int tail_limit = MAX_TAIL;
   longint delivered_total = 0;
   bit hold_check = 1'b0;
   bit composites_unchecked = 1'b0;
@@ -327,10 +335,11 @@ module brc_top_tb;
   // still in the FIFO. Each of them is compared like any other.
   task automatic note_tail(int words);
     $display("lane reset: %0d words of the old stream followed the reset pin, all compared", words);
+    tail_last = words;
     if (words > tail_most)
       tail_most = words;
-    if (words > MAX_TAIL)
-      report_error($sformatf("%0d words of the old stream followed a lane reset, at most %0d expected", words, MAX_TAIL));
+    if (words > tail_limit)
+      report_error($sformatf("%0d words of the old stream followed a lane reset, at most %0d expected", words, tail_limit));
   endtask
 
   task automatic begin_stream(logic [MAX_STARTS-1:0] starts);
@@ -2012,6 +2021,656 @@ module brc_top_tb;
     end
   endtask
 
+  // Tone discriminator model
+  // TONE_PHASE of every band for the first windows of a stream, from the
+  // lane words alone (Interface, Tone discriminator). It predicts settings
+  // that no case file covers, and is held to the case files first. The
+  // loops run to variables, not constants, because a constant loop is
+  // unrolled at every call in Verilator, which made the bench's C++ three
+  // times larger.
+  localparam int MODEL_WINDOWS = 4;
+  int model_samples = WINDOW * MODEL_WINDOWS;
+  int model_bands = BANDS;
+  logic [23:0] model_table [BANDS][MODEL_WINDOWS];
+
+  int cosine [1024];
+  int sine [1024];
+  int cordic_angle [16];
+
+  function automatic int round_away(real value);
+    return value >= 0.0 ? $rtoi($floor(value + 0.5)) : -$rtoi($floor(-value + 0.5));
+  endfunction
+
+  task automatic make_tables();
+    for (int step = 0; step < 16; step++)
+      cordic_angle[step] = round_away($atan(2.0 ** (-step)) / (2.0 * 3.14159265358979323846) * 1048576.0);
+    for (int address = 0; address < 1024; address++) begin
+      cosine[address] = round_away(2047.0 * $cos(2.0 * 3.14159265358979323846 * address / 1024.0));
+      sine[address] = round_away(2047.0 * $sin(2.0 * 3.14159265358979323846 * address / 1024.0));
+    end
+  endtask
+
+  function automatic longint field(logic [47:0] word, int position);
+    logic [11:0] bits;
+    bits = word[12 * position +: 12];
+    return longint'($signed(bits));
+  endfunction
+
+  function automatic longint wrap(longint value, int bits);
+    longint low;
+    low = value & ((64'sd1 <<< bits) - 1);
+    return low >= (64'sd1 <<< (bits - 1)) ? low - (64'sd1 <<< bits) : low;
+  endfunction
+
+  function automatic longint tone_angle(longint sum_i, longint sum_q);
+    longint x;
+    longint y;
+    longint z;
+    longint x_next;
+    x = sum_i >>> 9;
+    y = sum_q >>> 9;
+    z = 0;
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+      z = 64'sd1 <<< 19;
+    end
+    for (int step = 0; step < 16; step++) begin
+      if (y >= 0) begin
+        x_next = x + (y >>> step);
+        y = y - (x >>> step);
+        z = z + cordic_angle[step];
+      end else begin
+        x_next = x - (y >>> step);
+        y = y + (x >>> step);
+        z = z - cordic_angle[step];
+      end
+      x = wrap(x_next, 21);
+      y = wrap(y, 21);
+      z = wrap(z, 20);
+    end
+    return wrap(z >>> 4, 16);
+  endfunction
+
+  // Sample n of a stream is field n % 2 of the word n / 2 after the held
+  // marker, and the marker slots are left out of the sums
+  task automatic model_stream(input int held, input logic [31:0] frequency [BANDS]);
+    longint phase;
+    longint sum_i;
+    longint sum_q;
+    longint x_i;
+    longint x_q;
+    longint address;
+    longint difference;
+    longint previous;
+    longint unwrapped;
+    logic [47:0] word;
+    for (int band = 0; band < model_bands; band++) begin
+      phase = 0;
+      previous = 0;
+      unwrapped = 0;
+      sum_i = 0;
+      sum_q = 0;
+      for (int sample = 0; sample < model_samples; sample++) begin
+        address = phase >>> 14;
+        word = lane_word(band, marker_word_index(held) + sample / 2);
+        x_i = field(word, (sample % 2) * 2);
+        x_q = field(word, (sample % 2) * 2 + 1);
+        if (((sample >> 1) % marker_period) != 0) begin
+          sum_i = sum_i + x_i * cosine[address] + x_q * sine[address];
+          sum_q = sum_q + x_q * cosine[address] - x_i * sine[address];
+        end
+        phase = (phase + longint'(frequency[band])) & 64'hffffff;
+        if (sample % WINDOW == WINDOW - 1) begin
+          difference = wrap(tone_angle(wrap(sum_i, 28), wrap(sum_q, 28)) - longint'(band_shadow[band][4]), 16);
+          if (sample < WINDOW)
+            unwrapped = difference;
+          else
+            unwrapped = wrap(unwrapped + wrap(difference - previous, 16), 24);
+          previous = difference;
+          model_table[band][sample / WINDOW] = unwrapped[23:0];
+          sum_i = 0;
+          sum_q = 0;
+        end
+      end
+    end
+  endtask
+
+  function automatic void active_frequencies(output logic [31:0] frequency [BANDS]);
+    for (int band = 0; band < BANDS; band++)
+      frequency[band] = band_shadow[band][0];
+  endfunction
+
+  task automatic check_tone_model();
+    logic [23:0] tone_file [MAX_WINDOWS];
+    logic [31:0] frequency [BANDS];
+    string path;
+    int starts;
+    if (window_count < MODEL_WINDOWS || window_count > MAX_WINDOWS)
+      bench_fail($sformatf("%s: %0d windows in the partition files", case_name, window_count));
+    active_frequencies(frequency);
+    starts = start_markers < 4 ? start_markers : 4;
+    for (int start = 0; start < starts; start++) begin
+      path = $sformatf("%s/tone_%0d.hex", case_dir, start);
+      expect_values(path, window_count);
+      $readmemh(path, tone_file, 0, window_count - 1);
+      model_stream(start, frequency);
+      for (int window = 0; window < MODEL_WINDOWS; window++)
+        if (model_table[partition_band][window] !== tone_file[window])
+          bench_fail($sformatf("the bench's tone phase of window %0d from marker %0d disagrees with the case", window, start));
+    end
+  endtask
+
+  // Timed accesses
+  task automatic timed_read(input int target, input int address, output logic [31:0] value, output longint header);
+    accept_cycles.delete();
+    record_accepts = 1'b1;
+    read_register(target, address, value);
+    record_accepts = 1'b0;
+    header = accept_cycles.size() > 0 ? accept_cycles[0] : -1;
+  endtask
+
+  // STATUS is read until it shows the top aligned. The read header that
+  // first sees it and the one before bound algn_go.
+  task automatic wait_aligned(input int most_cycles, input string what, output longint first, output longint previous);
+    logic [31:0] status;
+    longint started;
+    started = core_cycle;
+    previous = -1;
+    forever begin
+      timed_read(TARGET_TOP, 8'h10, status, first);
+      if (status[STATUS_ALIGNED] === 1'b1)
+        break;
+      previous = first;
+      if (core_cycle - started > most_cycles)
+        bench_fail($sformatf("%s: not aligned within %0d cycles", what, most_cycles));
+    end
+  endtask
+
+  task automatic wait_marker_sent(int band);
+    while (lane_offset(band) == 0)
+      @(negedge core_clk);
+    wait_lane_offset(band, 0, 4 * marker_period);
+  endtask
+
+  task automatic wait_until(longint cycle);
+    while (core_cycle < cycle)
+      @(negedge core_clk);
+  endtask
+
+  // Landing of a commit against the lanes
+  // Within one alignment a marker's slot follows its sending on band 0 by a
+  // fixed number of cycles, because the rx clocks are locked to the core
+  // clock. The bench commits a new NCO_FREQ of band 0 as band 0 sends a
+  // marker, and a read of the active copy whose header is taken from the
+  // landing on returns the new value. Reads back to back bound the landing
+  // within one read, and each further commit halves that with one read, so
+  // the landing is known to the cycle, in read header cycles.
+  task automatic timing_commit(input logic [31:0] frequency, input int read_offset, output int last_old, output int first_new);
+    logic [31:0] value;
+    longint sent;
+    longint header;
+    wait_commit_landed(8 * marker_period);
+    cfg_write(0, 8'h00, frequency, 1'b0);
+    band_shadow[0][0] = frequency & band_register_mask(8'h00);
+    wait_marker_sent(0);
+    sent = core_cycle;
+    cfg_commit();
+    last_old = -1;
+    first_new = -1;
+    if (read_offset > 0)
+      wait_until(sent + read_offset - 1);
+    while (first_new < 0) begin
+      timed_read(0, 8'h08, value, header);
+      if (value === band_shadow[0][0])
+        first_new = int'(header - sent);
+      else
+        last_old = int'(header - sent);
+      if (read_offset > 0)
+        break;
+      if (core_cycle - sent > 2 * marker_period)
+        bench_fail("a timing commit did not land at the marker sent with it");
+    end
+  endtask
+
+  task automatic time_landing(input logic [31:0] frequency, output int offset);
+    int low;
+    int high;
+    int last_old;
+    int first_new;
+    timing_commit(frequency, 0, low, high);
+    if (low < 0)
+      bench_fail("the timing commit landed before the first read");
+    for (int step = 1; high - low > 1; step++) begin
+      timing_commit(frequency + step, (low + high) / 2, last_old, first_new);
+      if ((first_new >= 0 && first_new <= low) || last_old >= high)
+        bench_fail($sformatf("timing reads disagree: the landing was between %0d and %0d cycles, and a read at %0d says otherwise",
+                             low, high, first_new >= 0 ? first_new : last_old));
+      if (first_new >= 0)
+        high = first_new;
+      else
+        low = last_old;
+    end
+    offset = high;
+    wait_commit_landed(8 * marker_period);
+  endtask
+
+  // Commit cut at its landing
+  // The commit header goes in 9 cycles ahead of the landing at the next
+  // marker slot, in read header cycles, and a realign header 11 cycles
+  // after the commit header, or a lane reset pin 14 cycles after it, cuts
+  // the first window from that slot. The commit must then land again at
+  // the held marker that algn_go releases: window 0 of the new stream takes
+  // every new setting and the top's weights, and the commit stops pending
+  // (Interface, Requests that meet, and Configuration packets).
+  localparam logic [31:0] CUT_FREQUENCY = 32'h0010_0013;
+  localparam logic [31:0] CUT_WEIGHT = 32'h0000_0013;
+  localparam int CUT_COMMIT_LEAD = 9;
+  localparam int CUT_REALIGN = 11;
+  localparam int CUT_PIN = 14;
+
+  // A realign header taken 20 cycles after the first STATUS read that shows
+  // the top aligned reaches the bands after window 0 has ended and before
+  // window 1 does, whose last samples are in the sample registers 17 and 33
+  // cycles after algn_go (Partition interface, Timing). The tone phases
+  // read afterwards tell which window was last, and the bench stops if it
+  // was not window 0.
+  localparam int GO_TO_CUT = 20;
+
+  task automatic commit_cut(bit by_lane, int lane_band, logic [31:0] timing_frequency);
+    logic [31:0] old_frequency [BANDS];
+    logic [31:0] old_weight;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] prior_tone;
+    longint sent;
+    longint commit_cycle;
+    longint first;
+    longint previous;
+    int offset;
+    int marker;
+    int held;
+    string what;
+    what = by_lane ? $sformatf("commit cut by a lane reset of band %0d", lane_band) : "commit cut by a realign packet";
+    time_landing(timing_frequency, offset);
+    $display("%s: a read header %0d cycles after band 0 sends a marker is the first to see a commit land at it", what, offset);
+
+    // New settings in the shadows
+    for (int band = 0; band < BANDS; band++)
+      old_frequency[band] = band_shadow[band][0];
+    old_weight = top_weight[0];
+    cfg_write(TARGET_ALL, 8'h00, CUT_FREQUENCY, 1'b0);
+    cfg_write(TARGET_TOP, 8'h00, CUT_WEIGHT, 1'b0);
+    for (int band = 0; band < BANDS; band++)
+      band_shadow[band][0] = CUT_FREQUENCY;
+    top_weight[0] = CUT_WEIGHT;
+
+    // Commit ahead of the next marker slot, then the cut
+    wait_marker_sent(0);
+    sent = core_cycle;
+    marker = marker_number(lane_index[0]);
+    record_accepts = 1'b1;
+    accept_cycles.delete();
+    wait_until(sent + offset - CUT_COMMIT_LEAD - 1);
+    cfg_commit();
+    commit_cycle = accept_cycles[0];
+    if (by_lane) begin
+      wait_until(commit_cycle + CUT_PIN - 1);
+      rx_rst_n[lane_band] = 1'b0;
+      count_loss();
+      wait_cycles(12);
+      lanes_running = 1'b0;
+      rx_rst_n[lane_band] = 1'b1;
+    end else begin
+      wait_until(commit_cycle + CUT_REALIGN - 1);
+      cfg_realign();
+      count_loss();
+      lanes_running = 1'b0;
+      if (accept_cycles.size() != 2 || accept_cycles[1] != commit_cycle + CUT_REALIGN)
+        report_error($sformatf("%s: the realign header was not taken %0d cycles after the commit header", what, CUT_REALIGN));
+    end
+    record_accepts = 1'b0;
+    $display("%s: commit header at cycle %0d, %0d cycles before the landing that marker %0d gives",
+             what, commit_cycle, sent + offset - commit_cycle, marker);
+
+    // The commit must have landed before the cut took the stream, or the
+    // bench missed its case
+    read_register(0, 8'h08, value);
+    if (value !== CUT_FREQUENCY)
+      bench_fail($sformatf("%s: band 0 active NCO_FREQ %06h after the cut, so the commit had not landed and the case was missed",
+                           what, value));
+    read_register(TARGET_TOP, 8'h10, status);
+    if (status[STATUS_PENDING] !== 1'b1)
+      bench_fail($sformatf("%s: STATUS %08h right after the cut, so the first window from the landing was not cut and the case was missed",
+                           what, status));
+    if (status[STATUS_ALIGNED] !== 1'b0)
+      report_error($sformatf("%s: STATUS %08h right after the cut, expected the top not aligned", what, status));
+
+    // New stream from 20 words ahead of a marker, as after a link restart
+    wait_cycles(2 * DELAY_DEPTH + 64);
+    read_register(0, 8'h12, prior_tone);
+    held = marker + 2;
+    for (int band = 0; band < BANDS; band++)
+      source_next[band] = marker_word_index(held) - 20;
+    lanes_running = 1'b1;
+    wait_aligned(8 * marker_period + 800, what, first, previous);
+    if (previous < 0)
+      bench_fail($sformatf("%s: the first STATUS read after the lanes started showed the top aligned", what));
+
+    // Window 0 alone reaches the registers
+    wait_until(first + GO_TO_CUT - 1);
+    cfg_realign();
+    count_loss();
+    lanes_running = 1'b0;
+    wait_cycles(2 * DELAY_DEPTH + 64);
+    check_first_window(what, held, old_frequency, old_weight, prior_tone);
+
+    // The commit has stopped pending, every setting reads its committed
+    // value, and a write packet is taken again
+    read_register(TARGET_TOP, 8'h10, status);
+    if (status[STATUS_PENDING] !== 1'b0)
+      report_error($sformatf("%s: STATUS %08h after window 0 of the new stream, the commit is still pending", what, status));
+    for (int band = 0; band < BANDS; band++)
+      expect_register(band, 8'h08, CUT_FREQUENCY, $sformatf("%s: active NCO_FREQ", what));
+    expect_register(TARGET_TOP, 8'h08, CUT_WEIGHT, $sformatf("%s: active WEIGHT[0]", what));
+    band_shadow[3][2] = band_shadow[3][2] ^ 32'h0000_5a5a;
+    cfg_write(3, 8'h02, band_shadow[3][2], 1'b0);
+    expect_register(3, 8'h02, band_shadow[3][2], $sformatf("%s: STATIC_PHASE written after the commit", what));
+    read_register(TARGET_TOP, 8'h10, status);
+    if (status[STATUS_WRITE_REFUSED] !== 1'b0)
+      report_error($sformatf("%s: STATUS %08h, a write packet after the commit was refused", what, status));
+
+    // Lanes back
+    for (int band = 0; band < BANDS; band++)
+      source_next[band] = marker_word_index(held + 2) - 20;
+    lanes_running = 1'b1;
+    wait_aligned(8 * marker_period + 800, what, first, previous);
+  endtask
+
+  // TONE_PHASE of every band must be U(0) of the new stream with the
+  // committed NCO_FREQ, and LO_PHASE the sum of those phases with the
+  // committed weights
+  task automatic check_first_window(input string what, input int held, input logic [31:0] old_frequency [BANDS],
+                                    input logic [31:0] old_weight, input logic [31:0] prior_tone);
+    logic [31:0] tone [BANDS];
+    logic [31:0] lo;
+    logic [31:0] frequency [BANDS];
+    logic [23:0] model [BANDS];
+    logic [23:0] old_model [MODEL_WINDOWS];
+    longint sum;
+    longint old_sum;
+    int window;
+    int old_window;
+    for (int band = 0; band < BANDS; band++)
+      read_register(band, 8'h12, tone[band]);
+    read_register(TARGET_TOP, 8'h12, lo);
+    if (tone[0] === prior_tone)
+      bench_fail($sformatf("%s: band 0 TONE_PHASE %06h as before the new stream, so no window reached it before the cut",
+                           what, prior_tone));
+
+    // Which window was last, with either NCO_FREQ
+    model_stream(held, old_frequency);
+    for (int candidate = 0; candidate < MODEL_WINDOWS; candidate++)
+      old_model[candidate] = model_table[0][candidate];
+    active_frequencies(frequency);
+    model_stream(held, frequency);
+    for (int band = 0; band < BANDS; band++)
+      model[band] = model_table[band][0];
+    window = -1;
+    old_window = -1;
+    for (int candidate = MODEL_WINDOWS - 1; candidate >= 0; candidate--) begin
+      if (tone[0] === {8'h0, model_table[0][candidate]})
+        window = candidate;
+      if (tone[0] === {8'h0, old_model[candidate]})
+        old_window = candidate;
+    end
+    if (window < 0 && old_window >= 0)
+      report_error($sformatf("%s: band 0 TONE_PHASE %06h is window %0d of the new stream with NCO_FREQ %06h from before the commit, not %06h",
+                             what, tone[0][23:0], old_window, old_frequency[0], band_shadow[0][0]));
+    else if (window < 0)
+      report_error($sformatf("%s: band 0 TONE_PHASE %06h is no window of the new stream, %06h expected for window 0",
+                             what, tone[0][23:0], model[0]));
+    else if (window != 0)
+      bench_fail($sformatf("%s: the cut after window 0 of the new stream came after window %0d", what, window));
+    else
+      $display("%s: window 0 of the new stream from marker %0d took NCO_FREQ %06h", what, held, band_shadow[0][0]);
+
+    for (int band = 1; band < BANDS; band++)
+      if (tone[band] !== {8'h0, model[band]})
+        report_error($sformatf("%s: band %0d TONE_PHASE %06h after window 0 of the new stream, %06h expected with NCO_FREQ %06h",
+                               what, band, tone[band][23:0], model[band], band_shadow[band][0]));
+
+    sum = 0;
+    old_sum = 0;
+    for (int band = 0; band < BANDS; band++) begin
+      sum += longint'($signed(top_weight[band][15:0])) * longint'($signed(tone[band][23:0]));
+      old_sum += longint'($signed(band == 0 ? old_weight[15:0] : top_weight[band][15:0])) * longint'($signed(tone[band][23:0]));
+    end
+    if (lo !== {8'h0, 24'(sum >>> 15)})
+      report_error($sformatf("%s: LO_PHASE %06h of window 0, the committed weights give %06h and those from before the commit %06h",
+                             what, lo[23:0], 24'(sum >>> 15), 24'(old_sum >>> 15)));
+  endtask
+
+  // Core reset, then the settings of the case again, with the lanes from 20
+  // words ahead of a marker
+  task automatic restart_core(int marker);
+    longint first;
+    longint previous;
+    core_rst_n = 1'b0;
+    lanes_running = 1'b0;
+    clear_losses();
+    wait_cycles(12);
+    core_rst_n = 1'b1;
+    for (int band = 0; band < BANDS; band++) begin
+      for (int address = 0; address < 5; address++)
+        band_shadow[band][address] = band_register_reset(address);
+      top_weight[band] = 32'h0;
+    end
+    model_packets(cfg_init, init_count);
+    cfg_send(cfg_init, 0, init_count);
+    wait_cycles(2 * DELAY_DEPTH + 16);
+    for (int band = 0; band < BANDS; band++)
+      source_next[band] = marker_word_index(marker) - 20;
+    lanes_running = 1'b1;
+    wait_aligned(8 * marker_period + 800, "after the core reset", first, previous);
+    wait_commit_landed(8 * marker_period);
+  endtask
+
+  // Both cuts, each in its own alignment. The first one's commit is freed
+  // by a core reset if it stays pending.
+  task automatic run_commit_cut();
+    bring_up(-1);
+    check_tone_model();
+    wait_checked(64, 4000, "before the commit cuts");
+
+    // The committed settings leave the case, so composite words are no
+    // longer compared, and alignment is followed through STATUS
+    composites_unchecked = 1'b1;
+    commit_cut(1'b0, 0, 32'h0020_0000);
+    restart_core(1);
+    commit_cut(1'b1, 6, 32'h0030_0000);
+  endtask
+
+  // Lane lost with its clock
+  // A PHY that loses lock stops its recovered clock. The lane reset pin
+  // falls, the rx clock stays low from its next rising edge on, and once
+  // the clock runs again the pin rises 4 ns later (Integration notes, Reset
+  // and start-up). Nothing then times the rx side's clear request, and the
+  // aligned state must still end. The Interface's chain from the request
+  // to the aligned register (two synchronizer stages and four registers)
+  // takes 6 or 7 core cycles; the bench allows 12.
+  localparam int STOPPED_EXIT_MOST = 12;
+
+  // The old-stream words after a pin are those written until the exit plus
+  // those in the FIFO. A lane reset of the same band with its clock running,
+  // whose exit the Interface puts at 6 to 8 cycles, gives the tail against
+  // which the exit is measured.
+  task automatic reference_tail(int band, output int tail);
+    int previous;
+    wait_checked(64, 4000, "before a lane reset");
+    wait_lane_offset(band, 8, 4 * marker_period);
+    @(negedge rx_clk[band]);
+    previous = streams_started;
+    reset_lane(band, 2);
+    wait_stream(previous, 8 * marker_period + 800, $sformatf("after a lane reset of band %0d", band));
+    tail = tail_last;
+    check_align_loss($sformatf("after a lane reset of band %0d", band));
+    cfg_write(TARGET_TOP, 8'h10, 32'h1 << STATUS_ALIGN_LOST, 1'b0);
+    clear_losses();
+  endtask
+
+  task automatic stop_lane(int band, int stop_cycles);
+    logic [31:0] values [16];
+    logic [31:0] status;
+    longint pin_cycle;
+    longint delivered;
+    int previous;
+    int tail_running;
+    int exit_low;
+    reference_tail(band, tail_running);
+    wait_checked(64, 4000, "before a lane stop");
+
+    // The lane comes back 16 words after a marker
+    wait_lane_offset(band, ((16 - stop_cycles / 2 - 2) % marker_period + marker_period) % marker_period, 4 * marker_period);
+    @(negedge rx_clk[band]);
+    previous = streams_started;
+    lane_reset_mark = delivered_total;
+    restart_expected = 1'b1;
+    tail_limit = STOPPED_EXIT_MOST + MAX_TAIL - 8;
+    rx_rst_n[band] = 1'b0;
+    rx_halted[band] = 1'b1;
+    pin_cycle = core_cycle;
+    count_loss();
+
+    wait_until(pin_cycle + 30);
+    cfg_read(TARGET_TOP, 8'h10, 4, values);
+    if (values[0][5:0] !== 6'b100000 || values[0][STATUS_ALIGNED] !== 1'b0 || values[0][16 + band] !== 1'b0)
+      report_error($sformatf("top STATUS %08h 30 cycles after band %0d lost its lane and clock, expected not aligned, band %0d not ready and ALIGN_LOST alone",
+                             values[0], band, band));
+    if (values[3] !== losses_expected)
+      report_error($sformatf("ALIGN_LOSS_COUNT %0d with the lane of band %0d down, expected %0d", values[3], band, losses_expected));
+    read_register(band, 8'h10, status);
+    if (status[1:0] !== 2'b00 || status[10:8] !== 3'b100)
+      report_error($sformatf("band %0d STATUS %08h with its lane and clock down, expected CLEAR and no sticky bit", band, status));
+
+    // Composite words stop
+    wait_until(pin_cycle + 60);
+    delivered = delivered_total;
+    wait_until(pin_cycle + stop_cycles);
+    if (delivered_total != delivered)
+      report_error($sformatf("%0d composite words delivered while the lane of band %0d was down", delivered_total - delivered, band));
+
+    rx_halted[band] = 1'b0;
+    #4.0;
+    rx_rst_n[band] = 1'b1;
+    wait_stream(previous, 8 * marker_period + 800, $sformatf("after the lane of band %0d came back", band));
+    tail_limit = MAX_TAIL;
+    exit_low = 6 + tail_last - tail_running;
+    $display("lane of band %0d down %0d cycles, clock stopped: %0d old-stream words after the pin against %0d with the clock running, so the exit came %0d to %0d cycles after the pin",
+             band, stop_cycles, tail_last, tail_running, exit_low, exit_low + 2);
+    if (exit_low > STOPPED_EXIT_MOST)
+      report_error($sformatf("the aligned state ended %0d cycles or more after the lane of band %0d went down, at most %0d expected",
+                             exit_low, band, STOPPED_EXIT_MOST));
+    check_align_loss($sformatf("after the lane of band %0d came back", band));
+    wait_checked(96, 4000, $sformatf("after the lane of band %0d came back", band));
+  endtask
+
+  task automatic run_lane_stop();
+    bring_up(-1);
+    stop_lane(4, 300);
+    check_status(5'b0, "after the lane of band 4 came back");
+    stop_lane(7, 220);
+    check_status(5'b0, "after the lane of band 7 came back");
+  endtask
+
+  // Acquisition reset with acq_clk stopped. The read side's request must
+  // reach the write side without an acq edge, so that the words that the
+  // clear drops are not counted as overflow (Interface, Requests that meet).
+  localparam int ACQ_STOP_CYCLES = 150;
+
+  task automatic run_acq_stop();
+    logic [31:0] values [16];
+    int previous;
+    int gap_limit;
+    bring_up(-1);
+    wait_checked(200, 4000, "before the acquisition reset");
+    gap_words = -1;
+    @(negedge acq_clk);
+    acq_stopped = 1'b1;
+    acq_rst_n = 1'b0;
+    gap_allowed = 1'b1;
+    #(ACQ_STOP_CYCLES * 2.0 * core_half_ns - 4.0);
+    acq_stopped = 1'b0;
+    #4.0;
+    acq_rst_n = 1'b1;
+    @(negedge core_clk);
+    cfg_read(TARGET_TOP, 8'h10, 4, values);
+    if (values[1] !== 32'h0 || values[0][STATUS_FIFO_OVERFLOW] !== 1'b0)
+      report_error($sformatf("OVERFLOW_COUNT %0d and STATUS %08h after an acquisition reset with acq_clk stopped, expected no overflow",
+                             values[1], values[0]));
+    if (values[0][STATUS_ALIGNED] !== 1'b1 || values[3] !== losses_expected)
+      report_error($sformatf("STATUS %08h and ALIGN_LOSS_COUNT %0d after an acquisition reset with acq_clk stopped, expected aligned and %0d",
+                             values[0], values[3], losses_expected));
+    previous = stream_checked;
+    wait_checked(previous + 96, 4000, "after the acquisition reset with acq_clk stopped");
+    if (gap_words <= 0)
+      report_error("no word was discarded by the acquisition reset with acq_clk stopped");
+
+    // Lost are the words stored when the reset began and one a core cycle
+    // until writes resume, at most 8 cycles after acq_rst_n rose
+    gap_limit = FIFO_PEAK + 4 + ACQ_STOP_CYCLES + 8;
+    $display("acquisition reset with acq_clk stopped for %0d core cycles: %0d words discarded, at most %0d",
+             ACQ_STOP_CYCLES, gap_words, gap_limit);
+    if (gap_words > gap_limit)
+      report_error($sformatf("%0d words discarded by the acquisition reset with acq_clk stopped, at most %0d", gap_words, gap_limit));
+    gap_allowed = 1'b0;
+    check_status(5'b0, "after the acquisition reset with acq_clk stopped");
+  endtask
+
+  // Core reset with core_clk stopped while the rx and acq clocks run. The
+  // write side's request must reach the FIFO's read side without a core
+  // edge, so the stored words are discarded, and of the read side's words
+  // only the one in the output register is delivered (Interface, Resets and
+  // Further rules). The FIFO holds about 36 words when the reset comes.
+  localparam int CORE_STOP_CYCLES = 150;
+
+  task automatic run_core_stop();
+    longint delivered;
+    int previous;
+    bring_up(-1);
+    wait_checked(200, 4000, "before the core reset");
+    ready_mode = READY_LOW;
+    repeat (40) @(negedge acq_clk);
+    @(negedge core_clk);
+    previous = streams_started;
+    restart_expected = 1'b1;
+    core_stopped = 1'b1;
+    core_rst_n = 1'b0;
+    clear_losses();
+    delivered = delivered_total;
+    repeat (10) @(negedge acq_clk);
+    ready_mode = READY_HIGH;
+    #(CORE_STOP_CYCLES * 2.0 * core_half_ns - 20.0 * acq_half_ns - 4.0);
+    if (delivered_total - delivered > 1)
+      report_error($sformatf("%0d composite words delivered after core_rst_n fell with core_clk stopped, at most the one in the output register expected",
+                             delivered_total - delivered));
+    core_stopped = 1'b0;
+    lanes_running = 1'b0;
+    #4.0;
+    core_rst_n = 1'b1;
+    check_reset_registers("after the core reset with core_clk stopped");
+    cfg_send(cfg_init, 0, init_count);
+    wait_cycles(2 * DELAY_DEPTH + 16);
+    for (int band = 0; band < BANDS; band++)
+      source_next[band] = marker_word_index(1) - 20;
+    lanes_running = 1'b1;
+    wait_stream(previous, 8 * marker_period + 800, "after the core reset with core_clk stopped");
+    if (stream_marker != 1)
+      report_error($sformatf("aligned on marker %0d after the core reset with core_clk stopped, expected 1", stream_marker));
+    wait_checked(96, 4000, "after the core reset with core_clk stopped");
+    check_status(5'b0, "after the core reset with core_clk stopped");
+  endtask
+
   // Setup
   // With +reverse the pattern is mirrored, so that band 7, otherwise among
   // the latest, leads and waits longest for the others.
@@ -2021,40 +2680,16 @@ module brc_top_tb;
       skew[band] = ((reverse ? 8 - pattern[band] : pattern[band]) * most + 4) / 8;
   endtask
 
-  initial begin : host
-    real period_ns;
-    real acq_ns;
-    int most_skew;
-    int phase;
-
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    case (test_name)
-      "settings": case_name = "settings";
-      "phase_step": case_name = "phase_step";
-      "fullscale": case_name = "fullscale";
-      default: case_name = "workload";
+  function automatic string case_of(string test);
+    case (test)
+      "settings": return "settings";
+      "phase_step": return "phase_step";
+      "fullscale": return "fullscale";
+      default: return "workload";
     endcase
-    void'($value$plusargs("case=%s", case_name));
-    case_dir = {"tests/cases/", case_name};
-    period_ns = 0.888888;
-    acq_ns = 0.8;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("acq_ns=%f", acq_ns));
-    most_skew = 8;
-    void'($value$plusargs("skew=%d", most_skew));
-    if (most_skew < 0 || most_skew > DELAY_DEPTH - 2)
-      bench_fail($sformatf("skew %0d", most_skew));
-    phase = 0;
-    void'($value$plusargs("phase=%d", phase));
+  endfunction
 
-    // Whole picoseconds keep the rx clocks locked to exactly half the core clock
-    core_half_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
-    rx_half_ns = 2.0 * core_half_ns;
-    acq_half_ns = $rtoi(acq_ns * 500.0 + 0.5) / 1000.0;
-    for (int band = 0; band < BANDS; band++)
-      rx_phase_ps[band] = 37 + ((band * 5 + phase) % BANDS) * $rtoi(rx_half_ns * 250.0);
-    choose_skews(most_skew, $test$plusargs("reverse"));
+  task automatic clear_sources();
     for (int band = 0; band < BANDS; band++) begin
       source_next[band] = 0;
       delay_position[band] = 0;
@@ -2070,14 +2705,16 @@ module brc_top_tb;
         band_shadow[band][address] = band_register_reset(address);
       top_weight[band] = 32'h0;
     end
+  endtask
 
+  task automatic prepare_case();
+    case_dir = {"tests/cases/", case_name};
     load_case();
     load_expectations();
     model_packets(cfg_init, init_count);
-    $display("test %s on case %s: %0d lane words, marker period %0d, %0d start markers, skew up to %0d rx cycles",
-             test_name, case_name, lane_count, marker_period, start_markers, most_skew);
-    setup_done = 1'b1;
+  endtask
 
+  task automatic run_test();
     case (test_name)
       "workload": run_workload();
       "align": run_align();
@@ -2096,10 +2733,151 @@ module brc_top_tb;
       "ready": run_ready();
       "overflow": run_overflow();
       "scan_clocks": run_scan_clocks();
+      "commit_cut": run_process(1);
+      "lane_stop": run_process(2);
+      "acq_stop": run_process(3);
+      "core_stop": run_process(4);
       default: bench_fail({"unknown test ", test_name});
     endcase
     if (answers.size() != 0)
       report_error($sformatf("%0d unexpected words on cfg_out", answers.size()));
+  endtask
+
+  // Tests in processes of their own
+  // Every task is inlined into the process that calls it, so these tests
+  // each run in a process of their own, started by the host. That keeps
+  // the host's process, and the time that Verilator takes to build the
+  // bench, from growing with them.
+  int process_test = 0;
+
+  task automatic run_process(int test);
+    process_test = test;
+    wait (process_test == 0);
+  endtask
+
+  initial begin : commit_cut_test
+    wait (process_test == 1);
+    run_commit_cut();
+    process_test = 0;
+  end
+
+  initial begin : lane_stop_test
+    wait (process_test == 2);
+    run_lane_stop();
+    process_test = 0;
+  end
+
+  initial begin : acq_stop_test
+    wait (process_test == 3);
+    run_acq_stop();
+    process_test = 0;
+  end
+
+  initial begin : core_stop_test
+    wait (process_test == 4);
+    run_core_stop();
+    process_test = 0;
+  end
+
+  // A second test in the same run starts from every reset, as at time 0,
+  // with the bench's own state as it was then. The clocks keep running.
+  task automatic restart(string next_test);
+    monitors_on = 1'b0;
+    lanes_running = 1'b0;
+    cfg_in_valid = 1'b0;
+    cfg_out_throttle = 1'b0;
+    record_accepts = 1'b0;
+    ready_mode = READY_HIGH;
+    window_armed = 1'b0;
+    drift_ps = 0;
+    core_rst_n = 1'b0;
+    acq_rst_n = 1'b0;
+    for (int band = 0; band < BANDS; band++) begin
+      rx_rst_n[band] = 1'b0;
+      rx_halted[band] = 1'b0;
+    end
+    rx_stopped = 1'b0;
+    acq_stopped = 1'b0;
+    core_stopped = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_follows_core = 1'b0;
+    wait_cycles(2 * DELAY_DEPTH + 8);
+    stream_on = 1'b0;
+    stream_candidates = '0;
+    stream_marker = -1;
+    stream_position = 0;
+    stream_checked = 0;
+    streams_started = 0;
+    restart_expected = 1'b0;
+    zero_slot = 1'b0;
+    gap_allowed = 1'b0;
+    gap_words = -1;
+    lane_reset_mark = -1;
+    hold_check = 1'b0;
+    composites_unchecked = 1'b0;
+    tail_limit = MAX_TAIL;
+    answers.delete();
+    answer_cycles.delete();
+    accept_cycles.delete();
+    clear_losses();
+    clear_sources();
+    random_state = 32'h2545f491;
+    test_name = next_test;
+    case_name = case_of(next_test);
+    prepare_case();
+    watchdog_us = $realtime / 1000.0 + 40.0;
+    $display("test %s on case %s", test_name, case_name);
+  endtask
+
+  initial begin : host
+    real period_ns;
+    real acq_ns;
+    int most_skew;
+    int phase;
+    string next_test;
+    int tests_left;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    case_name = case_of(test_name);
+    void'($value$plusargs("case=%s", case_name));
+    period_ns = 0.888888;
+    acq_ns = 0.8;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("acq_ns=%f", acq_ns));
+    most_skew = 8;
+    void'($value$plusargs("skew=%d", most_skew));
+    if (most_skew < 0 || most_skew > DELAY_DEPTH - 2)
+      bench_fail($sformatf("skew %0d", most_skew));
+    phase = 0;
+    void'($value$plusargs("phase=%d", phase));
+
+    // Whole picoseconds keep the rx clocks locked to exactly half the core clock
+    core_half_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    rx_half_ns = 2.0 * core_half_ns;
+    acq_half_ns = $rtoi(acq_ns * 500.0 + 0.5) / 1000.0;
+    for (int band = 0; band < BANDS; band++)
+      rx_phase_ps[band] = 37 + ((band * 5 + phase) % BANDS) * $rtoi(rx_half_ns * 250.0);
+    choose_skews(most_skew, $test$plusargs("reverse"));
+    clear_sources();
+    make_tables();
+    prepare_case();
+    $display("test %s on case %s: %0d lane words, marker period %0d, %0d start markers, skew up to %0d rx cycles",
+             test_name, case_name, lane_count, marker_period, start_markers, most_skew);
+    setup_done = 1'b1;
+
+    // Sign-off takes at most twelve runs, so some runs take two tests. The
+    // loop keeps run_test to one call, since Verilator inlines every call.
+    tests_left = $value$plusargs("next=%s", next_test) ? 2 : 1;
+    while (tests_left > 0) begin
+      run_test();
+      tests_left--;
+      if (tests_left > 0) begin
+        $display("test %s done, %0d errors so far", test_name, error_count);
+        restart(next_test);
+      end
+    end
     bench_finish();
   end
 
