@@ -391,9 +391,10 @@ so each domain's clock must run when its reset pin rises.
    * - 4
      - Let the lanes run with their markers. The bands align by themselves, the commit lands at the marker that ``algn_go`` releases, and composite words start to flow. The top's ``STATUS`` register shows the aligned state and each band's ready flag.
 
-A lane that goes down (its rx reset asserted, or its PHY stopped) takes the
-block out of alignment. Composite words stop, and alignment restarts by
-itself when the lane returns. Settings are kept. The top's ``ALIGN_LOST``
+A lane whose rx reset is asserted takes the block out of alignment, whether
+or not its rx clock runs. Composite words stop, and alignment restarts by
+itself once the reset is released with the clock running. Settings are
+kept. The top's ``ALIGN_LOST``
 (``STATUS`` bit 5) stays set after such an exit, or a realign, until
 software writes 1 to it, and ``ALIGN_LOSS_COUNT`` (0x13) counts the exits.
 Software that takes up a stream should clear both once the block is
@@ -401,6 +402,14 @@ aligned, and then read them whenever it polls ``STATUS``: a set bit means
 that the composite words since the last clear come from more than one
 alignment. Release 1.0 kept no such record, so a poll there could miss a
 short loss.
+
+A PHY that stops its recovered clock must assert its lane reset. With the
+clock stopped and the reset high, the band's buffer runs empty, and the
+band repeats its last word without a marker flag and sets ``BUF_ERROR``, as
+the Interface document gives for an empty buffer (Further rules). The block
+stays aligned and composite words go on. ``MARKER_MISMATCH`` is set at the
+other bands' next marker. Once the clock runs again, the band stays out of
+step with the others until a realign packet or a lane reset.
 
 Scan
 ----

@@ -172,6 +172,18 @@ falls while the top is waiting or aligned. The last case is how a band whose
 lane is reset drops out: its read side goes to CLEAR, and the top sends
 ``algn_hunt`` to all bands and waits for a new set of flags.
 
+A band raises its ready flag a fixed number of core cycles after its marker
+reaches the lane pins. The flags of one marker are therefore as far apart
+as its arrivals at the pins, rounded to whole core cycles, and one cycle
+more where a pointer synchronizer resolves late. The control takes flags up
+to 21 cycles apart. One marker may reach the eight lane pins up to 8 words
+apart, with any rx phase and drift on top, as long as the first and the
+last arrival are at most 19 core cycles (9.5 rx cycles) apart. That leaves
+one cycle for the delays inside the block. Eight words at any rx phase
+span less than 18 core cycles, so drift may add up to one more. In RTL
+simulation no synchronizer resolves late, and arrivals up to 21 core
+cycles apart are paired.
+
 In RUN, a read side that sees fewer than 2 or more than 30 words in its
 buffer when it reads a word sets its sticky ``BUF_ERROR``. The write side
 never overwrites an unread word: a word that finds the buffer full is
@@ -234,9 +246,15 @@ and the active weights ``W[b]`` (16-bit signed, units of 2**-15)::
 
     L(w) = (sum over b of W[b] * U_b(w)) >>> 15, taken to 24 bits
 
-and sends it to every band on ``lo_phase`` with ``lo_valid``. Each band
-forms its correction angle from its active ``HARMONIC`` ``h`` and
-``STATIC_PHASE`` ``s``, and its rotation coefficient with its active
+and sends it to every band on ``lo_phase`` with ``lo_valid``. A band gets
+``lo_valid`` only for a window for which it gave ``tone_valid``. When a hunt
+or a lane reset cuts window ``w`` short in some bands only, ``L(w)`` is still
+formed, and a band without a ``tone_valid`` for the window contributes its
+last ``U`` (the value that its ``TONE_PHASE`` reads) and gets no
+``lo_valid`` for it.
+
+Each band forms its correction angle from its active ``HARMONIC`` ``h``
+and ``STATIC_PHASE`` ``s``, and its rotation coefficient with its active
 ``GAIN`` ``G`` (unsigned, units of 2**-14)::
 
     c    = (s - h * L(w)[15:0]) mod 2**16
@@ -367,10 +385,35 @@ Each IDFT output ``x[n]`` feeds branch ``n`` of the synthesis filter. With
     o[n](t) = sat16((y[n](t) + 2**14) >>> 15)
 
 applied to real and imaginary parts alike. ``h`` holds ``8*T`` fixed 16-bit
-coefficients in units of 2**-15, written by ``model/gen_tables.py``
-into ``rtl/brc_synth_coef_pkg.sv`` and ``model/coefficients.json``. Inputs
-before the first aligned sample are zero. ``o[n]`` is composite sample ``n``
-of the cycle.
+coefficients in units of 2**-15, as below. Each row is tap ``m`` of
+branches 0 to 7. ``model/gen_tables.py`` writes the same values into
+``rtl/brc_synth_coef_pkg.sv`` and ``model/coefficients.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 78
+
+   * - ``SYNTH_TAPS``
+     - ``m``
+     - ``h[8*m]`` to ``h[8*m+7]``
+   * - 2
+     - 0
+     - 916, 3808, 8085, 13434, 19238, 24683, 28915, 31231
+   * - 2
+     - 1
+     - 31231, 28915, 24683, 19238, 13434, 8085, 3808, 916
+   * - 3
+     - 0
+     - -478, -845, -995, -562, 853, 3550, 7607, 12780
+   * - 3
+     - 1
+     - 18498, 23942, 28223, 30580, 30580, 28223, 23942, 18498
+   * - 3
+     - 2
+     - 12780, 7607, 3550, 853, -562, -995, -845, -478
+
+Inputs before the first aligned sample are zero. ``o[n]`` is composite
+sample ``n`` of the cycle.
 
 Composite output
 ----------------
@@ -390,9 +433,11 @@ The top leaves the aligned state on a realign packet and when a band's
 ready flag falls while it is waiting or aligned, which is how a lane reset
 acts. A core reset ends it as well, but also clears the FIFO, as the
 Resets section says. A lane reset ends the aligned state 6 to 8 core cycles
-after its pin falls: up to one rx cycle until the rx side raises its clear
-request, two synchronizer stages, the read side's state register, the
-band's ready register, the top's input register and the aligned register.
+after its pin falls, whether or not its rx clock runs. The rx side raises
+its clear request with the pin, and the request reaches the read side's
+synchronizer within one core cycle. It then passes two synchronizer stages,
+the read side's state register, the band's ready register, the top's input
+register and the aligned register.
 
 FIFO writes stop in the cycle in which the aligned state ends, so at most 8
 words are written after a lane reset pin falls. The words fare as follows.
@@ -471,7 +516,11 @@ not aligned. At that point the shadows of all eight bands are copied to
 their active registers in the same core cycle. The top's weights are copied
 when the first window that starts at or after that marker slot reaches the
 fusion, and the commit stops pending then. Every active setting applies from
-that window on. For the NCO this means the phase increment of that window's samples;
+that window on. A realign, a falling ready flag or a lane reset can cut that
+window short, so that it never reaches the fusion. The commit then stays
+pending and lands again at sample 0 of the next stream, the held marker
+that ``algn_go`` releases, in all eight bands in the same core cycle, and
+every setting and weight applies from window 0 of that stream. For the NCO this means the phase increment of that window's samples;
 for the fusion weights, the LO phase of that window; for the other band
 settings, the tone phase and coefficient of that window. ``CORR_HOLD`` is
 the one exception: it acts from the first window whose ``lo_valid`` comes
@@ -620,13 +669,13 @@ Requests that meet
    * - commit while a commit is pending
      - No effect. One commit stays pending.
    * - commit and realign together
-     - The realign proceeds, and the pending commit lands at the marker that ``algn_go`` releases.
+     - The realign proceeds, and the pending commit lands at the marker that ``algn_go`` releases. The same holds when the commit has landed and the realign cuts the first window that uses it.
    * - parity error during a commit
      - The commit copies the shadow and its parity bit. The error shows in ``PARITY_ERROR`` one cycle after the active register takes the bad value. A parity error never blocks a commit.
    * - W1C write in the cycle in which the same status event occurs
      - The event wins and the bit stays set.
    * - FIFO full while ``acq_rst_n`` is low
-     - Words dropped by the clearing of the FIFO are not counted as overflow. ``OVERFLOW_COUNT`` and ``FIFO_OVERFLOW`` are cleared only by ``core_rst_n`` or W1C.
+     - The write side learns of the reset only through a synchronizer. A word that finds the FIFO full at one of the first three core clock edges after the pin falls (the first two in RTL simulation), or the fourth where a synchronizer stage resolves late, is counted as overflow. Words dropped by the clearing after that are not counted, also while ``acq_clk`` is stopped. ``OVERFLOW_COUNT`` and ``FIFO_OVERFLOW`` are cleared only by ``core_rst_n`` or W1C.
    * - several requests on ``cfg_in``
      - Packets are served one after the other in arrival order. A read's answer leaves ``cfg_out`` before the next packet is taken.
 
@@ -662,15 +711,14 @@ These settle cases that the sections above leave open.
    * - the word that fills a marker slot
      - The last non-marker word that the read side took out. It survives CLEAR and is cleared only by a core reset, so after a lane reset whose first word is a marker the slot holds a word from before the reset.
    * - a window cut short by a hunt or a reset
-     - Gives no ``tone_valid``. A band's ``smp_data`` and ``smp_marker`` are 0 in cycles without a sample.
+     - Gives no ``tone_valid``. A band's ``smp_data`` and ``smp_marker`` are 0 in cycles without a sample. If it is the first window after a commit, the commit stays pending and lands again at sample 0 of the next stream.
    * - a window whose ``lo_valid`` does not reach a band
      - Its samples are rotated by the last coefficient that the band formed. A core reset sets that coefficient to zero, so until the first ``lo_valid`` after the reset every sample leaves as 0, with its marker flag. A ``lo_valid`` that arrives after a core reset and before the next stream forms a coefficient but puts out no sample.
    * - composite word in the output register at a core reset
-     - Stays until it is taken. The skid stage and the read in flight are discarded.
+     - Stays until it is taken. Until the write side's clear request reaches the read side, stored words go on leaving in order. The output register takes them at acq clock edges up to the fourth after the pin falls (the second in RTL simulation), or the fifth where a synchronizer stage resolves late. Then the skid stage and the read in flight are discarded, and only the word in the output register remains.
    * - reset pin falls
      - ``cfg_in_ready``, ``cfg_out_valid`` and ``comp_valid`` fall at once, so a read answer in progress is cut by a core reset.
 
-The pairing window holds lane skew plus drift of up to about 9 rx cycles.
 A band's read side sees about 11 to 19 words in its buffer at
 ``algn_go``, because the write pointer reaches it through a synchronizer.
 
@@ -690,16 +738,18 @@ while a band's rx side is in reset or in CLEAR.
    * - reset
      - effect
    * - ``core_rst_n``
-     - Every core-clock register of the top and bands returns to its reset value: settings, status, alignment and the FIFO write side. The rx sides and the FIFO read side then clear through their handshakes. Alignment restarts when the reset ends.
+     - Every core-clock register of the top and bands returns to its reset value: settings, status, alignment and the FIFO write side. The rx sides and the FIFO read side then clear through their handshakes. The FIFO write side raises its clear request with the pin, also while ``core_clk`` is stopped. Alignment restarts when the reset ends.
    * - ``acq_rst_n``
-     - The FIFO read side, skid stage and output register clear, and ``comp_valid`` falls. Through the handshake the write side clears its pointer, so every stored word is discarded, and writes resume only after the handshake ends, at most 8 core cycles after ``acq_rst_n`` rises. The words lost are those stored when the reset begins and one a core cycle from then until writes resume. Alignment and settings are unaffected.
+     - The FIFO read side, skid stage and output register clear, and ``comp_valid`` falls. The read side raises its clear request with the pin, also while ``acq_clk`` is stopped. Through the handshake the write side clears its pointer, so every stored word is discarded, and writes resume only after the handshake ends, at most 8 core cycles after ``acq_rst_n`` rises. The words lost are those stored when the reset begins and one a core cycle from then until writes resume. Alignment and settings are unaffected.
    * - ``band<i>_rx_rst_n``
      - Band ``i``'s rx side clears and its read side goes to CLEAR. The top leaves the aligned state, stops FIFO writes and sends ``algn_hunt`` to all bands. If it was aligned, ``ALIGN_LOST`` is set and ``ALIGN_LOSS_COUNT`` counts one. Settings and status are kept. Alignment restarts by itself once the lane runs again.
 
 A two-clock buffer (each elastic buffer, and the output FIFO) clears by
-handshake. A side in reset holds its pointer at zero and raises a clear
-request. The other side sees the request through a synchronizer, clears its
-own pointer and answers with an acknowledge. The requesting side drops its
-request only after it has seen the acknowledge, and neither side moves a
+handshake. A side in reset raises a clear request at once, without a clock
+edge, so the other side sees it even while that side's clock is stopped.
+The other side sees the request through a synchronizer, clears its own
+pointer and answers with an acknowledge. The requesting side clears its own
+pointer when it sees the acknowledge, and drops its request only after that
+and after its reset has ended, and neither side moves a
 word while a request or acknowledge is up on either side. A reset pulse of
 one cycle therefore clears both sides as surely as a long one.

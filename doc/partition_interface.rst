@@ -119,8 +119,8 @@ a core reset and before the next stream forms a coefficient but puts out
 no sample.
 
 The band applies a commit at the first marker slot that its read side
-produces while ``cfg_commit`` is 1, and not again until it has seen
-``cfg_commit`` at 0. A committed value with a bad parity bit raises
+produces while ``cfg_commit`` is 1, and again at sample 0 of each later
+stream for as long as ``cfg_commit`` stays 1. A committed value with a bad parity bit raises
 ``stat_error`` two cycles after the marker slot is in the sample
 register, at ``g+4+n`` for slot sample ``n``: the active register takes
 the value at the end of the slot's cycle, and the sticky status and its
