@@ -196,7 +196,7 @@ CI := $(BUILD)/ci
 CI_CHECKS := lock,design,bench,mutants,coverage
 SIGNOFF := signoff
 
-ci: ci-signoff ci-place ci-early ci-floorplan ci-equivalence
+ci: ci-signoff ci-place ci-early ci-floorplan ci-equivalence bench-units
 
 ci-signoff: ci-signoff-band ci-signoff-top
 ci-signoff-band:

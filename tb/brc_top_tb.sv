@@ -2498,8 +2498,8 @@ module brc_top_tb;
   // and start-up). Nothing then times the rx side's clear request, and the
   // aligned state must still end. The Interface's chain from the request
   // to the aligned register (two synchronizer stages and four registers)
-  // takes 6 or 7 core cycles; the bench allows 12.
-  localparam int STOPPED_EXIT_MOST = 12;
+  // gives the same 6 to 8 core cycles as with the clock running.
+  localparam int STOPPED_EXIT_MOST = 8;
 
   // The old-stream words after a pin are those written until the exit plus
   // those in the FIFO. A lane reset of the same band with its clock running,
