@@ -1087,6 +1087,15 @@ module brc_band_tb;
       report_error($sformatf("%s: stat_error is 1", what));
   endtask
 
+  // A core reset sends the read side through the clear handshake of the
+  // buffer, which takes some 20 cycles. The band must show CLEAR alone and an
+  // empty buffer in the first cycles after the reset, whatever the buffer
+  // held before it.
+  task automatic expect_clear(string what);
+    expect_register(8'h10, 32'h0000_0400, what);
+    expect_register(8'h11, 32'h0, what);
+  endtask
+
   // Tests
   task automatic run_compare(int samples);
     logic [31:0] value;
@@ -1295,6 +1304,7 @@ module brc_band_tb;
     wait_cycles(7);
     core_rst_n = 1'b1;
     register_write(write_address[0][0], write_value[0][0], write_bad[0][0]);
+    expect_clear("read side in the cycles after the core reset");
     expect_register(write_address[0][0], settings[0][write_address[0][0]] & band_register_mask(write_address[0][0]),
                     "register written in the first cycle after the core reset");
     for (int address = 0; address < 5; address++) begin
@@ -1354,6 +1364,7 @@ module brc_band_tb;
     core_rst_n = 1'b0;
     @(negedge core_clk);
     core_rst_n = 1'b1;
+    expect_clear("read side after a one-cycle core reset");
     check_reset_values("after a one-cycle core reset");
     wait_clear_done();
     write_settings(0);
