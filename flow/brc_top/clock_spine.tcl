@@ -398,12 +398,14 @@ set acq_sinks [concat [flop_clock_pins acq_clk] [get_pins u_out_fifo.*/rclk]]
 set acq_latest [lindex [arrivals $acq_sinks] 2]
 set acq_tap_chains [delay_taps acq_clk $acq_latest 70.0]
 
-# The core_clk taps are the earliest sinks of all nine pieces, some 110 ps
-# ahead of the partitions' latest flops once routed, which with the derates
-# took core_clk's skew to 108 ps against its limit of 100. Taps more than
-# 95 ps ahead of the partitions' bulk get a chain. The read pointer into
-# these synchronizers kept 14 ps of hold at FF while shifting without it.
-set core_tap_chains [delay_taps core_clk [partition_bulk core_clk] 95.0]
+# The core_clk taps are the earliest sinks of all nine pieces. At the
+# tree's estimates they sit 56 ps ahead of the partitions' bulk, and once
+# routed their early arrival runs 128 ps ahead of the partitions' latest
+# late one, which took core_clk's skew at SS with OCV to 106 ps against its
+# limit of 100. Taps more than 40 ps ahead of the bulk here get a chain.
+# The read pointer into these synchronizers kept 22 ps of hold at FF while
+# shifting without it.
+set core_tap_chains [delay_taps core_clk [partition_bulk core_clk] 40.0]
 detailed_placement
 
 # scan_clk: the partitions' flops and the top's acq_clk flops wait for the
@@ -453,12 +455,14 @@ foreach iterm [lrange $scan_inputs 1 end] {
     odb::dbNet_destroy $old_net
   }
 }
-# The goal is the core_clk flops' own mean. A goal 12 ps later left the
-# write pointer into its acq_clk synchronizers 2.6 ps short of hold at FF
-# and comp_ready 29 ps short at SS, where the read pointer kept 26 ps.
+# The goal lies 10 ps ahead of the core_clk flops' own mean. At their mean
+# the write pointer into its acq_clk synchronizers was 1.2 ps short of hold
+# at FF while shifting, where the read pointer into the core_clk ones kept
+# 22 ps.
 set acq_mean [list apply { { pins } { lindex [arrivals $pins] 1 } } $acq_flops]
-set acq_scan_chain [delay_chain acq_scan_clk [[lindex $scan_inputs 0] getNet] $scan_inputs $acq_mean $scan_goal]
-trim_chain acq_scan_clk $acq_mean $scan_goal {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L \
+set acq_scan_chain [delay_chain acq_scan_clk [[lindex $scan_inputs 0] getNet] $scan_inputs $acq_mean \
+  [expr { $scan_goal - 10.0 }]]
+trim_chain acq_scan_clk $acq_mean [expr { $scan_goal - 10.0 }] {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L \
   BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
 detailed_placement
 release_modes
