@@ -68,7 +68,7 @@ def main():
         found = read_lef(arguments.lef)
         if arguments.write:
             header = ("# Outline and pins of the partition's abstract, written by\n"
-                      "# scripts/check_abstract.py --write from the LEF of release 1.1.\n")
+                      "# scripts/check_abstract.py --write from the LEF of release 1.4.\n")
             Path(arguments.reference).write_text(header + "\n".join(found) + "\n")
             report.item(True, f"wrote {len(found)} lines to {arguments.reference}")
             return report.finish("abstract", "reference written")
