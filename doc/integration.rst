@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The band recombiner is one hard block, ``brc_top``, of 615.6 x 102.6 um.
+The band recombiner is one hard block, ``brc_top``, of 606.96 x 102.6 um.
 The chip places four of them, one per scope channel, each between the PHY
 row to the south and the acquisition memory controller to the north.
 Inside the block, eight band partitions (``brc_band``) stand in a row, four
@@ -43,17 +43,17 @@ Coordinates count from the block's lower left corner, with x to the east.
      - x (um)
      - size (um)
    * - block
-     - 0 to 615.6
-     - 615.6 x 102.6
+     - 0 to 606.96
+     - 606.96 x 102.6
    * - ``u_band0`` to ``u_band3``, placed R0
-     - 0.864, 64.152, 127.440, 190.728 (west edges)
-     - 61.128 x 99.36 each
+     - 0.864, 62.856, 124.848, 186.840 (west edges)
+     - 59.832 x 99.36 each
    * - center region
-     - 254.016 to 361.584
-     - 107.568 x 99.36
+     - 248.832 to 358.128
+     - 109.296 x 99.36
    * - ``u_band4`` to ``u_band7``, placed MY
-     - 363.744, 427.032, 490.320, 553.608 (west edges)
-     - 61.128 x 99.36 each
+     - 360.288, 422.280, 484.272, 546.264 (west edges)
+     - 59.832 x 99.36 each
 
 The partitions and the center region span y 2.16 to 101.52 um. The eight
 channels between the pieces are 2.16 um wide. The south margin of 2.16 um
@@ -298,7 +298,7 @@ block.
    * - rows
      - two, at y 25.65 and 76.95 um (a quarter and three quarters of the height)
    * - columns
-     - 25 a row, 24.192 um apart, centered on the block, from x 17.496 to 598.104 um
+     - 25 a row, 24.192 um apart, centered on the block, from x 13.176 to 593.784 um
    * - bumps
      - 50, 25 a rail
    * - rails
@@ -308,7 +308,7 @@ block.
    * - pad
      - 16 um, feeding every M9 strap of its rail beneath it at three points 6 um apart along the strap
    * - feed points
-     - 225 for VDD (three straps under each pad) and 150 for VSS (two straps under each pad)
+     - 150 for VDD (two straps under each pad) and 225 for VSS (three straps under each pad)
 
 The block's LEF gives every M9 strap as a supply pin, so the bumps can be
 placed on the LEF's pins. It also shows short M8 pins at the west and east
@@ -516,7 +516,7 @@ What must not change
 * The partitions use M1 to M5. The top crosses them on M6, its only
   east-west signal layer, and uses M7 for the north-south drops in the
   center region and the channels. A partition built again must leave M6
-  and above free, and keep its outline of 61.128 x 99.36 um and its pins
+  and above free, and keep its outline of 59.832 x 99.36 um and its pins
   (M4 on the east edge, M5 on the south edge), because the strip, the
   top's pins and the bump plan are laid out around them. The east four are
   mirrored, so their top-facing pins face the center as well.

@@ -501,16 +501,13 @@ Die size
 --------
 
 The outline follows from the measured cell areas and the two utilization
-targets. It was derived from the placed levels of the frozen RTL, with the
-figures below, and is fixed from then on. The floorplans take the
-partition's 61.128 x 99.360 um and the center region's width of 107.568 um
-as inputs, so that the partition abstract and the strip stay put whatever
-a synthesis run gives. The floorplan check fails when a level's placed
-utilization leaves its target by more than one point, except that the
-partition may lie up to four points below it, since release 1.2 took 3%
-of its cell area out for power in the same outline, and the locked
-limits hold the die area to 6,074 um2 for the partition and 63,161 um2
-for the top.
+targets, with the figures below from the placed levels of release 1.4. The
+floorplans take the partition's 59.832 x 99.360 um and the center region's
+width of 109.296 um as inputs, so that the partition abstract and the strip
+stay put whatever a synthesis run gives. The floorplan check fails when a
+level's placed utilization leaves its target by more than one point, and
+the locked limits hold the die area to 6,074 um2 for the partition and
+63,161 um2 for the top.
 
 .. list-table::
    :header-rows: 1
@@ -520,35 +517,36 @@ for the top.
      - utilization
      - outline (um)
    * - partition core
-     - 3,514.0
-     - 57.9% (target 58%)
-     - 61.128 x 99.360
+     - 3,435.1
+     - 57.8% (target 58%)
+     - 59.832 x 99.360
    * - top center region, SRAMs included
-     - 5,516.4
-     - 51.6% (target 52%)
-     - 107.568 x 99.360
+     - 5,561.1
+     - 51.2% (target 52%)
+     - 109.296 x 99.360
 
-A partition needs 3,514.0 / 0.58 = 6,058.6 um2, and the center region
-5,516.4 / 0.52 = 10,608.5 um2. With a common height h, the eight
-partitions and the center region take 6 h\ :sup:`2` of the strip to
-within a few tenths of a micron, so h = sqrt((8 x 6,058.6 + 10,608.5) / 6)
-= 99.2 um, rounded up to 99.36 um (46 rows of 2.16 um). The widths are
-then 61.128 um, which is 0.216 um more than a multiple of 0.432 um so that
-a mirrored copy keeps its M5 pins on the top's tracks, and 107.568 um, on
-the strip's 0.432 um grid. Eight
-channels of 2.16 um, two end margins of 0.864 um, a south margin of
-2.16 um for the lane port buffers and a north margin of 1.08 um give a die
-of 615.6 x 102.6 um (63,160.6 um2), a ratio of 6.0 to 1. The channels
-stay well under the 12 um limit.
+The height is 99.36 um (46 rows of 2.16 um), which the strip's 6:1 shape
+gives for these areas: with a common height h, the eight partitions and
+the center region take about 6 h\ :sup:`2` of the strip. A partition needs
+3,435.1 / 0.58 = 5,922.6 um2, which is 59.61 um at that height. Its width
+is 59.832 um, the next width that is 0.216 um more than a multiple of
+0.432 um, so that a mirrored copy keeps its M5 pins on the top's tracks.
+The center region needs 5,561.1 / 0.52 = 10,694.4 um2, or 107.6 um, and
+takes 109.296 um on the strip's 0.432 um grid, which leaves room for the
+top's repair after the partition's narrower channels. Eight channels of
+2.16 um, two end margins of 0.864 um, a south margin of 2.16 um for the
+lane port buffers and a north margin of 1.08 um give a die of
+606.96 x 102.6 um (62,274.1 um2), a ratio of 5.9 to 1. The channels stay
+well under the 12 um limit.
 
 The clock trees, hold repair and the routing repair add cells after
-placement. The routed partition holds 3,622.9 um2 (59.6% of its core) and
-the routed center region 5,823.1 um2 (54.5%), within three points of their
+placement. The routed partition holds 3,551.6 um2 (59.7% of its core) and
+the routed center region 5,887.0 um2 (54.2%), within three points of their
 placed figures. Hold is repaired in the two sign-off modes, and only where
 an end misses its margin. The one exception is the stock repair at global
 routing, which runs on the flow's constraints and mends only misses beyond
-25 ps. The hold buffers that remain are recorded in the runs record. The routed figures are recorded in the runs
-record (route_05, top_route_05).
+25 ps. The hold buffers that remain and the routed figures are recorded
+in the runs record (layout_06).
 
 Spare cells
 -----------
