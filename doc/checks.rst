@@ -67,9 +67,7 @@ inputs, ``placed`` (the default) or ``routed``, and reports go to
 ``build/checks/STAGE/NAME/report.txt`` beside the logs of each run.
 ``make checks`` runs every check on the chosen stage, and
 ``make checks-routed``, which ``make signoff`` calls, runs them all on the
-routed levels and goes on past a failing one. ``make checks-eco`` does the
-same for what ships, the ECOs of releases 1.1 and 1.3 (see Release 1.1 and
-Release 1.3 below). The simulator and the router
+routed levels and goes on past a failing one. The simulator and the router
 are taken from ``SIMULATOR`` and ``ROUTER``, which the team tools' make
 include in ``tools/`` sets. ``SIMULATOR`` holds ``{files}`` (a file list)
 and ``{top}``. ``ROUTER`` is the command that runs a Tcl script in a
@@ -106,9 +104,8 @@ its ``D`` is no longer on a tie net. Ties are counted apart.
 
 ``checks-spares`` runs on the routed stage only, as the abstract check
 does, with the spare reports of both levels' global placement.
-``BAND_SPARES`` and ``TOP_SPARES`` set another reference, and
-``checks-eco`` compares the changed top's spares with the routed top by
-``--base``.
+``BAND_SPARES`` and ``TOP_SPARES`` set another reference, such as a base
+layout's DEF by ``--base`` for an ECO that must keep every spare in place.
 
 Scan shift
 ----------
@@ -160,8 +157,7 @@ The control outputs are ``algn_ready``, ``tone_valid``, ``cfg_rvalid``,
 ``checks-reset-early`` the RTL and the synthesized netlists, which no
 layout stage changes, so only the placed set runs it. The RTL view takes
 the files of ``designs/LEVEL.json``, and ``--design`` points it at another
-description, such as ``designs/brc_top_eco.json`` for the patched copy of
-release 1.1. Every run uses the kit's cell models and the project's SRAM
+description. Every run uses the kit's cell models and the project's SRAM
 model. Note that the kit ships RVT models only, so the script writes LVT
 and SLVT copies into the check's build folder at every run. The report
 also counts the samples at 1, which shows that the outputs toggled
@@ -295,9 +291,8 @@ skew extremes and the correction loop.
      - ``+test=phase_step +skew=8 +reverse``
      - every window bit-exact against the model across a phase step, skews mirrored
 
-``--bench`` gives another copy of the bench, such as the patched copy's
-``build/eco/tb/brc_top_tb.sv`` for release 1.1, and ``CHECK_BENCH`` sets
-it for ``checks-bench``. A run passes only on the bench's ``BENCH PASS``
+``--bench`` gives another copy of the bench, and ``CHECK_BENCH`` sets it
+for ``checks-bench``. A run passes only on the bench's ``BENCH PASS``
 with exit code 0. The script also binds ``scripts/loop_probe.sv`` into
 every partition copy. The probe counts the core cycles from each window's
 ``tone_valid`` at the partition's pins to the ``lo_valid`` that answers
@@ -407,10 +402,9 @@ Each input can also be set alone (``BAND_CHECK_NETLIST``,
 Routed results
 --------------
 
-These figures come from ``make checks-routed`` in the release run
-signoff_03, on the routed build of commit 3e1112d (runs route_05 and
-top_route_05). Every check ran to its verdict and passed. The whole target
-took about 3 minutes.
+These figures come from ``make checks-routed`` on the routed build of
+release 1.4 (commit ``c304f05``, run layout_06). Every check ran to its
+verdict and passed. The whole target took about 3 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -421,290 +415,62 @@ took about 3 minutes.
      - limit
      - verdict
    * - scan shift, partition
-     - chains 617, 617, 617, 617, 617, 617, 617, 618 cycles, polarity as expected
+     - chains 602, 602, 603, 602, 602, 603, 602, 603 cycles, polarity as expected
      - stitched length
      - PASS
    * - scan shift, top
-     - chains 5501, 5502, 5502, 5502, 5501, 5502, 5502, 5510 cycles, polarity as expected
+     - chains 5384, 5384, 5392, 5385, 5384, 5392, 5384, 5393 cycles, polarity as expected
      - stitched length
      - PASS
    * - reset, partition and top
-     - 0 unknown samples on the 6 and 3 control outputs
+     - 0 unknown samples on the 6 and 3 control outputs, 0 unknown bits in the 4 registers read
      - none
      - PASS
    * - SLVT share
-     - 12.0% (25,690 of 213,670 cells)
+     - 10.8% of the cells of all nine pieces
      - 35%
      - PASS
    * - strip utilization
-     - 0.588 (partition core 0.597, center region 0.545)
+     - 0.587 (partition core 0.597, center region 0.542)
      - 0.519 to 0.619
      - PASS
    * - Gray spread
-     - 11.4 ps worst over 18 buses
+     - 9.6 ps worst over 18 buses
      - 150 ps
      - PASS
    * - ``core_clk``
-     - insertion 464.0 ps, skew 77.3 ps over every sink of the nine pieces
+     - insertion 447.5 ps; skew at SS with OCV 95.6 ps, ``u_band2/u_tone_disc.freq_use[12]`` at 447.5 ps late against ``u_band4/u_elastic_buf.u_sync_wr_gray.stage1[3]`` at 330.0 ps early, less 21.9 ps at ``core_clk_spine_center/Y``; worst pair 95.6 ps; late arrivals spread 56.1 ps
      - 595, 100 ps
      - PASS
    * - ``acq_clk``
-     - insertion 209.0 ps, skew 73.8 ps, earliest 135.2 ps (a synchronizer's first stage)
+     - insertion 198.0 ps, skew 60.3 ps, worst pair 60.3 ps
      - 350, 80 ps
      - PASS
    * - ``band<i>_rx_clk``
-     - insertion 218.7 ps, skew 43.7 ps over 1,656 sinks each
+     - insertion 232.9 ps, skew 53.2 ps, worst pair 56.9 ps over 1,659 sinks each
      - 350, 80 ps
      - PASS
    * - flat timing
-     - worst setup +2.3 ps (``comp_ready``, slow ``func``), worst hold +1.3 ps (``band0_lane_valid``, fast ``shift``), both modes at both corners
+     - worst setup +12.5 ps, worst hold +4.2 ps, both modes at both corners
      - 0 ps
      - PASS
-   * - netlist bench
-     - all three runs pass; the phase step's bench figure ``exact_windows`` is 724, and its 807 windows at each copy's pins all take 6 cycles from ``tone_valid`` to ``lo_valid``
-     - every run
-     - PASS
-
-Earlier builds of the same day failed flat timing (setup -390.9 ps,
-hold -26.6 ps) until the top's exceptions on partition pins were written
-with ``-through`` and the spine's taps into the partitions were held at 0
-in ``shift``. One build with hold repaired to 2 ps after routing read
--1.2 ps of flat hold in ``shift`` at the fast corner, so the top's repair
-keeps 6 ps more on the paths into the partitions. The runs records
-(top_route_04, top_route_05) give both.
-
-Release 1.1
------------
-
-Release 1.1 is an ECO on the routed top of release 1.0, which adds the
-sticky ``ALIGN_LOST`` and register 0x13 ``ALIGN_LOSS_COUNT`` (Interface,
-Loss of alignment and Top registers). The partition is not touched.
-``make checks-eco`` runs ``checks`` with ``CHECK_STAGE = routed`` on the
-routed partition and the top after the ECO, and then the reset check on
-the RTL of the patched copy (``checks-reset-eco-rtl``). It goes on past a
-failing check, as ``checks-routed`` does. The reports go to
-``build/checks/eco/NAME/report.txt``, beside those of release 1.0 in
-``build/checks/routed``.
-
-The target sets only the top's inputs, on a recursive make, and the
-partition keeps its routed ones.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - input
-     - release 1.1
-   * - netlist, DEF
-     - ``build/brc_top_eco/final/brc_top.v``, ``brc_top.def``
-   * - SPEF, slow and fast
-     - ``brc_top_slow.spef``, ``brc_top_fast.spef`` in the same folder
-   * - chain report
-     - ``build/brc_top_eco/eco/reports/scan_chains.txt``
-   * - netlist bench
-     - ``build/eco/tb/brc_top_tb.sv``
-   * - RTL of the reset check
-     - ``designs/brc_top_eco.json``
-
-The new registers are stitched into the top's chains, so the scan check
-compares with the chain report that the ECO writes and not with that of
-the clock tree stage. The netlist bench is the patched copy of the bench, which ``make
-eco-sources`` writes together with the patched RTL, so its alignment and
-phase step runs also check ``ALIGN_LOST`` and ``ALIGN_LOSS_COUNT`` after
-every realign on the routed netlists.
-
-These figures come from ``make checks-eco`` on the ECO's final views as
-commit ``7c6e23f`` builds them, with the patched bench. Every check ran to its verdict in about 3 minutes, and
-all passed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 45 15 15
-
-   * - check
-     - figure
-     - limit
-     - verdict
-   * - scan shift, partition
-     - as in release 1.0
-     - stitched length
-     - PASS
-   * - scan shift, top
-     - shifts 5501, 5502, 5502, 5502, 5510, 5502, 5502, 5510 cycles, 4,535 flops on the chains
-     - stitched length
-     - PASS
-   * - reset, partition and top
-     - 0 unknown samples on the 6 and 3 control outputs, 0 unknown bits in the 4 words read (``STATUS`` 0x00ff0100, the others 0)
-     - none
-     - PASS
-   * - reset, RTL of the patched copy
-     - the same
-     - none
-     - PASS
-   * - SLVT share
-     - 12.0% (25,694 of 213,792 cells)
-     - 35%
-     - PASS
-   * - strip utilization
-     - 0.588
-     - 0.519 to 0.619
-     - PASS
-   * - Gray spread
-     - 11.4 ps worst over 18 buses
-     - 150 ps
-     - PASS
-   * - ``core_clk``
-     - insertion 464.2 ps, skew 76.5 ps
-     - 595, 100 ps
-     - PASS
-   * - ``acq_clk``
-     - insertion 209.0 ps
-     - 350 ps
-     - PASS
-   * - ``band<i>_rx_clk``
-     - insertion 218.6 ps
-     - 350 ps
-     - PASS
-   * - flat timing
-     - worst setup +2.3 ps (``comp_ready``, slow ``func``), worst hold +1.7 ps (``band0_lane_valid``, fast ``shift``)
-     - 0 ps
-     - PASS
-   * - netlist bench, patched bench
-     - all three runs pass, 807 windows bit-exact in the phase step, loop 6 cycles at every copy's pins
-     - every run
-     - PASS
-
-Chain 4 shifts nine cycles more than in release 1.0, since the ECO put
-all nine new registers into it. A first build of the ECO counted each
-chain's lockup latch as a flop in the rewritten chain report, and the scan
-check failed on it, though the chains themselves were right. The ECO's
-script now adds one to the count of the chain that takes each register.
-
-Before the ECO layout existed, the reset check with the read of 0x10 to
-0x13 passed on the routed netlists of release 1.0, on its RTL and
-synthesized netlist and on the RTL of the patched copy, with the same
-figures as above.
-
-Release 1.2
------------
-
-Release 1.2 rebuilds the partition from its changed RTL and the top from
-the same RTL as before with the new partition views, and replays the ECO
-of release 1.1 on the new top. ``make checks-eco`` runs the same checks on
-the same inputs as for release 1.1, and adds the partition abstract check.
-These figures come from ``make checks-eco`` on the views that commit
-``367b56c`` builds, whose build inputs ``6ff0a0f`` leaves unchanged but for
-an assertion that synthesis drops. Every check ran to its verdict and all
-passed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 45 15 15
-
-   * - check
-     - figure
-     - limit
-     - verdict
-   * - partition abstract
-     - outline 61.128 x 99.360 um, 231 pins, every shape as in release 1.1
-     - exactly release 1.1's
-     - PASS
-   * - scan shift, partition
-     - 598, 599, 599, 599, 599, 599, 599, 599 flops
-     - stitched length
-     - PASS
-   * - scan shift, top
-     - shifts 5349, 5358, 5358, 5358, 5366, 5358, 5358, 5358 cycles
-     - stitched length
-     - PASS
-   * - reset, partition and top, routed
-     - 0 unknown samples on the 6 and 3 control outputs, 0 unknown bits in the 4 words read (``STATUS`` 0x00ff0100)
-     - none
-     - PASS
-   * - reset, RTL of the patched copy
-     - the same
-     - none
-     - PASS
-   * - SLVT share
-     - 10.0% (20,733 of 207,220 cells)
-     - 35%
-     - PASS
-   * - strip utilization
-     - 0.570 (partition 0.576, top 0.544)
-     - 0.519 to 0.619
-     - PASS
-   * - Gray spread
-     - 5.4 ps worst over 18 buses
-     - 150 ps
-     - PASS
-   * - ``core_clk``
-     - insertion 471.6 ps, skew 90.0 ps
-     - 595, 100 ps
-     - PASS
-   * - ``acq_clk``
-     - insertion 212.8 ps, skew 67.2 ps
-     - 350, 80 ps
-     - PASS
-   * - ``band<i>_rx_clk``
-     - insertion 222.6 ps, skew 40.5 ps
-     - 350, 80 ps
-     - PASS
-   * - flat timing
-     - worst setup +12.3 ps (the FIFO's write pointer into its synchronizer, slow ``func``), worst hold +2.6 ps (the same, fast ``shift``)
-     - 0 ps
-     - PASS
-   * - netlist bench, patched bench
-     - all three runs pass; the phase step's bench figure ``exact_windows`` is 724, and its 807 windows at each copy's pins all take 6 cycles from ``tone_valid`` to ``lo_valid``
-     - every run
-     - PASS
-
-Every partition chain is 18 or 19 flops shorter than in release 1.1, since
-the partition has 146 fewer registers, and every chain of the block is 144
-to 152 cycles shorter. The ``core_clk`` skew rose from 76.5 to 90.0 ps,
-still within its limit; the partition's gated delay line shifted the
-arrivals inside each partition by a few picoseconds (power_01).
-
-Release 1.3
------------
-
-Release 1.3 rebuilds both levels with spare cells and makes ``CORR_HOLD``
-as a metal-only ECO on the routed partition. ``make checks-eco`` now runs
-every check on what ships: the changed top of release 1.1 and the changed
-partition of release 1.3, whose views replace the base partition's. The
-partition keeps the base's chain report, since the ECO moves no chain, and
-the spare check of each level compares its ECO with its base's routed DEF.
-These figures come from ``make checks-eco`` on the build of commit
-``f316832``. Every check ran to its verdict, and all but flat timing
-passed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-   * - scan shift
-     - the changed partition's chains 602 or 603 cycles with both used spare flops in them; the block's 5,383 to 5,392 cycles
-   * - control outputs after reset
-     - no unknown on the changed partition's netlist, the changed top's netlist or the patched RTL
-   * - SLVT share, strip utilization (routed)
-     - 11.8%, 0.575
-   * - Gray pointer spread
-     - 10.9 ps at worst over 18 buses
-   * - core_clk insertion and skew
-     - 442.5 ps, 94.5 ps
-   * - flat timing
-     - setup +7.4 ps; hold -0.9 ps in scan shift at FF, ``cfg_in_data[0]`` into the top's ``u_cfg_port.in_word[0]`` (FAIL, open)
    * - netlist bench
      - 3 runs, 27 items, all pass
+     - every run
+     - PASS
    * - partition abstract
-     - the changed partition's LEF equals the base's, 231 pins
+     - 231 pins against the pin list of release 1.4's LEF
+     - same
+     - PASS
    * - spares
-     - both levels: every spare of the base in its place; the partition uses 18 and has 147 left
+     - partition 184 in 9 clusters, top 104 in 6 clusters, none used
+     - every spare placed
+     - PASS
 
-The flat hold miss comes from the partition's scan clock tree, which came
-out 10 ps shorter at FF than release 1.2's, so the block's mean
-``scan_clk`` arrival, from which the top's input budgets count, moved
-earlier (eco_02).
+The first two layouts of release 1.4 failed two of these checks: flat
+hold in ``shift`` (-33.7 ps, then -1.2 ps) and ``core_clk`` skew at SS
+with OCV (108.1 ps, then 105.9 ps). The runs record layout_06 gives the
+paths and the fixes.
 
 Mutant proofs
 -------------
@@ -937,6 +703,12 @@ run with it.
 Known limits
 ------------
 
+* The partition's bench run ``+test=status`` fails in the simulator's
+  four-state mode (``PARITY_ERROR`` stays set after its write-one-to-clear,
+  tone phases 127 to 129 and samples 2044 to 2049 differ, ``STATUS`` reads
+  0x303), while it passes in Verilator, which sign-off runs. The cause was
+  not examined, and the simulator's exit code 0 on that run does not show
+  the failure: its log must be read.
 * Flat timing has little to spare on the routed strip: +2.3 ps of setup
   and +1.3 ps of hold.
 * The clock trees and the hold buffers raise the center region from 0.517

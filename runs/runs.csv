@@ -36,3 +36,7 @@ spares_01,brc_band,final,5.8,0.0,4.0,not recorded,0,3504.9
 spares_01,brc_top_eco-base,final,11.4,0.0,2.3,not recorded,0,4611.6
 eco_02,brc_band_eco,final,5.7,0.0,4.0,not recorded,0,3504.9
 eco_02,brc_top_eco,final,11.4,0.0,2.3,not recorded,0,4611.6
+layout_06,brc_band,final,5.0,0.0,5.8,not recorded,0,3519.4
+layout_06,brc_top,final layout 1,12.9,0.0,-26.9,not recorded,not run,not recorded
+layout_06,brc_top,final layout 2,13.9,0.0,0.2,not recorded,not run,not recorded
+layout_06,brc_top,final layout 3,13.2,0.0,2.0,not recorded,0,4713.2
