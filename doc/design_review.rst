@@ -11,7 +11,9 @@ R25 to R28 come from a review of release 1.2's power changes in the
 partition (the banked delay line and the whole products), under the same
 rules, with co-simulations of the old and new units of its own. Rows R29 to
 R37 come from a review of release 1.3's ``CORR_HOLD`` setting, under the
-same rules, before its RTL was written. A run
+same rules, before its RTL was written. Rows R38 to R49 come from a review
+of release 1.4's outline and its clear handshake and commit rules, under
+the same rules, R39 and R41 are fixed in the documents, and the other findings stay open. A run
 named in the last column is one of the testbench runs listed
 in the design descriptions (``designs/brc_top.json`` and
 ``designs/brc_band.json``).
@@ -210,3 +212,63 @@ in the design descriptions (``designs/brc_top.json`` and
      - The hold drops the valid only, so ``lo_valid`` keeps its cycle, the first window released gets its coefficient 48 cycles after its first sample as R2 needs, and the loop stays at 11 cycles.
      - None.
      - the check ``coefficient_at_window`` in the partition run ``hold``
+   * - R38
+     - moderate
+     - The partition is 59.832 um wide so that its M5 tracks (pitch 0.048 um, 0.012 um from each edge) stay on the top's tracks when it is mirrored. The step from one partition to the next is 59.832 + 2.16 = 61.992 um, which is 1291.5 pitches. With the M5 tracks at 0.012 + 0.048k, ``u_band0``, 2, 4 and 6 (west edges 0.864, 124.848, 360.288 and 484.272 um) are on them, while every south pin of ``u_band1``, 3, 5 and 7 (62.856, 186.840, 422.280 and 546.264 um) lies 0.024 um between two top tracks. Their 51 lane ports cannot stand on a track right below the pins they drive, as the integration notes say, and each lane wire must jog or reach an off-track pin.
+     - A partition 59.616 um wide (0.432 um times 138, 58.0% at 3,435.1 um2), with the M5 tracks of both levels at 0.024 + 0.048k, so that the partition's tracks are symmetric and every step (61.776 um) is a whole number of pitches. With the center region unchanged the die is 605.232 x 102.6 um (62,096.8 um2). The floorplan check compares the x of every partition pin with the top's tracks.
+     - open: no test yet
+   * - R39
+     - minor
+     - The Die size section gives the height as 46 rows of 2.16 um. ASAP7's rows are 0.27 um high, so 99.36 um is 368 rows and 2.16 um is eight of them. A floorplan script or check that takes 46 as the row count builds or expects the wrong rows.
+     - The specification gives 368 rows of 0.27 um, and says that the height, the channels and the south margin are multiples of 2.16 um (eight rows).
+     - the specification, Die size (368 rows of 0.27 um)
+   * - R40
+     - minor
+     - With the outline fixed, the top's placed utilization of 51.2% is 0.2 point above the floorplan check's lower bound of 51%, which is 21.7 um2 of cells. The Spare cells section reports that new partition timing views alone moved the top's placed utilization by 0.3 point. A run whose buffering falls by that much fails the check at 50.9% with nothing wrong, and the fixed outline leaves no way to pass it.
+     - A center region of 108.0 um (0.432 um times 250), which places the top at 51.8%. With the partition of R38 the die is 603.936 x 102.6 um (61,963.8 um2, 5.9 to 1), and the x positions and the bump columns (11.664 to 592.272 um) follow from it.
+     - open: no test yet
+   * - R41
+     - minor
+     - The Die size section takes its figures from the placed levels of release 1.4, while the specification and the integration notes both say that this is release 1.3, and the integration notes say that the outline, the partitions' outlines and the pins are those of release 1.0. Whatever release 1.4 changed in the outline, the pin x positions or the bump columns, a chip team reading the integration notes is not told of it.
+     - Both documents name release 1.4 and what it changed, and the integration notes give the old and the new outline and say that the chip's placement and bump map must follow.
+     - the specification's opening and the integration notes' opening and Outline and pins
+   * - R42
+     - not a fault
+     - Recomputed from the figures given: 3,435.1 / 0.58 = 5,922.6 um2 (59.61 um at 99.36 um) and 5,561.1 / 0.52 = 10,694.4 um2 (107.6 um), utilizations of 57.8% and 51.2% placed and 59.7% and 54.2% routed, 8 x 59.832 + 109.296 + 8 x 2.16 + 2 x 0.864 = 606.96 um, 2.16 + 99.36 + 1.08 = 102.6 um, 62,274.1 um2 and 5.9 to 1. The partition (5,944.9 um2) and the block are under their limits of 6,074 and 63,161 um2, the channels are 2.16 um against 12 um, the x positions of the integration notes follow, and the bump columns are centered (303.48 um) at a quarter and three quarters of the height.
+     - None.
+     - the specification, Die size, and the integration notes, Outline and pins and Power (arithmetic only)
+   * - R43
+     - moderate
+     - A one-cycle ``acq_rst_n`` pulse ends its handshake, and the write side sees the request fall, drops its acknowledge and writes two words. A second one-cycle pulse starts before the read side's synchronizer shows the acknowledge low. The read side takes the old acknowledge as the answer and, once its reset ends, drops its request, sees the acknowledge fall and reads the two words that the second reset should have discarded. The write side has meanwhile seen the new request and cleared its pointer, so the read side is left 2 ahead of it, counts 126 words and sends old entries as valid, which is the fault of R20.
+     - A requesting side takes an acknowledge only after it has seen the acknowledge low since its request rose, and the acknowledging side drops its acknowledge when it sees the request fall. The Interface's Resets section says both.
+     - open: no test yet
+   * - R44
+     - moderate
+     - The Resets section has a requesting side clear its own pointer when it sees the acknowledge, but the rows for ``acq_rst_n`` and the lane reset say that the side clears, and the specification gives every control register a synchronous reset. Take a lane reset with the rx clock running and 13 words stored. If the write pointer takes that reset, it goes from Gray 001011 to 0 at the first rx edge, up to 1.78 ns after the pin, while the request may reach the read side's synchronizer a core cycle later and resolve late. The read side in RUN can then see 0 or a mix of the two values, read words that are not there and set the sticky ``BUF_ERROR``, which the lane reset keeps. For the FIFO the same early clear decides whether a full FIFO counts an overflow at its last counted core edge.
+     - The pointer of a requesting side, and its Gray copy, keep their values through the reset until the acknowledge is seen, and the domain's reset does not clear them directly. The Resets section and each reset's row say so.
+     - open: no test yet
+   * - R45
+     - moderate
+     - The integration notes only need each domain's clock to run when its own reset rises, so the memory controller may stop ``acq_clk`` while ``core_rst_n`` is pulsed. The FIFO write side then holds its request with no acknowledge, alignment restarts when the core reset ends, and with the lanes running the top can align before ``acq_clk`` starts. The words from sample index 0 find the write side clearing and are dropped. When ``acq_clk`` starts, the first word delivered is a later one, no status bit shows it (the core reset clears ``ALIGN_LOST``), and the documents say neither which word comes first nor whether the dropped words count in ``OVERFLOW_COUNT``.
+     - ``algn_go`` waits until the FIFO's clear handshake has ended, so that every stream enters the FIFO from sample index 0. The Interface's ``core_rst_n`` row says so, and the integration notes say that alignment after a core reset waits for ``acq_clk``.
+     - open: no test yet
+   * - R46
+     - moderate
+     - ``core_rst_n`` falls with ``comp_valid`` at 1 and ``comp_ready`` at 0. The row for a falling reset pin says that ``comp_valid`` falls at once, while the row for the composite word in the output register says that the word stays until it is taken and that stored words go on leaving for up to four acq edges, which needs ``comp_valid`` at 1. The valid/ready rule also forbids dropping a valid word before it moves. A testbench written from the Interface document cannot predict ``comp_valid``.
+     - The reset pin row names each pin's own ports. ``core_rst_n`` drops ``cfg_in_ready`` and ``cfg_out_valid`` at once, ``acq_rst_n`` drops ``comp_valid`` at once, and a core reset leaves ``comp_valid`` to the FIFO read side as the other row gives.
+     - open: no test yet
+   * - R47
+     - minor
+     - ``band3_rx_rst_n`` falls 5 core cycles before a marker slot while a commit is pending. Band 3 is in CLEAR from the third core edge, but the other bands are hunted only after the aligned state ends (edges 6 to 8) and the hunt has passed the top's output and the partitions' input registers, so they read the slot and copy their shadows, and band 3 copies them only at sample 0 of the next stream. Until then the active copies differ, against the rule that all eight copy in the same core cycle. If the commit sets ``CORR_HOLD``, the seven bands ignore every ``lo_valid`` after the slot while band 3 still takes the one of a window that it completed before its CLEAR, so band 3 is held on a later window's coefficient than the others for the whole hold, and nothing is flagged.
+     - The Interface says that a lane reset met by a landing commit can leave the bands' active copies different until sample 0 of the next stream, and that a ``CORR_HOLD`` commit met in this way holds the bands on different windows. When ``ALIGN_LOST`` is set by the time ``STATUS`` bit 9 reads 0, the host releases the hold and sets it again.
+     - open: no test yet
+   * - R48
+     - moderate
+     - Markers every 64 words. ``band3_rx_clk`` stops for 20 rx cycles with its reset high, so band 3 reads its markers 40 core cycles after the others, which the integration notes accept until a realign. A commit then lands in the other seven bands at their slot in cycle C, their first window's ``tone_commit`` reaches the top at about C+30, and ``cfg_commit`` is low at the bands by about C+33. Band 3's slot at C+40 finds no commit, so band 3 never copies its shadows, ``STATUS`` bit 9 reads 0, and the realign that follows does not land it again. While band 3's buffer was empty, its repeated samples also entered the fusion with its weight, so every band's correction moved, not band 3's alone.
+     - A band whose read in RUN finds its buffer empty drops its ready flag, so the top leaves the aligned state and realigns as on a lane reset, and a pending commit lands at sample 0 of the new stream in all eight bands. The top keeps a commit pending until all eight bands have sent ``tone_commit``. The integration notes say that a stopped rx clock with the reset high ends the alignment.
+     - open: no test yet
+   * - R49
+     - not a fault
+     - A lane reset's request rises with the pin, with or without an rx clock, and is captured at the first or second core edge. It then passes the second synchronizer stage, the read side's state register, the band's ready register, the top's input register and the aligned register, so the aligned state ends at edge 6 or 7, or 8 where a stage resolves late. The overflow window of a full FIFO at ``acq_rst_n`` (two edges in RTL, three, and four with a late stage) follows from the same two stages.
+     - None.
+     - the Interface, Loss of alignment and Requests that meet

@@ -10,22 +10,19 @@ inverse DFT, the synthesis filter and the output FIFO with its four SRAMs.
 Ports and registers are given in the Interface document, and the boundary
 between the two levels in the Partition interface document.
 
-This is release 1.3. Release 1.1 added the sticky ``ALIGN_LOST`` bit and
+This is release 1.4. Release 1.1 added the sticky ``ALIGN_LOST`` bit and
 the ``ALIGN_LOSS_COUNT`` register to the top, release 1.2 took power out
-of the partitions, and release 1.3 rebuilds both levels with spare cells
-and adds the band setting ``CORR_HOLD`` (bit 4 of ``HARMONIC``) in the
-partition's metal alone. Ports, pins, outline, partitions, power grid and
-clock structure are those of release 1.0, and so are the partitions'
-outlines and pins. What the chip sees changed in release 1.3 is the new
-bit and the length of every scan chain, since the spare flops are in the
-chains (see Scan).
+of the partitions, release 1.3 added spare cells and the band setting
+``CORR_HOLD`` (bit 4 of ``HARMONIC``), and release 1.4 lays both levels out
+again from one RTL that holds those changes and the mended commit and
+clear handshakes. Ports, power grid and clock structure are those of
+release 1.0. The partitions are 59.832 um wide, so the block is
+606.96 um long and the lane pins, the partitions' places and the bump
+columns moved (see below). The scan chains have the lengths given in
+Scan.
 
-The figures below are those of release 1.0's layout where release 1.2
-did not change them, with their runs named in each table: route_05
-(partition), top_route_05 (top) and signoff_03. Release 1.2 rebuilt both
-levels and replayed the ECO of release 1.1 on the new top; its figures come
-from the sign-off runs and the project's checks on that build (power_01),
-and where they differ the tables give them. A figure marked *estimate* rests on
+The figures below are those of release 1.4's layout (layout_06) and its
+release run (signoff_06), unless a table names another run. A figure marked *estimate* rests on
 the SRAM's typical-only timing view, on the SRAM power that sign-off
 assumes, or on a partition abstract, as the last section explains.
 
@@ -425,14 +422,10 @@ cycle. ASAP7's scan flop has only an inverted output, so a chain of an odd
 number of flops returns its pattern inverted.
 
 The lengths are those that the scan shift check measured on the routed
-netlists of release 1.3 (``make checks-eco``). A top segment is the
-chain's length less eight partition chains. Release 1.3 stitches the spare
-flops into the chains, 28 in each partition and 13 in the top, so every
-chain is 20 to 34 cycles longer than in release 1.2, and a test program
-must take the new lengths. The metal-only ECO of release 1.3 uses two
-spare flops of each partition where they stand in the chains and moves no
-chain. The ECO of release 1.1 put its nine new registers into the top's
-segments 3 (six) and 4 (three).
+netlists of release 1.4 (layout_06). A top segment is the chain's length
+less eight partition chains. The spare flops are in the chains, 28 in each
+partition and 13 in the top, and the four clear request flops of the
+two-clock buffers, which are set asynchronously, are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -442,31 +435,26 @@ segments 3 (six) and 4 (three).
      - each partition (flops)
      - shift length (cycles)
      - returns
-   * - 0, 1, 6
-     - 567 (release 1.2: 565 or 566)
-     - 602 (598 or 599)
-     - 5,383 (5,349 or 5,358)
-     - inverted
-   * - 2, 7
-     - 568 (566)
-     - 603 (599)
-     - 5,392 (5,358)
+   * - 0, 1, 4, 6
+     - 568
+     - 602
+     - 5,384
+     - true
+   * - 2, 5
+     - 568
+     - 603
+     - 5,392
      - true
    * - 3
-     - 573 (566)
-     - 602 (599)
-     - 5,389 (5,358)
+     - 569
+     - 602
+     - 5,385
      - inverted
-   * - 4
-     - 570 (574)
-     - 602 (599)
-     - 5,386 (5,366)
-     - true
-   * - 5
-     - 568 (566)
-     - 603 (599)
-     - 5,392 (5,358)
-     - true
+   * - 7
+     - 569
+     - 603
+     - 5,393
+     - inverted
 
 Shift mode has ``scan_mode`` and ``scan_en`` at 1, with ``scan_clk`` at
 100 MHz. ``scan_mode`` puts ``scan_clk`` on every clock mux and holds the
@@ -534,18 +522,10 @@ What must not change
 Hand-off views
 --------------
 
-``make`` writes every view of both levels of the base into
-``build/brc_band/final/`` and ``build/brc_top/final/``, the views of the
-changed top of release 1.1 into ``build/brc_top_eco/final/`` and those of
-the changed partition of release 1.3 into ``build/brc_band_eco/final/``,
-under the same names. What ships is the changed partition and the changed
-top, whose GDS with the changed partition's layout merged in is
-``build/brc_top_eco/ship/brc_top.gds``; its other views are those of
-``build/brc_top_eco/final/``, since the metal-only ECO changes no pin and
-no path from or to a port of the top passes through what it rewires. The partition's views serve the top and the top's views serve the
-chip. The table names the views of release 1.0; those of release 1.1 are
-made by the same steps from the layout after the ECO. The last column names only what was run on
-them: sign-off (signoff_03), the top's layout flow (top_route_05) and the
+``make`` writes every view of both levels into ``build/brc_band/final/``
+and ``build/brc_top/final/``. The partition's views serve the top and the
+top's views serve the chip. The last column names only what was run on
+them: sign-off (signoff_06), the top's layout flow (layout_06) and the
 project's checks on the routed layout (Project checks). Note that sign-off
 reads a level's DEF, GDS and synthesized netlist, writes its own netlist
 from the DEF and extracts its own parasitics, so it never reads the routed

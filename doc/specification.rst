@@ -16,9 +16,9 @@ seen at the ports and in the registers, and the exact arithmetic, is in the
 Interface document. The boundary between top and partitions is in the
 Partition interface document.
 
-This is release 1.3. It adds the band setting ``CORR_HOLD`` (Holding the
-correction, below) as a metal-only ECO on spare cells of the partition, and
-rebuilds both levels with spare cells for it.
+This is release 1.4. It holds the band setting ``CORR_HOLD`` (Holding the
+correction, below) and the spare cells of both levels, and a partition
+outline of 59.832 x 99.360 um for its utilization target (Die size).
 
 Units
 -----
@@ -525,7 +525,8 @@ the locked limits hold the die area to 6,074 um2 for the partition and
      - 51.2% (target 52%)
      - 109.296 x 99.360
 
-The height is 99.36 um (46 rows of 2.16 um), which the strip's 6:1 shape
+The height is 99.36 um (368 rows of 0.27 um, 46 steps of the strip's
+2.16 um grid), which the strip's 6:1 shape
 gives for these areas: with a common height h, the eight partitions and
 the center region take about 6 h\ :sup:`2` of the strip. A partition needs
 3,435.1 / 0.58 = 5,922.6 um2, which is 59.61 um at that height. Its width
