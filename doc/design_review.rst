@@ -13,7 +13,8 @@ rules, with co-simulations of the old and new units of its own. Rows R29 to
 R37 come from a review of release 1.3's ``CORR_HOLD`` setting, under the
 same rules, before its RTL was written. Rows R38 to R49 come from a review
 of release 1.4's outline and its clear handshake and commit rules, under
-the same rules, R39 and R41 are fixed in the documents, and the other findings stay open. A run
+the same rules. R39 and R41 are fixed in the documents, and the other
+findings stay open. A run
 named in the last column is one of the testbench runs listed
 in the design descriptions (``designs/brc_top.json`` and
 ``designs/brc_band.json``).
