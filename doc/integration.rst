@@ -352,15 +352,15 @@ from the bumps down to those pins.
      - run
    * - partition
      - 1.0%
-     - 0.148% (1.04 mV) at 6.90 mW, fed at its M5 pins (release 1.1: 0.155% at 9.82 mW)
-     - power_01
+     - 0.141% (0.99 mV, VSS) at 6.96 mW, fed at its M5 pins
+     - signoff_06
    * - top
      - 2.0%
-     - 1.84% (12.9 mV, VSS) at 114.9 mW, fed at the bumps (estimate); release 1.1: 1.84% at 138.7 mW
-     - signoff_05
+     - 1.67% (11.7 mV, VSS) at 116 mW, fed at the bumps (estimate)
+     - signoff_06
    * - both
      - 3%
-     - 2.0%
+     - 1.8%
      -
 
 Reset and start-up

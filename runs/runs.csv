@@ -40,3 +40,5 @@ layout_06,brc_band,final,5.0,0.0,5.8,not recorded,0,3519.4
 layout_06,brc_top,final layout 1,12.9,0.0,-26.9,not recorded,not run,not recorded
 layout_06,brc_top,final layout 2,13.9,0.0,0.2,not recorded,not run,not recorded
 layout_06,brc_top,final layout 3,13.2,0.0,2.0,not recorded,0,4713.2
+signoff_06,brc_band,sign-off (release),5.0,0.0,5.8,not recorded,0,3519.4
+signoff_06,brc_top,sign-off (release),13.2,0.0,2.0,not recorded,0,4713.2

@@ -46,7 +46,7 @@ brc_top,exceptions,25
 brc_top,hold_slack_ns,0.002044
 brc_top,max_delays_ns,1.80889
 brc_top,period_ns,0.888888
-brc_top,power_mw,60.0507
+brc_top,power_mw,115.7531
 brc_top,setup_slack_ns,0.013232
 brc_top,synth_cells,21984
 brc_top,timed_endpoints,21265
