@@ -152,7 +152,7 @@ in the design descriptions (``designs/brc_top.json`` and
      - serious
      - Release 1.2 has 146 fewer registers a partition, so every partition chain is about 18 flops shorter and every chain of the block about 146 shift cycles shorter. A test program that still unloads after release 1.1's 5,502 cycles reads every response about 146 bits early, and every pattern fails.
      - No change that takes registers out can keep the shift length. The integration notes give the lengths of release 1.2 as the scan shift check measures them on the routed netlists, and the README says that they changed.
-     - the scan shift check on the routed netlists (``make checks-eco``)
+     - the scan shift check on the routed netlists (``make checks-routed``)
    * - R26
      - minor
      - The one-hot turn register of the delay line's banks kept any pattern that a scan load left in it. With 0000 every bank's clock gate stays shut and the partition sends zeros until the next core reset (62,367 differing samples in 100,000 cycles of a co-simulation against release 1.1).
@@ -192,7 +192,7 @@ in the design descriptions (``designs/brc_top.json`` and
      - serious
      - The rebuild of release 1.3 stitches the spare flops into the scan chains, so every chain of the block is longer than release 1.2's, and a test program with the old lengths reads every response early.
      - The integration notes give release 1.3's lengths as the scan shift check measures them on the routed netlists, and the README says that they changed. The metal change moves no chain.
-     - the scan shift check on the routed netlists of the base and of the ECO (``make checks-eco``)
+     - the scan shift check on the routed netlists (``make checks-routed``)
    * - R34
      - minor
      - The write data registers have no reset, so during a core reset bit 4 follows the host's data while ``HARMONIC``'s shadow gate is open. A shadow bit loaded on that gate's enable would read 1 after a reset held with the data at all ones, and the next commit would hold every band at the zero coefficient.
