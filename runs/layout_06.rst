@@ -12,7 +12,7 @@ arrivals, 94.8 ps, which reads 133.8 ps the new way on the build of
 release 1.3's flow). The open items of release 1.3 (flat hold in
 ``shift`` at -0.9 ps, the top at 52.2% placed) went into the same run.
 Each build ran with four threads; a whole build of both levels took about
-15 minutes, one of the top alone about 5.
+5 minutes by the machine's clock, one of the top alone about 3.
 
 Outline
 -------
