@@ -218,7 +218,7 @@ module brc_band (
 
   // Settings and status
   logic        commit;
-  logic [23:0] nco_freq_next;
+  logic [23:0] nco_freq_shadow;
   logic [3:0]  harmonic;
   logic        corr_hold;
   logic [15:0] static_phase;
@@ -236,6 +236,7 @@ module brc_band (
     .access_wdata      (access_wdata),
     .access_bad_parity (access_bad_parity),
     .commit_pending    (commit_pending),
+    .hunt              (hunt),
     .sample_valid      (sample_valid),
     .sample_marker     (sample_marker),
     .buf_error         (buffer_error),
@@ -245,7 +246,7 @@ module brc_band (
     .occupancy         (occupancy),
     .last_phase        (last_phase),
     .commit            (commit),
-    .nco_freq_next     (nco_freq_next),
+    .nco_freq_shadow   (nco_freq_shadow),
     .harmonic          (harmonic),
     .corr_hold         (corr_hold),
     .static_phase      (static_phase),
@@ -267,7 +268,7 @@ module brc_band (
     .sample_i      (sample_i),
     .sample_q      (sample_q),
     .commit        (commit),
-    .nco_freq_next (nco_freq_next),
+    .nco_freq_shadow (nco_freq_shadow),
     .tone_cal      (tone_cal),
     .tone_phase    (tone_phase),
     .tone_valid    (tone_valid),

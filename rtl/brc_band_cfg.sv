@@ -1,10 +1,10 @@
 // Band settings and status.
-// Writes load the shadow registers, and a pending commit copies every
-// shadow to its active register at the first marker slot of the sample
-// stream, and again at sample 0 of each new stream while it stays
-// pending. Each value carries a parity bit, and the active copies are
-// checked in every cycle. Reads are answered from the input registers in
-// one cycle.
+// Writes load the shadow registers. A pending commit lands at the first
+// marker slot of the sample stream, and again at sample 0 of each new
+// stream while it stays pending, and every shadow is copied to its active
+// register eight cycles after the landing unless a hunt came in between.
+// Each value carries a parity bit, and the active copies are checked in
+// every cycle. Reads are answered from the input registers in one cycle.
 module brc_band_cfg (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,6 +17,7 @@ module brc_band_cfg (
   input  logic [23:0] access_wdata,
   input  logic        access_bad_parity,
   input  logic        commit_pending,
+  input  logic        hunt,
 
   // Sample stream
   input  logic        sample_valid,
@@ -32,7 +33,7 @@ module brc_band_cfg (
 
   // Settings
   output logic        commit,
-  output logic [23:0] nco_freq_next,
+  output logic [23:0] nco_freq_shadow,
   output logic [3:0]  harmonic,
   output logic        corr_hold,
   output logic [15:0] static_phase,
@@ -154,11 +155,11 @@ module brc_band_cfg (
     end
   end
 
-  // Commit at the first marker slot while the commit is pending
+  // Landing at the first marker slot while the commit is pending
   // commit_done falls whenever the read side leaves RUN, so a commit that is
   // still pending lands again at sample 0 of the next stream. A hunt or a
-  // lane reset may have cut the window that carried its tag, and without a
-  // tone_commit the top would keep it pending for good.
+  // lane reset may have cut the window that carried its tag, and the top
+  // keeps the commit pending until every band has sent a tagged window.
   logic marker_last;
   logic slot_start;
   logic commit_done;
@@ -173,6 +174,35 @@ module brc_band_cfg (
     end else begin
       marker_last <= sample_valid & sample_marker;
       commit_done <= commit_pending & state_run & (commit_done | commit);
+    end
+  end
+
+  // Copy to the active registers
+  // A band whose lane reset cuts its stream just before the slot has no
+  // slot, but its clear reaches every band as a hunt at most five cycles
+  // after the slot that it missed (its ready register, the top's input
+  // register, hunt register and output register, our input register). The
+  // copy therefore waits eight cycles after the landing, and a hunt in
+  // between cancels it in every band alike, so all eight bands copy in the
+  // same cycle or none does. Such a hunt also cuts the tagged window, which
+  // ends at least 15 samples after the slot, so no band sends a tagged
+  // window for a cancelled copy.
+  localparam logic [3:0] APPLY_DELAY = 4'd8;
+
+  logic [3:0] apply_count;
+  logic       apply;
+
+  assign apply = (apply_count == 4'd1) & ~hunt;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_count <= 4'd0;
+    end else if (commit && !hunt) begin
+      apply_count <= APPLY_DELAY;
+    end else if (hunt) begin
+      apply_count <= 4'd0;
+    end else if (apply_count != 4'd0) begin
+      apply_count <= apply_count - 4'd1;
     end
   end
 
@@ -192,7 +222,7 @@ module brc_band_cfg (
 
   brc_clock_gate u_active_gate (
     .clk       (clk),
-    .enable    (commit | ~rst_n),
+    .enable    (apply | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (active_clk)
   );
@@ -227,14 +257,15 @@ module brc_band_cfg (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_corr_hold <= 1'b0;
-    end else if (commit) begin
+    end else if (apply) begin
       active_corr_hold <= shadow_corr_hold;
     end
   end
 
-  // The NCO takes a new frequency for the window that starts in the commit
-  // cycle itself, before the active register has loaded it.
-  assign nco_freq_next = commit ? shadow_nco_freq : active_nco_freq;
+  // The NCO takes the new frequency at the start of the tagged window,
+  // which comes before the copy. Writes are held while a commit pends, so
+  // the shadow then holds the committed value.
+  assign nco_freq_shadow = shadow_nco_freq;
   assign harmonic = active_harmonic;
   assign corr_hold = active_corr_hold;
   assign static_phase = active_static_phase;

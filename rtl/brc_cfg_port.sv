@@ -3,7 +3,7 @@
 // answered on cfg_out word by word, and commit and realign packets act at
 // once. The port also holds the top's registers (fusion weights with parity,
 // status, the overflow count and the alignment loss count) and keeps a
-// commit pending until the bands report the first window that uses the new
+// commit pending until every band has reported a window that uses the new
 // settings.
 module brc_cfg_port (
   input  logic             clk,
@@ -30,7 +30,7 @@ module brc_cfg_port (
 
   // Commit and weights
   output logic             commit_pending,
-  input  logic             commit_arrived,
+  input  logic [7:0]       commit_arrived,
   output logic [7:0][15:0] weight,
 
   // Alignment and status sources
@@ -285,17 +285,30 @@ module brc_cfg_port (
   end
 
   // Commit
-  logic weight_load;
+  // The commit ends only once every band has sent a window with its tag. A
+  // band whose tagged window a lane reset cut lands again at sample 0 of
+  // the next stream, with all the others, and is waited for until then.
+  // The weights load with every tagged window, from unchanged shadows.
+  logic [7:0] commit_seen;
+  logic [7:0] commit_seen_next;
+  logic       weight_load;
+  logic       commit_complete;
 
-  assign weight_load = commit_pending & commit_arrived;
+  assign commit_seen_next = commit_seen | commit_arrived;
+  assign weight_load = commit_pending & (|commit_arrived);
+  assign commit_complete = commit_pending & (&commit_seen_next);
 
-  // A commit packet in the cycle in which the pending commit lands finds
-  // it still pending and has no effect.
+  // A commit packet in the cycle in which the pending commit completes
+  // finds it still pending and has no effect.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_pending <= 1'b0;
-    end else if (weight_load) begin
+      commit_seen <= 8'd0;
+    end else if (commit_complete) begin
       commit_pending <= 1'b0;
+      commit_seen <= 8'd0;
+    end else if (commit_pending) begin
+      commit_seen <= commit_seen_next;
     end else if (state == HEADER && header_op == OP_COMMIT) begin
       commit_pending <= 1'b1;
     end

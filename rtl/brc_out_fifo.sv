@@ -2,7 +2,8 @@
 // written at core_clk while the stream runs and read at acq_clk. The
 // pointers cross in Gray code, and a reset of either side clears both by a
 // request and acknowledge handshake, whose request rises with the reset
-// even while that side's clock is stopped. A two-entry skid stage takes the
+// even while that side's clock is stopped and is held for a guard time
+// before an acknowledge is taken. A two-entry skid stage takes the
 // SRAM read in flight when comp_ready falls, and the output register holds
 // on the comp_ready pin itself.
 module brc_out_fifo (
@@ -83,11 +84,34 @@ module brc_out_fifo (
   // sees a reset whose clock has stopped. It ends only after the reset is
   // released, and the clock edges that release it have cleared the rest of
   // the side.
+  //
+  // A request is held for GUARD_CYCLES after its reset before an
+  // acknowledge is taken. The round trip to an acknowledge that answers it
+  // is at most about 6 ns with a synchronizer stage resolving late on each
+  // side, less than the guard with the reset's own two cycles, so an
+  // acknowledge left over from an earlier request is never taken for this
+  // one. The other side clears its pointer for as long as it sees the
+  // request, and its acknowledge then answers the current request.
+  localparam logic [3:0] GUARD_CYCLES = 4'd8;
+
+  logic [3:0] write_guard;
+  logic       write_release;
+
+  assign write_release = write_request & (write_guard == GUARD_CYCLES) & read_acknowledge_sync;
+
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_request <= 1'b1;
-    end else if (read_acknowledge_sync) begin
+    end else if (write_release) begin
       write_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (!write_rst_n) begin
+      write_guard <= '0;
+    end else if (write_request && write_guard != GUARD_CYCLES) begin
+      write_guard <= write_guard + 4'd1;
     end
   end
 
@@ -100,12 +124,12 @@ module brc_out_fifo (
   end
 
   // Write pointer
-  // A side clears its own pointer for its request only once the other side
-  // acknowledges. From then until a cycle after the request falls, the other
+  // A side clears its own pointer for its request only when it takes the
+  // acknowledge. From then until a cycle after the request falls, the other
   // side judges nothing from the pointer. A pointer that jumped with the
   // request could arrive there first, through its faster synchronizer, and
   // read as a full FIFO or as words to read.
-  assign write_clear = read_request_sync | (write_request & read_acknowledge_sync);
+  assign write_clear = read_request_sync | write_release;
 
   always_ff @(posedge write_clk) begin
     if (write_clear) begin
@@ -160,11 +184,24 @@ module brc_out_fifo (
   assign read_enable = ~read_busy & ~empty & ((2'(in_flight) + skid_count) <= 2'd1) & (ready_q | ~out_valid);
 
   // Read side handshake and pointer, as on the write side
+  logic [3:0] read_guard;
+  logic       read_release;
+
+  assign read_release = read_request & (read_guard == GUARD_CYCLES) & write_acknowledge_sync;
+
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_request <= 1'b1;
-    end else if (write_acknowledge_sync) begin
+    end else if (read_release) begin
       read_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n) begin
+      read_guard <= '0;
+    end else if (read_request && read_guard != GUARD_CYCLES) begin
+      read_guard <= read_guard + 4'd1;
     end
   end
 
@@ -180,7 +217,7 @@ module brc_out_fifo (
     end
   end
 
-  assign read_clear = flush | (read_request & write_acknowledge_sync);
+  assign read_clear = flush | read_release;
 
   always_ff @(posedge read_clk) begin
     if (read_clear) begin

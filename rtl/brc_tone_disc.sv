@@ -20,7 +20,7 @@ module brc_tone_disc (
 
   // Settings
   input  logic               commit,
-  input  logic        [23:0] nco_freq_next,
+  input  logic        [23:0] nco_freq_shadow,
   input  logic        [15:0] tone_cal,
 
   // Tone phase port, and the last phase for reads
@@ -63,7 +63,7 @@ module brc_tone_disc (
   logic        freq_clk;
 
   assign phase_now = sample_first ? 24'd0 : nco_phase;
-  assign freq_now = window_tag ? nco_freq_next : freq_use;
+  assign freq_now = window_tag ? nco_freq_shadow : freq_use;
 
   always_ff @(posedge clk) begin
     if (sample_valid) begin
@@ -82,7 +82,7 @@ module brc_tone_disc (
     if (!rst_n) begin
       freq_use <= 24'd0;
     end else begin
-      freq_use <= nco_freq_next;
+      freq_use <= nco_freq_shadow;
     end
   end
 

@@ -490,13 +490,13 @@ module brc_top (
   logic [31:0]            bus_wdata;
   logic                   bus_bad_parity;
   logic                   commit_pending;
-  logic                   commit_arrived;
+  logic [BANDS-1:0]       commit_arrived;
   logic [BANDS-1:0][15:0] weight;
   logic [23:0]            lo_phase;
   logic [BANDS-1:0]       lo_valid;
   logic                   fifo_overflow;
 
-  assign commit_arrived = |(tone_commit_in & tone_valid_in);
+  assign commit_arrived = tone_commit_in & tone_valid_in;
 
   brc_cfg_port u_cfg_port (
     .clk             (clk_core),
