@@ -290,14 +290,15 @@ The band reads the bit when ``lo_valid`` arrives, not when a window's
 samples begin. Cycles in this section are core cycles at the partition
 pins, counted as in the Partition interface document. A commit lands in the
 cycle ``C`` in which the first sample ``n`` of its marker slot is in the
-band's sample register, and the active bit has the committed value from
-``C+1`` on. A ``lo_valid`` at the pin in cycle ``X`` is ignored when the
-active bit is 1 in cycle ``X+1``, that is, when the last commit in cycle
-``X`` or earlier set the bit. The ``lo_valid`` of window ``w`` is at the pin
-in the cycle in which sample ``16*w+35`` is in the sample register, so in
-terms of samples window ``w`` follows the last commit whose marker slot
-starts at sample ``16*w+35`` or earlier. The other settings of that commit apply only from
-the first window that starts at or after the slot.
+band's sample register, the band copies its shadows in cycle ``C+8``, and
+the active bit has the committed value from ``C+9`` on. A ``lo_valid`` at
+the pin in cycle ``X`` is ignored when the active bit is 1 in cycle
+``X+1``, that is, when the last copy in cycle ``X`` or earlier set the bit.
+The ``lo_valid`` of window ``w`` is at the pin in the cycle in which sample
+``16*w+35`` is in the sample register, so in terms of samples window ``w``
+follows the last commit whose marker slot starts at sample ``16*w+27`` or
+earlier. The other settings of that commit apply only from the first window
+that starts at or after the slot.
 
 .. list-table::
    :header-rows: 1
@@ -307,14 +308,14 @@ the first window that starts at or after the slot.
      - outcome
    * - first window held
      - For a commit that sets the bit at a slot starting at sample ``n``,
-       the first window ``w`` with ``16*w+35 >= n``. Unless the slot is that
+       the first window ``w`` with ``16*w+27 >= n``. Unless the slot is that
        of the held marker (below), the window's ``lo_valid`` is at the pin
-       1 to 15 cycles after ``C``, and the window starts 20 to 34 samples
-       before the slot, two or three windows before the first window with
+       8 to 23 cycles after ``C``, and the window starts 12 to 27 samples
+       before the slot, one or two windows before the first window with
        the commit's other settings.
    * - first window released
      - For a commit that clears the bit at a slot starting at sample ``n``,
-       again the first window ``w`` with ``16*w+35 >= n``. Its coefficient
+       again the first window ``w`` with ``16*w+27 >= n``. Its coefficient
        is formed from its own ``L(w)`` and the settings that apply to it,
        and rotates it from its first sample on.
    * - commit at the held marker that ``algn_go`` releases
@@ -328,18 +329,19 @@ the first window that starts at or after the slot.
        before the commit packet reaches the shadows before the commit can
        land, and one taken while a commit is pending is refused. At the
        partition pins, a write whose ``cfg_valid`` is at the pin in cycle
-       ``C-1`` or later misses the commit in cycle ``C``, which copies the
-       shadow's earlier value. The written value waits in the shadow for
-       the next commit. A write in cycle ``C-2`` or earlier is committed.
+       ``C+6`` or earlier is copied in cycle ``C+8``, and a later one waits
+       in the shadow for the next commit. The top writes no shadow while
+       ``cfg_commit`` is 1, because the window that starts at the slot
+       takes ``NCO_FREQ`` from the shadow.
    * - write with ``BAD_PARITY``
      - ``HARMONIC``'s parity bit covers bits 4:0, and with ``BAD_PARITY``
-       the shadow stores its inverse. The commit copies it and the bit acts
+       the shadow stores its inverse. The copy takes it and the bit acts
        as committed, since parity never blocks a commit. The band's
        ``PARITY_ERROR`` is set as for any other register.
    * - read
      - Address 0x01 returns the shadow bit and 0x09 the active bit, in bit 4,
        with bits 31:5 zero. A read of 0x09 whose ``cfg_valid`` is at the
-       pin in cycle ``C`` or later returns the committed value.
+       pin in cycle ``C+8`` or later returns the committed value.
    * - core reset
      - The shadow and active bits return to 0 and the coefficient in use to
        zero, so the hold ends and samples leave as 0 until the first
@@ -512,19 +514,26 @@ ignores writes.
 
 A commit arms one pending commit. It lands at the next marker slot read by
 the bands, or at the held marker that ``algn_go`` releases when the top is
-not aligned. At that point the shadows of all eight bands are copied to
-their active registers in the same core cycle. The top's weights are copied
-when the first window that starts at or after that marker slot reaches the
-fusion, and the commit stops pending then. Every active setting applies from
-that window on. A realign, a falling ready flag or a lane reset can cut that
-window short, so that it never reaches the fusion. The commit then stays
-pending and lands again at sample 0 of the next stream, the held marker
-that ``algn_go`` releases, in all eight bands in the same core cycle, and
-every setting and weight applies from window 0 of that stream. For the NCO this means the phase increment of that window's samples;
-for the fusion weights, the LO phase of that window; for the other band
-settings, the tone phase and coefficient of that window. ``CORR_HOLD`` is
-the one exception: it acts from the first window whose ``lo_valid`` comes
-after the commit (Correction hold).
+not aligned, in all eight bands in the same core cycle. Eight core cycles
+later the shadows of all eight bands are copied to their active registers,
+again in the same cycle. A hunt that reaches the bands in between cancels
+the copy in every band. Such a hunt follows, for example, a lane reset that
+takes a band's stream away just before the slot, and it also cuts the
+window that starts at the slot. The top's weights are copied when the first
+window that starts at or after the slot reaches the fusion, and the commit
+stops pending once that window has reached the fusion from every band.
+Every active setting applies from that window on.
+
+A realign, a falling ready flag or a lane reset can cut that window short,
+in one band or in all, so that it never reaches the fusion from those
+bands. The commit then stays pending and lands again at sample 0 of the
+next stream, the held marker that ``algn_go`` releases, in all eight bands
+in the same core cycle, and every setting and weight applies from window 0
+of that stream in every band. For the NCO this means the phase increment of
+that window's samples. For the fusion weights it means the LO phase of that
+window, and for the other band settings the tone phase and coefficient of
+that window. ``CORR_HOLD`` is the one exception: it acts from the first
+window whose ``lo_valid`` comes after the copy (Correction hold).
 
 Band registers
 --------------
@@ -665,13 +674,13 @@ Requests that meet
    * - write packet while a commit is pending
      - The whole packet is taken in and no shadow changes. ``WRITE_REFUSED`` is set. The packet never holds ``cfg_in``, so reads and realign packets behind it are served.
    * - read while a commit is pending
-     - Served. Shadows read their new values and active registers their old ones until the commit lands.
+     - Served. Shadows read their new values and active registers their old ones until the copy.
    * - commit while a commit is pending
      - No effect. One commit stays pending.
    * - commit and realign together
-     - The realign proceeds, and the pending commit lands at the marker that ``algn_go`` releases. The same holds when the commit has landed and the realign cuts the first window that uses it.
+     - The realign proceeds, and the pending commit lands at the marker that ``algn_go`` releases. The same holds when the commit has landed and the realign cuts the first window that uses it, in one band or in all.
    * - parity error during a commit
-     - The commit copies the shadow and its parity bit. The error shows in ``PARITY_ERROR`` one cycle after the active register takes the bad value. A parity error never blocks a commit.
+     - The copy takes the shadow and its parity bit. The error shows in ``PARITY_ERROR`` one cycle after the active register takes the bad value. A parity error never blocks a commit.
    * - W1C write in the cycle in which the same status event occurs
      - The event wins and the bit stays set.
    * - FIFO full while ``acq_rst_n`` is low
@@ -694,7 +703,7 @@ These settle cases that the sections above leave open.
      - ``ADDR+i`` wraps modulo 256.
    * - reserved header bits [14:8] not zero
      - Ignored.
-   * - commit packet in the cycle in which the pending commit lands
+   * - commit packet in the cycle in which the pending commit ends
      - Counts as a commit while pending and has no effect.
    * - W1C of ``STATUS`` while a commit is pending
      - Refused with the rest of the write packet, and ``WRITE_REFUSED`` is set.
@@ -711,13 +720,13 @@ These settle cases that the sections above leave open.
    * - the word that fills a marker slot
      - The last non-marker word that the read side took out. It survives CLEAR and is cleared only by a core reset, so after a lane reset whose first word is a marker the slot holds a word from before the reset.
    * - a window cut short by a hunt or a reset
-     - Gives no ``tone_valid``. A band's ``smp_data`` and ``smp_marker`` are 0 in cycles without a sample. If it is the first window after a commit, the commit stays pending and lands again at sample 0 of the next stream.
+     - Gives no ``tone_valid``. A band's ``smp_data`` and ``smp_marker`` are 0 in cycles without a sample. If it is the first window after a commit, in any band, the commit stays pending and lands again at sample 0 of the next stream in all bands.
    * - a window whose ``lo_valid`` does not reach a band
      - Its samples are rotated by the last coefficient that the band formed. A core reset sets that coefficient to zero, so until the first ``lo_valid`` after the reset every sample leaves as 0, with its marker flag. A ``lo_valid`` that arrives after a core reset and before the next stream forms a coefficient but puts out no sample.
    * - composite word in the output register at a core reset
      - Stays until it is taken. Until the write side's clear request reaches the read side, stored words go on leaving in order. The output register takes them at acq clock edges up to the fourth after the pin falls (the second in RTL simulation), or the fifth where a synchronizer stage resolves late. Then the skid stage and the read in flight are discarded, and only the word in the output register remains.
    * - reset pin falls
-     - ``cfg_in_ready``, ``cfg_out_valid`` and ``comp_valid`` fall at once, so a read answer in progress is cut by a core reset.
+     - ``core_rst_n``: ``cfg_in_ready`` and ``cfg_out_valid`` fall at once, so a read answer in progress is cut. ``acq_rst_n``: ``comp_valid`` falls at once. At a core reset ``comp_valid`` follows the FIFO read side (row above).
 
 A band's read side sees about 11 to 19 words in its buffer at
 ``algn_go``, because the write pointer reaches it through a synchronizer.
@@ -740,7 +749,7 @@ while a band's rx side is in reset or in CLEAR.
    * - ``core_rst_n``
      - Every core-clock register of the top and bands returns to its reset value: settings, status, alignment and the FIFO write side. The rx sides and the FIFO read side then clear through their handshakes. The FIFO write side raises its clear request with the pin, also while ``core_clk`` is stopped. Alignment restarts when the reset ends.
    * - ``acq_rst_n``
-     - The FIFO read side, skid stage and output register clear, and ``comp_valid`` falls. The read side raises its clear request with the pin, also while ``acq_clk`` is stopped. Through the handshake the write side clears its pointer, so every stored word is discarded, and writes resume only after the handshake ends, at most 8 core cycles after ``acq_rst_n`` rises. The words lost are those stored when the reset begins and one a core cycle from then until writes resume. Alignment and settings are unaffected.
+     - The FIFO read side, skid stage and output register clear, and ``comp_valid`` falls. The read side raises its clear request with the pin, also while ``acq_clk`` is stopped. Through the handshake the write side clears its pointer, so every stored word is discarded, and writes resume only after the handshake ends, at the 12th core clock edge after ``acq_rst_n`` rises at the latest, or the 13th where a synchronizer stage resolves late. The words lost are those stored when the reset begins and one a core cycle from then until writes resume. Alignment and settings are unaffected.
    * - ``band<i>_rx_rst_n``
      - Band ``i``'s rx side clears and its read side goes to CLEAR. The top leaves the aligned state, stops FIFO writes and sends ``algn_hunt`` to all bands. If it was aligned, ``ALIGN_LOST`` is set and ``ALIGN_LOSS_COUNT`` counts one. Settings and status are kept. Alignment restarts by itself once the lane runs again.
 
@@ -748,8 +757,13 @@ A two-clock buffer (each elastic buffer, and the output FIFO) clears by
 handshake. A side in reset raises a clear request at once, without a clock
 edge, so the other side sees it even while that side's clock is stopped.
 The other side sees the request through a synchronizer, clears its own
-pointer and answers with an acknowledge. The requesting side clears its own
-pointer when it sees the acknowledge, and drops its request only after that
-and after its reset has ended, and neither side moves a
+pointer for as long as it sees it and answers with an acknowledge. The
+requesting side holds its request for a guard time after its reset ends,
+15 cycles of its own clock in an elastic buffer and 8 in the output FIFO,
+which is longer than the round trip. Only then does it take the
+acknowledge, so an acknowledge left over from an earlier request is never
+taken as the answer to a new one. It clears its own pointer by the time it
+takes the acknowledge and then drops its request, and neither side moves a
 word while a request or acknowledge is up on either side. A reset pulse of
-one cycle therefore clears both sides as surely as a long one.
+one cycle therefore clears both sides as surely as a long one, and two
+pulses in a row clear them as surely as one.

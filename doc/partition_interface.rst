@@ -118,12 +118,22 @@ sample leaves as 0, with its marker flag. A ``lo_valid`` that arrives after
 a core reset and before the next stream forms a coefficient but puts out
 no sample.
 
-The band applies a commit at the first marker slot that its read side
+The band lands a commit at the first marker slot that its read side
 produces while ``cfg_commit`` is 1, and again at sample 0 of each later
-stream for as long as ``cfg_commit`` stays 1. A committed value with a bad parity bit raises
-``stat_error`` two cycles after the marker slot is in the sample
-register, at ``g+4+n`` for slot sample ``n``: the active register takes
-the value at the end of the slot's cycle, and the sticky status and its
-output register follow one cycle apart. The top drops ``cfg_commit``
-when ``tone_commit`` arrives, and loads its own active weights from the
-shadows then, before it fuses that window.
+stream for as long as ``cfg_commit`` stays 1. The landing tags the first
+window that starts at or after the slot, and that window's NCO takes
+``NCO_FREQ`` from the shadow. For slot sample ``n`` the landing is in cycle
+``g+2+n``, and the band copies its shadows to its active registers at the
+end of cycle ``g+10+n``, unless ``algn_hunt`` is at the pin in any cycle
+from ``g+1+n`` to ``g+9+n``. Such a hunt reaches every band in the same
+cycle, so all bands copy together or none does, and it cuts the tagged
+window. A committed value with a bad parity bit raises ``stat_error`` at
+``g+12+n``, since the sticky status and its output register follow the
+copy one cycle apart. The derotator takes ``HARMONIC``, ``STATIC_PHASE``
+and ``GAIN`` at the tagged window's ``tone_commit``, and the discriminator
+takes ``TONE_CAL`` with that window's sum, both after the copy.
+
+The top keeps ``cfg_commit`` at 1, and writes no shadow, until
+``tone_commit`` has arrived from every band. It loads its own active
+weights from the shadows with each tagged window, before it fuses that
+window.

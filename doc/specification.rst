@@ -303,25 +303,25 @@ window through the correction loop.
 The bit has its own shadow and active flip-flops, taken from spare cells.
 They are not clock gated but have an enable, and they load in the same
 cycles as the rest of ``HARMONIC``, the shadow on a write of address 0x01
-and the active copy at the commit. The core reset clears both, and the
-shadow bit and its parity term stay 0 while the core reset is asserted,
-whatever the write data. The bit is
-part of ``HARMONIC``'s parity, so ``BAD_PARITY`` and the parity check cover
-it too.
+and the active copy eight cycles after the commit lands. The core reset
+clears both, and the shadow bit and its parity term stay 0 while the core
+reset is asserted, whatever the write data. The bit is part of
+``HARMONIC``'s parity, so ``BAD_PARITY`` and the parity check cover it
+too.
 
 Note that the hold does not start at the window from which the other
 settings of the same commit apply. The LO phase of a window reaches the
 band 35 cycles after the window's first sample is in the sample register
 (see the table above), so the first window whose LO phase arrives after
-the commit starts well before the marker slot. The hold therefore takes
-effect two or three windows earlier than the other settings, and a commit
-that clears the bit releases the band the same way. The Interface document
+the copy starts before the marker slot. The hold therefore takes effect
+one or two windows earlier than the other settings, and a commit that
+clears the bit releases the band the same way. The Interface document
 gives the exact rule.
 
 As an example, take markers every 64 words (128 samples) and count cycles
 at the partition pins from ``algn_go``. A commit that sets the bit lands at
-the marker slot of sample 128, and a later one that clears it lands at the
-slot of sample 256.
+the marker slot of sample 128 and is copied eight cycles later, and a later
+one that clears it lands at the slot of sample 256.
 
 .. list-table::
    :header-rows: 1
@@ -330,38 +330,44 @@ slot of sample 256.
    * - event
      - window
      - cycle
-   * - ``lo_valid`` of the last window taken
-     - 5
-     - 117
    * - commit that sets the bit, sample 128 in the sample register
      -
      - 130
-   * - coefficient of window 5 in use, sample 80 leaves the delay line
-     - 5
-     - 130
-   * - ``lo_valid`` of the first window held
+   * - ``lo_valid`` of the last window taken
      - 6
      - 133
+   * - copy that sets the active bit
+     -
+     - 138
+   * - coefficient of window 6 in use, sample 96 leaves the delay line
+     - 6
+     - 146
+   * - ``lo_valid`` of the first window held
+     - 7
+     - 149
    * - ``tone_commit``, first window with the commit's other settings
      - 8
      - 159
-   * - ``lo_valid`` of the last window held
-     - 13
-     - 245
    * - commit that clears the bit, sample 256 in the sample register
      -
      - 258
-   * - ``lo_valid`` of the first window released
+   * - ``lo_valid`` of the last window held
      - 14
      - 261
-   * - coefficient of window 14 in use, sample 224 leaves the delay line
-     - 14
-     - 274
+   * - copy that clears the active bit
+     -
+     - 266
+   * - ``lo_valid`` of the first window released
+     - 15
+     - 277
+   * - coefficient of window 15 in use, sample 240 leaves the delay line
+     - 15
+     - 290
 
-Samples 96 to 223 (windows 6 to 13) are rotated by the coefficient of
-window 5 and leave the band in cycles 150 to 277. Windows 6 and 7 are held
-although they lie before the first marker slot, and windows 14 and 15 are
-released before the second.
+Samples 112 to 239 (windows 7 to 14) are rotated by the coefficient of
+window 6 and leave the band in cycles 166 to 293. Window 7 is held although
+it lies before the first marker slot, and window 15 is released before the
+second.
 
 The discriminator's unwrap keeps following the tone phase while the tone is
 off, and noise can make it gain or lose whole turns. The fusion weights are
@@ -452,7 +458,10 @@ Resets and modes
 
 Every control and status register takes a synchronous reset from its own
 domain's ``brc_reset_sync``, because ASAP7's scan flip-flops have no
-asynchronous reset. Data-path registers that the pipeline flushes before
+asynchronous reset. The four clear requests of the two-clock buffers are
+the exception: each is set asynchronously by its side's synchronized reset
+and is on no scan chain, and the buffers' pointers take no reset but the
+handshake's clear. Data-path registers that the pipeline flushes before
 their contents are used (the delay line, the arithmetic stages, the
 partition's input registers) have none, which saves about 2,000 gates a
 partition. The top synchronizes ``core_rst_n`` once and sends it to every
