@@ -13,11 +13,12 @@ rules, with co-simulations of the old and new units of its own. Rows R29 to
 R37 come from a review of release 1.3's ``CORR_HOLD`` setting, under the
 same rules, before its RTL was written. Rows R38 to R49 come from a review
 of release 1.4's outline and its clear handshake and commit rules, under
-the same rules. R39 and R41 are fixed in the documents, and the other
-findings stay open. A run
-named in the last column is one of the testbench runs listed
-in the design descriptions (``designs/brc_top.json`` and
-``designs/brc_band.json``).
+the same rules. Of these, R39, R41, R43, R46 and R47 are fixed and R48 in
+part, and the others stay open. Rows R50 to R62 come from a review of
+release 1.5's commit copy and clear handshake rules, under the same rules,
+after its RTL was written and with its documents only. A run named in the
+last column is one of the testbench runs listed in the design descriptions
+(``designs/brc_top.json`` and ``designs/brc_band.json``).
 
 .. list-table::
    :header-rows: 1
@@ -241,8 +242,8 @@ in the design descriptions (``designs/brc_top.json`` and
    * - R43
      - moderate
      - A one-cycle ``acq_rst_n`` pulse ends its handshake, and the write side sees the request fall, drops its acknowledge and writes two words. A second one-cycle pulse starts before the read side's synchronizer shows the acknowledge low. The read side takes the old acknowledge as the answer and, once its reset ends, drops its request, sees the acknowledge fall and reads the two words that the second reset should have discarded. The write side has meanwhile seen the new request and cleared its pointer, so the read side is left 2 ahead of it, counts 126 words and sends old entries as valid, which is the fault of R20.
-     - A requesting side takes an acknowledge only after it has seen the acknowledge low since its request rose, and the acknowledging side drops its acknowledge when it sees the request fall. The Interface's Resets section says both.
-     - open: no test yet
+     - Each side of the FIFO holds its request for eight of its own cycles after its reset before it takes an acknowledge, longer than the round trip, as the elastic buffers do with 15, and the other side clears its pointer while it sees the request. Waiting for the acknowledge to fall, as first proposed, hangs when the second request rises before the other side has seen the first one fall. The Interface's Resets section says so.
+     - TESTS_R43
    * - R44
      - moderate
      - The Resets section has a requesting side clear its own pointer when it sees the acknowledge, but the rows for ``acq_rst_n`` and the lane reset say that the side clears, and the specification gives every control register a synchronous reset. Take a lane reset with the rx clock running and 13 words stored. If the write pointer takes that reset, it goes from Gray 001011 to 0 at the first rx edge, up to 1.78 ns after the pin, while the request may reach the read side's synchronizer a core cycle later and resolve late. The read side in RUN can then see 0 or a mix of the two values, read words that are not there and set the sticky ``BUF_ERROR``, which the lane reset keeps. For the FIFO the same early clear decides whether a full FIFO counts an overflow at its last counted core edge.
@@ -257,19 +258,84 @@ in the design descriptions (``designs/brc_top.json`` and
      - moderate
      - ``core_rst_n`` falls with ``comp_valid`` at 1 and ``comp_ready`` at 0. The row for a falling reset pin says that ``comp_valid`` falls at once, while the row for the composite word in the output register says that the word stays until it is taken and that stored words go on leaving for up to four acq edges, which needs ``comp_valid`` at 1. The valid/ready rule also forbids dropping a valid word before it moves. A testbench written from the Interface document cannot predict ``comp_valid``.
      - The reset pin row names each pin's own ports. ``core_rst_n`` drops ``cfg_in_ready`` and ``cfg_out_valid`` at once, ``acq_rst_n`` drops ``comp_valid`` at once, and a core reset leaves ``comp_valid`` to the FIFO read side as the other row gives.
-     - open: no test yet
+     - the Interface, Further rules (documents only), and the top testbench's ``core_stop`` run
    * - R47
      - minor
      - ``band3_rx_rst_n`` falls 5 core cycles before a marker slot while a commit is pending. Band 3 is in CLEAR from the third core edge, but the other bands are hunted only after the aligned state ends (edges 6 to 8) and the hunt has passed the top's output and the partitions' input registers, so they read the slot and copy their shadows, and band 3 copies them only at sample 0 of the next stream. Until then the active copies differ, against the rule that all eight copy in the same core cycle. If the commit sets ``CORR_HOLD``, the seven bands ignore every ``lo_valid`` after the slot while band 3 still takes the one of a window that it completed before its CLEAR, so band 3 is held on a later window's coefficient than the others for the whole hold, and nothing is flagged.
-     - The Interface says that a lane reset met by a landing commit can leave the bands' active copies different until sample 0 of the next stream, and that a ``CORR_HOLD`` commit met in this way holds the bands on different windows. When ``ALIGN_LOST`` is set by the time ``STATUS`` bit 9 reads 0, the host releases the hold and sets it again.
-     - open: no test yet
+     - Every band copies its shadows eight cycles after the landing, unless a hunt reaches the bands in between, which then cancels the copy in all of them. Band 3's clear reaches the other bands as a hunt at most five cycles after the slot that band 3 missed, so all eight copy together or none does, and ``CORR_HOLD`` takes effect in every band in the same cycle. The Interface's Configuration packets section and the Partition interface say so.
+     - TESTS_R47
    * - R48
      - moderate
      - Markers every 64 words. ``band3_rx_clk`` stops for 20 rx cycles with its reset high, so band 3 reads its markers 40 core cycles after the others, which the integration notes accept until a realign. A commit then lands in the other seven bands at their slot in cycle C, their first window's ``tone_commit`` reaches the top at about C+30, and ``cfg_commit`` is low at the bands by about C+33. Band 3's slot at C+40 finds no commit, so band 3 never copies its shadows, ``STATUS`` bit 9 reads 0, and the realign that follows does not land it again. While band 3's buffer was empty, its repeated samples also entered the fusion with its weight, so every band's correction moved, not band 3's alone.
      - A band whose read in RUN finds its buffer empty drops its ready flag, so the top leaves the aligned state and realigns as on a lane reset, and a pending commit lands at sample 0 of the new stream in all eight bands. The top keeps a commit pending until all eight bands have sent ``tone_commit``. The integration notes say that a stopped rx clock with the reset high ends the alignment.
-     - open: no test yet
+     - in part: the top keeps a commit pending until every band has sent ``tone_commit`` (TESTS_R50). A band with an empty buffer still keeps its ready flag: open, no test yet
    * - R49
      - not a fault
      - A lane reset's request rises with the pin, with or without an rx clock, and is captured at the first or second core edge. It then passes the second synchronizer stage, the read side's state register, the band's ready register, the top's input register and the aligned register, so the aligned state ends at edge 6 or 7, or 8 where a stage resolves late. The overflow window of a full FIFO at ``acq_rst_n`` (two edges in RTL, three, and four with a late stage) follows from the same two stages.
      - None.
      - the Interface, Loss of alignment and Requests that meet
+   * - R50
+     - moderate
+     - Markers every 64 words. A commit that sets ``CORR_HOLD`` lands at slot 128 (cycle 130 at the partition pins) and a realign reaches the pins at cycle 131, so no band copies. Window 7 was complete by cycle 129, and its ``lo_valid`` at 149 finds the active bit at 0 and is taken, while the rule in samples (``16*w+27 >= n``) and the read row say that window 7 is held and that 0x09 reads the new value from cycle 138. The commit lands again at sample 0 of the next stream and holds it on window 7's coefficient, not window 6's.
+     - The Correction hold section states the rule through the copy: a window follows the last copy made by the cycle of its ``lo_valid``, a cancelled copy changes no window, and the held, released and read rows apply when the copy is made.
+     - the Interface, Correction hold (documents only); TESTS_R50C
+   * - R51
+     - moderate
+     - ``acq_clk`` stops before ``core_rst_n`` falls and runs again about 1 us after it rises. The FIFO write side holds its request with no acknowledge and writes nothing, while the top realigns after about 0.2 us and its words are dropped. The stream then starts in the FIFO at a later word, against the rule that every stream starts at sample index 0, and no rule says whether those words count as overflow.
+     - The same case as R45, whose fix stands.
+     - open, as R45
+   * - R52
+     - moderate
+     - The four clear requests of every two-clock buffer (18 flip-flops) are set asynchronously by their synchronized resets and are on no scan chain, so test can neither set nor observe them, against the requirement of full scan.
+     - None in this release. A request must rise with its reset pin while its clock is stopped, and a scan flip-flop ORed with the synchronized reset in front of the other side's synchronizer would put logic on a crossing. The specification's Resets and modes section names these flip-flops, with the reset synchronizers' stages, as the ones off the chains.
+     - the specification, Resets and modes (documents only)
+   * - R53
+     - minor
+     - Markers at slot 128, and band 5's buffer runs empty at the word before the marker, so band 5 repeats a word, sets ``BUF_ERROR`` and reads its marker one word later. It lands at cycle 132 and tags window 9 while the others land at 130 and tag window 8, and a hunt at 140 cancels band 5's copy but not the others'. The rule that all bands land and copy in the same cycle does not hold.
+     - The Configuration packets section says that a band whose buffer ran empty in RUN lands, copies and takes the settings at its own first slot, and that the commit ends with that band's tagged window. ``BUF_ERROR`` and ``MARKER_MISMATCH`` show the case.
+     - the Interface, Configuration packets (documents only); open: no test
+   * - R54
+     - minor
+     - The Partition interface gave ``stat_error`` for a bad parity bit at ``g+12+n``, one cycle after the sticky ``PARITY_ERROR``, while every partition port is registered, which would put it at ``g+13+n``.
+     - Not a fault of the design: ``stat_error`` and the sticky bit load from the same parity check, so both show it from ``g+12+n``. The Partition interface says so.
+     - TESTS_R54
+   * - R55
+     - minor
+     - Band 3's tagged window is cut in stream A and the other seven arrive, and in stream B band 6's is cut and band 3's arrives. Whether the top counts band 6's arrival from stream A, and ends the commit, is not stated.
+     - The top counts each band's tagged window since the commit packet, over as many streams as it takes, because a band keeps the settings that it took with its tagged window. The Configuration packets section and the Partition interface say so.
+     - the Interface, Configuration packets (documents only); open: no test of two streams
+   * - R56
+     - minor
+     - The documents do not say how early ``cfg_commit`` must be up at the partition pins, or the commit packet taken at the ports, for the commit to land at a given slot.
+     - The Partition interface gives ``cfg_commit`` at the pin in cycle ``g+1+n`` or earlier for slot sample ``n``, and the Configuration packets section gives the first slot in the sample registers at least three cycles after the header is taken.
+     - the Partition interface and the Interface, Configuration packets (documents only)
+   * - R57
+     - minor
+     - The cycle in which a hunt at the pins stops the stream is not given, although the cancelled copy and the windows that count as complete follow from it, and the Further rules say that the read side ignores a hunt in CLEAR, which reads against a hunt that cancels the copy in every band.
+     - The Partition interface gives the last sample in the sample register at ``h+1`` for a hunt at the pin in cycle ``h``, and says that the hunt cancels the copy in whatever state the read side is.
+     - the Partition interface (documents only)
+   * - R58
+     - minor
+     - A write of ``NCO_FREQ`` at the partition pins while ``cfg_commit`` is 1, three cycles after the landing, has no stated outcome, since the tagged window takes the frequency from the shadow.
+     - The Partition interface says that the window takes ``NCO_FREQ`` from the shadow at its first sample and that a write while ``cfg_commit`` is 1 is outside the partition's contract. At the ports such a write is refused.
+     - the Partition interface (documents only)
+   * - R59
+     - minor
+     - The specification says that the hold takes effect one or two windows before the other settings, but its own release procedure (a commit with a realign) lands at the held marker, where both act from window 0.
+     - The specification's ``CORR_HOLD`` section gives that exception.
+     - the specification, CORR_HOLD (documents only)
+   * - R60
+     - minor
+     - The Resets section says that a side in reset raises its clear request without a clock edge, but a band receives ``core_rst_n`` through registers, so the core side of its elastic buffer raises its request only at core clock edges.
+     - The Resets section names that side as the exception.
+     - the Interface, Resets (documents only); the band's registered reset stays as it is
+   * - R61
+     - minor
+     - The ``acq_rst_n`` row gives FIFO writes resuming by the 12th core edge after the pin rises, but with ``acq_clk`` stopped the read side's reset cannot end.
+     - The row gives the bound with ``acq_clk`` running.
+     - the Interface, Resets (documents only)
+   * - R62
+     - not a fault
+     - A requesting side zeroes its pointer at the edge at which it drops its request, so the other side sees the request fall and the pointer jump through two synchronizers at once and might judge a pointer that is partly old. The ``core_rst_n`` row also said that the FIFO write side returns to its reset value, while the specification says that the pointers take no reset.
+     - The other side drops its own acknowledge one edge after it sees the request fall and judges nothing until then, and a bit that changed at an edge is taken by the next one, so the jump is seen whole. The ``core_rst_n`` row now names the write side's control and says that its pointer waits for the handshake.
+     - the top's crossing reasons, and the output FIFO's unit bench

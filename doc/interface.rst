@@ -296,9 +296,11 @@ the pin in cycle ``X`` is ignored when the active bit is 1 in cycle
 ``X+1``, that is, when the last copy in cycle ``X`` or earlier set the bit.
 The ``lo_valid`` of window ``w`` is at the pin in the cycle in which sample
 ``16*w+35`` is in the sample register, so in terms of samples window ``w``
-follows the last commit whose marker slot starts at sample ``16*w+27`` or
-earlier. The other settings of that commit apply only from the first window
-that starts at or after the slot.
+follows the last copy of a commit whose marker slot starts at sample
+``16*w+27`` or earlier. A copy that a hunt cancels changes no window of
+that stream, and the windows that the stream completed before the hunt
+keep forming coefficients. The other settings of a commit apply only from
+the first window that starts at or after the slot.
 
 .. list-table::
    :header-rows: 1
@@ -308,14 +310,14 @@ that starts at or after the slot.
      - outcome
    * - first window held
      - For a commit that sets the bit at a slot starting at sample ``n``,
-       the first window ``w`` with ``16*w+27 >= n``. Unless the slot is that
+       and is copied, the first window ``w`` with ``16*w+27 >= n``. Unless the slot is that
        of the held marker (below), the window's ``lo_valid`` is at the pin
        8 to 23 cycles after ``C``, and the window starts 12 to 27 samples
        before the slot, one or two windows before the first window with
        the commit's other settings.
    * - first window released
      - For a commit that clears the bit at a slot starting at sample ``n``,
-       again the first window ``w`` with ``16*w+27 >= n``. Its coefficient
+       and is copied, again the first window ``w`` with ``16*w+27 >= n``. Its coefficient
        is formed from its own ``L(w)`` and the settings that apply to it,
        and rotates it from its first sample on.
    * - commit at the held marker that ``algn_go`` releases
@@ -341,7 +343,8 @@ that starts at or after the slot.
    * - read
      - Address 0x01 returns the shadow bit and 0x09 the active bit, in bit 4,
        with bits 31:5 zero. A read of 0x09 whose ``cfg_valid`` is at the
-       pin in cycle ``C+8`` or later returns the committed value.
+       pin in cycle ``C+8`` or later returns the committed value, if the
+       copy is made.
    * - core reset
      - The shadow and active bits return to 0 and the coefficient in use to
        zero, so the hold ends and samples leave as 0 until the first
@@ -521,15 +524,21 @@ the copy in every band. Such a hunt follows, for example, a lane reset that
 takes a band's stream away just before the slot, and it also cuts the
 window that starts at the slot. The top's weights are copied when the first
 window that starts at or after the slot reaches the fusion, and the commit
-stops pending once that window has reached the fusion from every band.
-Every active setting applies from that window on.
+stops pending once such a window has reached the fusion from every band,
+in this stream or an earlier one since the commit packet. Every active
+setting applies from that window on. A commit lands at the first slot
+whose sample is in the bands' sample registers at least three core cycles
+after the commit packet's header is taken.
 
 A realign, a falling ready flag or a lane reset can cut that window short,
 in one band or in all, so that it never reaches the fusion from those
 bands. The commit then stays pending and lands again at sample 0 of the
 next stream, the held marker that ``algn_go`` releases, in all eight bands
 in the same core cycle, and every setting and weight applies from window 0
-of that stream in every band. For the NCO this means the phase increment of
+of that stream in every band. A band whose buffer ran empty in RUN reads
+its marker later than the others (``BUF_ERROR`` and ``MARKER_MISMATCH``
+show it). It then lands, copies and takes the settings at its own first
+slot, and the commit ends with that band's tagged window. For the NCO this means the phase increment of
 that window's samples. For the fusion weights it means the LO phase of that
 window, and for the other band settings the tone phase and coefficient of
 that window. ``CORR_HOLD`` is the one exception: it acts from the first
@@ -747,15 +756,18 @@ while a band's rx side is in reset or in CLEAR.
    * - reset
      - effect
    * - ``core_rst_n``
-     - Every core-clock register of the top and bands returns to its reset value: settings, status, alignment and the FIFO write side. The rx sides and the FIFO read side then clear through their handshakes. The FIFO write side raises its clear request with the pin, also while ``core_clk`` is stopped. Alignment restarts when the reset ends.
+     - Every core-clock control and status register of the top and bands returns to its reset value: settings, status, alignment and the FIFO write side's control. The FIFO's write pointer keeps its value until the handshake clears it. The rx sides and the FIFO read side then clear through their handshakes. The FIFO write side raises its clear request with the pin, also while ``core_clk`` is stopped. Alignment restarts when the reset ends.
    * - ``acq_rst_n``
-     - The FIFO read side, skid stage and output register clear, and ``comp_valid`` falls. The read side raises its clear request with the pin, also while ``acq_clk`` is stopped. Through the handshake the write side clears its pointer, so every stored word is discarded, and writes resume only after the handshake ends, at the 12th core clock edge after ``acq_rst_n`` rises at the latest, or the 13th where a synchronizer stage resolves late. The words lost are those stored when the reset begins and one a core cycle from then until writes resume. Alignment and settings are unaffected.
+     - The FIFO read side, skid stage and output register clear, and ``comp_valid`` falls. The read side raises its clear request with the pin, also while ``acq_clk`` is stopped. Through the handshake the write side clears its pointer, so every stored word is discarded, and writes resume only after the handshake ends, with ``acq_clk`` running at the 12th core clock edge after ``acq_rst_n`` rises at the latest, or the 13th where a synchronizer stage resolves late. The words lost are those stored when the reset begins and one a core cycle from then until writes resume. Alignment and settings are unaffected.
    * - ``band<i>_rx_rst_n``
      - Band ``i``'s rx side clears and its read side goes to CLEAR. The top leaves the aligned state, stops FIFO writes and sends ``algn_hunt`` to all bands. If it was aligned, ``ALIGN_LOST`` is set and ``ALIGN_LOSS_COUNT`` counts one. Settings and status are kept. Alignment restarts by itself once the lane runs again.
 
 A two-clock buffer (each elastic buffer, and the output FIFO) clears by
 handshake. A side in reset raises a clear request at once, without a clock
 edge, so the other side sees it even while that side's clock is stopped.
+The core side of a band's elastic buffer is the one exception: its reset
+reaches the band through the top's synchronizer and registers, so its
+request rises only at core clock edges after ``core_rst_n`` falls.
 The other side sees the request through a synchronizer, clears its own
 pointer for as long as it sees it and answers with an acknowledge. The
 requesting side holds its request for a guard time after its reset ends,

@@ -118,22 +118,27 @@ sample leaves as 0, with its marker flag. A ``lo_valid`` that arrives after
 a core reset and before the next stream forms a coefficient but puts out
 no sample.
 
-The band lands a commit at the first marker slot that its read side
-produces while ``cfg_commit`` is 1, and again at sample 0 of each later
-stream for as long as ``cfg_commit`` stays 1. The landing tags the first
-window that starts at or after the slot, and that window's NCO takes
-``NCO_FREQ`` from the shadow. For slot sample ``n`` the landing is in cycle
-``g+2+n``, and the band copies its shadows to its active registers at the
-end of cycle ``g+10+n``, unless ``algn_hunt`` is at the pin in any cycle
-from ``g+1+n`` to ``g+9+n``. Such a hunt reaches every band in the same
-cycle, so all bands copy together or none does, and it cuts the tagged
-window. A committed value with a bad parity bit raises ``stat_error`` at
-``g+12+n``, since the sticky status and its output register follow the
-copy one cycle apart. The derotator takes ``HARMONIC``, ``STATIC_PHASE``
+The band lands a commit at the first marker slot whose first sample ``n``
+is in the sample register, in cycle ``g+2+n``, with ``cfg_commit`` at 1 at
+the pin in cycle ``g+1+n`` or earlier. It lands again at sample 0 of each
+later stream for as long as ``cfg_commit`` stays 1. The landing tags the
+first window that starts at or after the slot, and that window's NCO takes
+``NCO_FREQ`` from the shadow at the window's first sample. The band copies
+its shadows to its active registers at the end of cycle ``g+10+n``, unless
+``algn_hunt`` is at the pin in any cycle from ``g+1+n`` to ``g+9+n``, in
+whatever state the read side is. Such a hunt reaches every band in the
+same cycle, so all bands copy together or none does, and it cuts the
+tagged window. A hunt at the pin in cycle ``h`` stops the stream, and the
+last sample is in the sample register in cycle ``h+1``. A committed value
+with a bad parity bit reaches the active register at the end of cycle
+``g+10+n``, and ``stat_error`` and the sticky ``PARITY_ERROR`` both show it
+from ``g+12+n``, since both registers load from the same parity check. The derotator takes ``HARMONIC``, ``STATIC_PHASE``
 and ``GAIN`` at the tagged window's ``tone_commit``, and the discriminator
 takes ``TONE_CAL`` with that window's sum, both after the copy.
 
 The top keeps ``cfg_commit`` at 1, and writes no shadow, until
-``tone_commit`` has arrived from every band. It loads its own active
+``tone_commit`` has arrived from every band, in one stream or over
+several. A write at the partition pins while ``cfg_commit`` is 1 is
+outside the partition's contract. It loads its own active
 weights from the shadows with each tagged window, before it fuses that
 window.

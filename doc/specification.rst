@@ -315,8 +315,10 @@ band 35 cycles after the window's first sample is in the sample register
 (see the table above), so the first window whose LO phase arrives after
 the copy starts before the marker slot. The hold therefore takes effect
 one or two windows earlier than the other settings, and a commit that
-clears the bit releases the band the same way. The Interface document
-gives the exact rule.
+clears the bit releases the band the same way. At the held marker that
+``algn_go`` releases, as in the release procedure above, the hold and the
+other settings act from the same window. The Interface document gives the
+exact rule.
 
 As an example, take markers every 64 words (128 samples) and count cycles
 at the partition pins from ``algn_go``. A commit that sets the bit lands at
