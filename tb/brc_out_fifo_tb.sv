@@ -1,4 +1,4 @@
-// Unit testbench of the output FIFO: acquisition resets against a full or nearly full FIFO
+// Unit testbench of the output FIFO: acquisition resets against a full or nearly full FIFO, and back-to-back resets of either side
 `timescale 1ns/1ps
 module brc_out_fifo_tb;
 
@@ -66,8 +66,16 @@ module brc_out_fifo_tb;
     $finish;
   endtask
 
+  // The trial under way, named once with its first error
+  string trial_name = "";
+  string trial_reported = "";
+
   task automatic report_error(string message);
     error_count++;
+    if (trial_name != trial_reported) begin
+      $display("in trial: %s", trial_name);
+      trial_reported = trial_name;
+    end
     $display("ERROR at %0t: %s", $realtime, message);
     if (error_count >= MOST_ERRORS)
       bench_fail($sformatf("stopped after %0d errors", error_count));
@@ -125,7 +133,8 @@ module brc_out_fifo_tb;
     return word;
   endfunction
 
-  // Record of every offered word and every reset
+  // Record of the offered words and the resets, the latest MAX_WORDS and
+  // MAX_RESETS of them
   bit overflowed [MAX_WORDS];
   real offered_ns [MAX_WORDS];
   int offer_count = 0;
@@ -154,8 +163,8 @@ module brc_out_fifo_tb;
   endfunction
 
   task automatic note_offer(int number);
-    overflowed[number] = overflow;
-    offered_ns[number] = $realtime;
+    overflowed[number % MAX_WORDS] = overflow;
+    offered_ns[number % MAX_WORDS] = $realtime;
     if (!overflow) begin
       accepted++;
       return;
@@ -185,8 +194,6 @@ module brc_out_fifo_tb;
       @(negedge write_clk);
       write_valid = want_write();
       if (write_valid) begin
-        if (offer_count >= MAX_WORDS)
-          bench_fail("more words offered than the record holds");
         current = offer_count;
         offer_count++;
         write_data = word_of(current);
@@ -205,16 +212,21 @@ module brc_out_fifo_tb;
   // reset began after the first was offered and before the second, and the
   // second was offered within RESUME_CYCLES of the reset's end.
   function automatic bit lost_to_clear(int earlier, int later);
-    for (int reset = reset_count - 1; reset >= 0 && reset >= reset_count - 4; reset--)
-      if ((earlier < 0 || offered_ns[earlier] < reset_start_ns[reset]) && reset_start_ns[reset] < offered_ns[later] &&
-          (reset_end_ns[reset] < 0.0 || offered_ns[later] <= reset_end_ns[reset] + RESUME_CYCLES * 2.0 * WRITE_HALF_NS))
+    real started;
+    real ended;
+    for (int reset = reset_count - 1; reset >= 0 && reset >= reset_count - 4; reset--) begin
+      started = reset_start_ns[reset % MAX_RESETS];
+      ended = reset_end_ns[reset % MAX_RESETS];
+      if ((earlier < 0 || offered_ns[earlier % MAX_WORDS] < started) && started < offered_ns[later % MAX_WORDS] &&
+          (ended < 0.0 || offered_ns[later % MAX_WORDS] <= ended + RESUME_CYCLES * 2.0 * WRITE_HALF_NS))
         return 1'b1;
+    end
     return 1'b0;
   endfunction
 
   function automatic int first_missing(int earlier, int later);
     for (int skipped = earlier + 1; skipped < later; skipped++)
-      if (!overflowed[skipped])
+      if (!overflowed[skipped % MAX_WORDS])
         return skipped;
     return -1;
   endfunction
@@ -236,7 +248,7 @@ module brc_out_fifo_tb;
       report_error($sformatf("word %0d lost outside a clear, word %0d delivered after word %0d", missing, number, last_taken));
     last_taken = number;
     delivered++;
-    if (reset_count == 0 || offered_ns[number] > reset_start_ns[reset_count - 1])
+    if (reset_count == 0 || offered_ns[number % MAX_WORDS] > reset_start_ns[(reset_count - 1) % MAX_RESETS])
       written_since_clear++;
   endtask
 
@@ -295,23 +307,29 @@ module brc_out_fifo_tb;
     edges_after_reset = 0;
   endtask
 
+  task automatic note_reset_start();
+    reset_start_ns[reset_count % MAX_RESETS] = $realtime;
+    reset_end_ns[reset_count % MAX_RESETS] = -1.0;
+    reset_count++;
+    written_since_clear = 0;
+  endtask
+
+  task automatic note_reset_end();
+    reset_end_ns[(reset_count - 1) % MAX_RESETS] = $realtime;
+  endtask
+
   // The read side's reset falls at any time and rises just after a read
   // edge, as the output of the acquisition reset synchronizer does
   task automatic reset_read_side(int cycles);
-    if (reset_count >= MAX_RESETS)
-      bench_fail("more resets than the record holds");
     #((next_random() % 888) / 1000.0);
-    reset_start_ns[reset_count] = $realtime;
-    reset_end_ns[reset_count] = -1.0;
-    reset_count++;
-    written_since_clear = 0;
+    note_reset_start();
     read_rst_n = 1'b0;
     @(posedge read_clk);
     reset_edge_ns = $realtime;
     repeat (cycles - 1) @(posedge read_clk);
     #0.030;
     read_rst_n = 1'b1;
-    reset_end_ns[reset_count - 1] = $realtime;
+    note_reset_end();
   endtask
 
   // Nearly full: the reader takes a few words and stops, the writer fills
@@ -362,6 +380,121 @@ module brc_out_fifo_tb;
     wait_write(24);
   endtask
 
+  // Back-to-back resets
+  // Two one-cycle resets of one side while words stream at the full rate,
+  // the second one falling a given time after the first. Stepped across
+  // the end of the first handshake, the second request meets the
+  // acknowledge of the first on its way back, which must not be taken for
+  // it. Both pointers must start again from 0 together, so the FIFO is
+  // empty after the clear and only later words leave, in order.
+  //
+  // The pin is low for one cycle of its side, and the reset synchronizer
+  // passes that on as a reset that falls with the pin and rises just after
+  // the third edge. The first handshake ends 11.2 to 13.6 ns after its
+  // reset falls, or 5.6 to 9.7 ns where a side takes the acknowledge as
+  // soon as its reset ends, so the second reset is stepped from 4 to 14 ns.
+  localparam int PIN_RESET_EDGES = 3;
+  localparam real FIRST_GAP_NS = 4.0;
+  localparam real LAST_GAP_NS = 14.0;
+  localparam real GAP_STEP_NS = 0.020;
+
+  real last_write_edge_ns = 0.0;
+  real last_read_edge_ns = 0.0;
+
+  always @(posedge write_clk)
+    last_write_edge_ns = $realtime;
+
+  always @(posedge read_clk)
+    last_read_edge_ns = $realtime;
+
+  task automatic pin_reset(bit write_side);
+    note_reset_start();
+    if (write_side) begin
+      write_rst_n = 1'b0;
+      repeat (PIN_RESET_EDGES) @(posedge write_clk);
+      #0.030;
+      write_rst_n = 1'b1;
+    end else begin
+      read_rst_n = 1'b0;
+      repeat (PIN_RESET_EDGES) @(posedge read_clk);
+      #0.030;
+      read_rst_n = 1'b1;
+    end
+    note_reset_end();
+  endtask
+
+  // An edge of the reset side whose distance from the other side's last
+  // edge lies in the given bin. The clocks meet again every 8 ns, with 9
+  // write edges against 10 read edges, so a read edge falls in one of 10
+  // bins of the write period and a write edge in one of 9 of the read
+  // period.
+  task automatic wait_relation(bit write_side, int relation);
+    real other_period;
+    int bin_count;
+    int bin;
+    other_period = write_side ? 2.0 * READ_HALF_NS : 2.0 * WRITE_HALF_NS;
+    bin_count = write_side ? 9 : 10;
+    for (int edge_number = 0; edge_number < 40; edge_number++) begin
+      if (write_side)
+        @(posedge write_clk);
+      else
+        @(posedge read_clk);
+      bin = int'($floor(($realtime - (write_side ? last_read_edge_ns : last_write_edge_ns)) / other_period * bin_count));
+      if (bin == relation)
+        return;
+    end
+    bench_fail($sformatf("no edge in bin %0d of %0d", relation, bin_count));
+  endtask
+
+  task automatic double_reset_trial(bit write_side, int relation, real gap_ns, string what);
+    real first_ns;
+    trial_name = what;
+    near_trial = 1'b0;
+    start_trial();
+    overflows = 0;
+    ready_limit = -1;
+    ready_percent = 100;
+    write_mode = WRITE_FLOOD;
+    wait_write(12);
+    wait_relation(write_side, relation);
+    #0.200;
+    first_ns = $realtime;
+    pin_reset(write_side);
+    #(first_ns + gap_ns - $realtime);
+    pin_reset(write_side);
+    wait_write(32);
+    drain(what);
+    if (overflows != 0)
+      report_error($sformatf("%s: %0d words overflowed with every word taken", what, overflows));
+
+    // Both pointers count from the clear
+    if (dut.write_ptr !== 7'(written_since_clear) || dut.read_ptr !== 7'(written_since_clear))
+      report_error($sformatf("%s: write pointer %0d and read pointer %0d after %0d words since the clear",
+                             what, dut.write_ptr, dut.read_ptr, written_since_clear));
+  endtask
+
+  // Every synchronizer of the FIFO resolves each change on time, or one
+  // edge late
+  task automatic double_reset_sweep(bit write_side, int late_percent);
+    int steps;
+    int trials;
+    dut.u_read_gray_sync.late_percent = late_percent;
+    dut.u_read_clear_sync.late_percent = late_percent;
+    dut.u_write_gray_sync.late_percent = late_percent;
+    dut.u_write_clear_sync.late_percent = late_percent;
+    steps = int'($floor((LAST_GAP_NS - FIRST_GAP_NS) / GAP_STEP_NS + 0.5));
+    trials = 0;
+    for (int relation = 0; relation < (write_side ? 9 : 10); relation++)
+      for (int step = 0; step <= steps; step++) begin
+        double_reset_trial(write_side, relation, FIRST_GAP_NS + step * GAP_STEP_NS,
+                           $sformatf("%s resets %.3f ns apart, edge bin %0d, %0d%% late", write_side ? "write" : "read",
+                                     FIRST_GAP_NS + step * GAP_STEP_NS, relation, late_percent));
+        trials++;
+      end
+    $display("%0d pairs of %s side resets, %.0f to %.0f ns apart in %.0f ps steps, synchronizers %0d%% late",
+             trials, write_side ? "write" : "read", FIRST_GAP_NS, LAST_GAP_NS, GAP_STEP_NS * 1000.0, late_percent);
+  endtask
+
   initial begin : host
     int trials;
     int full_trials;
@@ -373,6 +506,7 @@ module brc_out_fifo_tb;
     repeat (40) @(negedge write_clk);
     full_trials = 0;
     for (int trial = 0; trial < trials; trial++) begin
+      trial_name = $sformatf("trial %0d", trial);
       overflows = 0;
       if (trial % 4 == 3) begin
         full_trial();
@@ -388,6 +522,12 @@ module brc_out_fifo_tb;
              reset_count, full_trials, offer_count, overflows_in_clear);
     if (reset_count < 160)
       report_error($sformatf("only %0d resets", reset_count));
+
+    for (int side = 0; side < 2; side++) begin
+      double_reset_sweep(side, 0);
+      double_reset_sweep(side, 100);
+    end
+
     if (error_count != 0) begin
       $display("%0d errors", error_count);
       $display("BENCH FAIL");
@@ -398,8 +538,8 @@ module brc_out_fifo_tb;
   end
 
   initial begin : watchdog
-    #200000.0;
-    bench_fail("watchdog: still running after 200 us");
+    #3000000.0;
+    bench_fail("watchdog: still running after 3 ms");
   end
 
 endmodule
