@@ -14,6 +14,7 @@ import gen_tables
 BANDS = 8
 WINDOW = 16
 LO_SAMPLE = 35
+APPLY_DELAY = 8
 PHASE_BITS = 24
 TWIDDLE = 11585
 MARKER_WORD = 0x800800800800
@@ -90,11 +91,12 @@ def commit_window(start_marker, commit_marker, period):
 
 
 # CORR_HOLD is read when lo_valid arrives, which is with sample 16w+35 in the
-# sample register, so a commit at the slot of sample n holds or releases every
-# window w with 16w+35 >= n, two or three windows before its other settings.
+# sample register. A commit at the slot of sample n copies it to the active
+# register APPLY_DELAY cycles later, so it holds or releases every window w
+# with 16w+35 >= n+8, one or two windows before its other settings.
 def hold_window(slot):
     """First window whose CORR_HOLD comes from a commit at the marker slot of sample slot."""
-    return max(0, -(-(slot - LO_SAMPLE) // WINDOW))
+    return max(0, -(-(slot + APPLY_DELAY - LO_SAMPLE) // WINDOW))
 
 
 def commit_schedules(commits):

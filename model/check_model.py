@@ -159,20 +159,21 @@ def check_hold():
     """CORR_HOLD against the rule and the example of the specification."""
     # lo_valid of window w reaches the pin with sample 16w+35 in the sample
     # register, and a commit at the slot of sample n lands with sample n there
+    # and is copied to the active registers 8 cycles later
     for slot in range(36, 2000, 2):
         window = brc_model.hold_window(slot)
-        lead = brc_model.WINDOW * window + 35 - slot
-        check(1 <= lead <= 15, f"first window held after a slot at sample {slot} has lo_valid at C+{lead}")
+        lead = brc_model.WINDOW * window + 35 - slot - 8
+        check(1 <= lead <= 15, f"first window held after a slot at sample {slot} has lo_valid {lead} cycles after the copy")
     check(brc_model.hold_window(0) == 0, "a commit at the held marker does not hold window 0")
 
     # Markers every 64 words, the bit set at the slot of sample 128 and
-    # cleared at 256: windows 6 to 13 keep the coefficient of window 5.
+    # cleared at 256: windows 7 to 14 keep the coefficient of window 6.
     settings = brc_model.Settings(tuple(brc_model.BandSettings(harmonic=band + 1) for band in range(brc_model.BANDS)),
                                   (4096,) * brc_model.BANDS)
     held = brc_model.Settings(tuple(replace(band, corr_hold=True) for band in settings.bands), settings.weights)
     schedule, holds = brc_model.commit_schedules([(0, settings), (128, held), (256, settings)])
     check(schedule == [(0, settings), (8, held), (16, settings)], f"settings schedule {schedule}")
-    check([first for first, _ in holds] == [0, 6, 14], f"hold schedule {holds}")
+    check([first for first, _ in holds] == [0, 7, 15], f"hold schedule {holds}")
     generator = random.Random(3)
     lane = [brc_model.pack_lane_word((generator.randint(-900, 900), generator.randint(-900, 900)),
                                      (generator.randint(-900, 900), generator.randint(-900, 900))) for _ in range(400)]
@@ -183,8 +184,8 @@ def check_hold():
     free = brc_model.run(lanes, 10, 320, [(0, settings)])
     in_use = result.in_use[7]
     check(len(set(free.in_use[7][4:16])) > 1, "the example's coefficients do not move")
-    check(all(in_use[window] == free.in_use[7][5] for window in range(6, 14)), "windows 6 to 13 do not keep window 5's")
-    check(all(in_use[window] == free.in_use[7][window] for window in list(range(6)) + list(range(14, 20))),
+    check(all(in_use[window] == free.in_use[7][6] for window in range(7, 15)), "windows 7 to 14 do not keep window 6's")
+    check(all(in_use[window] == free.in_use[7][window] for window in list(range(7)) + list(range(15, 20))),
           "a window outside the hold lost its own coefficient")
     check(result.tone == free.tone and result.lo == free.lo, "the hold moved a tone phase or the LO phase")
     check(brc_model.BandSettings(harmonic=9, corr_hold=True).registers()[1] == 0x19, "CORR_HOLD is not bit 4")

@@ -269,8 +269,9 @@ def half_turn_case():
 
 # Markers every 33 words put the marker slots at every even sample modulo 16,
 # so the first window held after a commit has its lo_valid 1 to 15 cycles
-# after the commit. The LO phase turns 1/100 turn a window, so every window
-# has its own coefficient and a held window differs from a fresh one.
+# after the copy, 8 cycles after the landing. The LO phase turns 1/100 turn a
+# window, so every window has its own coefficient and a held window differs
+# from a fresh one.
 def corr_hold_case():
     case = Case("corr_hold", words=2200, period=33, first_marker=24, partition_band=4, seed=31)
     case.most_starts = PARTITION_STARTS
@@ -289,10 +290,11 @@ def corr_hold_case():
                       for band_number, band in enumerate(settings.bands))
         return Settings(bands, settings.weights)
 
-    # The slots of markers 1, 9 and 17 start at sample 2 modulo 16, so the
-    # first window that the commit reaches has its lo_valid at C+1. Those of
-    # markers 2 and 10 start at 4 modulo 16, where the window before has its
-    # lo_valid at C-1 and the first one at C+15.
+    # The slot of marker 5 starts at sample 10 modulo 16, so the first window
+    # that the copy reaches has its lo_valid one cycle after the copy, at
+    # C+9. That of marker 6 starts at 12 modulo 16, where the window before
+    # has its lo_valid one cycle before the copy and the first one at C+23.
+    # Markers 1, 9 and 17 give C+17, and markers 2 and 10 give C+15.
     hold = changed(case.initial, corr_hold=lambda number, band: True)
     release = changed(hold, corr_hold=lambda number, band: False,
                       static_phase=lambda number, band: (band.static_phase + 0x2345 + 0x0111 * number) & 0xFFFF)
@@ -305,7 +307,7 @@ def corr_hold_case():
         (1, hold),
         (2, release),
         (5, new_harmonic),
-        (7, phase_in_hold),
+        (6, phase_in_hold),
         (9, second_release),
         (10, changed(second_release, corr_hold=lambda number, band: True)),
         (17, changed(second_release, corr_hold=lambda number, band: False)),
@@ -314,8 +316,8 @@ def corr_hold_case():
         slot = 2 * marker * case.period
         held = brc_model.hold_window(slot)
         case.notes.append(f"commit at marker {marker}, slot sample {slot}: CORR_HOLD from window {held} "
-                          f"(lo_valid at C+{WINDOW * held + brc_model.LO_SAMPLE - slot}), "
-                          f"other settings from window {-(-slot // WINDOW)}")
+                          f"(lo_valid at C+{WINDOW * held + brc_model.LO_SAMPLE - slot}, "
+                          f"copy at C+{brc_model.APPLY_DELAY}), other settings from window {-(-slot // WINDOW)}")
     return case
 
 
