@@ -64,7 +64,7 @@
       "+test=fullscale +then=half_turn",
       "+test=hunt +next=overfill",
       "+test=status +next=core_reset",
-      "+test=entries",
+      "+test=entries +next=copy",
       "+test=bands",
       "+test=hold",
       "+test=hold_commit",

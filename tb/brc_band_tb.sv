@@ -35,6 +35,12 @@ module brc_band_tb;
   // cfg_commit rises this many cycles ahead of the marker slot it is meant for
   localparam int COMMIT_LEAD = 16;
 
+  // A commit lands at its slot in cycle C and the band copies its shadows
+  // to the active registers this many cycles later, so a read at the pin
+  // sees the copy from C+8 on and stat_error shows a bad parity bit from
+  // C+10 on
+  localparam int APPLY_DELAY = 8;
+
   typedef struct packed {
     logic signed [31:0] re;
     logic signed [31:0] im;
@@ -337,9 +343,9 @@ module brc_band_tb;
   // Commit i lands at the marker slot that starts with sample plan_slot[i]
   // and makes set plan_set[i] active. Its other settings apply from the
   // first window that starts at or after the slot, but its CORR_HOLD from
-  // the first window whose lo_valid comes after the commit, that is with
-  // 16w+35 at or after the slot. stream_set is active when the stream
-  // starts, and carried is the coefficient in use then.
+  // the first window whose lo_valid comes after the copy, that is with
+  // 16w+35 at or after the slot plus APPLY_DELAY. stream_set is active
+  // when the stream starts, and carried is the coefficient in use then.
   int plan_count = 0;
   int plan_slot [MAX_SETS];
   int plan_set [MAX_SETS];
@@ -369,7 +375,7 @@ module brc_band_tb;
       return settings[window_set(window)][1][4];
     set = stream_set;
     for (int index = 0; index < plan_count; index++)
-      if (WINDOW * window + LO_SAMPLE >= plan_slot[index])
+      if (WINDOW * window + LO_SAMPLE >= plan_slot[index] + APPLY_DELAY)
         set = plan_set[index];
     return settings[set][1][4];
   endfunction
@@ -818,6 +824,10 @@ module brc_band_tb;
         if (monitors_on) begin
           relative = core_cycle - go_cycle;
           check_quiet(relative);
+
+          // The top holds every register write while a commit is pending
+          if (cfg_valid === 1'b1 && cfg_write === 1'b1 && cfg_commit === 1'b1)
+            report_error("the bench wrote a register with cfg_commit at 1, which the top never does");
           if (tone_valid === 1'b1 && tone_commit === 1'b1)
             commit_seen_cycle = core_cycle;
           if (checking) begin
@@ -1496,7 +1506,7 @@ module brc_band_tb;
       report_error("stat_error rose with bad parity in a shadow only");
     expect_register(8'h10, 32'h0000_0300, "STATUS with bad parity in a shadow");
 
-    // Commit it at the next marker slot
+    // Commit it at the next marker slot. stat_error rises with the copy.
     commit_follows_tone = 1'b0;
     slot = ((core_cycle - go_cycle - SAMPLE_REGISTER) / (2 * marker_period) + 2) * 2 * marker_period;
     slot_cycle = go_cycle + SAMPLE_REGISTER + slot;
@@ -1504,33 +1514,34 @@ module brc_band_tb;
       @(negedge core_clk);
     commit_window = slot / WINDOW;
     cfg_commit = 1'b1;
-    while (core_cycle < slot_cycle) begin
+    while (core_cycle < slot_cycle + APPLY_DELAY) begin
       @(negedge core_clk);
       if (stat_error !== 1'b0)
-        report_error("stat_error rose before the marker slot of the commit");
+        report_error("stat_error rose before the copy of the commit");
     end
     @(negedge core_clk);
     if (stat_error !== 1'b1)
-      report_error("stat_error did not rise in the cycle after the commit's marker slot");
+      report_error("stat_error did not rise in the cycle after the commit's copy");
     expect_register(8'h10, 32'h0000_0302, "STATUS after committing bad parity");
 
-    // With cfg_commit still up the next slot must not commit again
-    register_write(8'h02, settings[0][2] ^ 32'h1, 1'b0);
-    while (core_cycle < slot_cycle + 2 * marker_period + 8)
+    // With cfg_commit still up the next slot must not land again. The
+    // shadows stay as they are, so a second landing shows only as a
+    // tone_commit with the window at that slot, which the monitor checks.
+    if ((slot + 2 * marker_period) / WINDOW >= window_count || slot + 2 * marker_period + WINDOW > check_samples)
+      bench_fail("the second slot of the status test lies outside the checked windows");
+    while (core_cycle < slot_cycle + 2 * marker_period + TONE_OUT + 2)
       @(negedge core_clk);
-    expect_register(8'h0a, settings[0][2], "active STATIC_PHASE at a second slot without cfg_commit falling");
 
-    // Good parity back, then clear
+    // Good parity back, then clear once the commit has come back
     cfg_commit = 1'b0;
-    register_write(8'h02, settings[0][2], 1'b0);
     register_write(8'h03, settings[0][3], 1'b0);
     wait_cycles(2);
     slot_cycle = slot_cycle + 4 * marker_period;
     commit_window = (slot + 4 * marker_period) / WINDOW;
+    commit_follows_tone = 1'b1;
+    commit_seen_cycle = -1;
     cfg_commit = 1'b1;
-    while (core_cycle < slot_cycle + 8)
-      @(negedge core_clk);
-    cfg_commit = 1'b0;
+    wait_commit_back();
     register_write(8'h10, 32'h2, 1'b0);
     wait_cycles(4);
     if (stat_error !== 1'b0)
@@ -1830,7 +1841,8 @@ module brc_band_tb;
 
     // A marker period of 36 words puts marker slots inside windows. The
     // commit sent after algn_go lands at marker 1, samples 72 and 73 in
-    // window 4, and applies from window 5.
+    // window 4, and applies from window 5. Its writes wait until the
+    // commit of the initial settings has come back.
     samples = 640;
     checking = 1'b0;
     lane_running = 1'b0;
@@ -1855,10 +1867,10 @@ module brc_band_tb;
     go(samples, 0, "marker period 36");
     mid_window = (2 * marker_period + WINDOW - 1) / WINDOW;
     commit_window = mid_window;
-    for (int address = 0; address < 5; address++)
-      register_write(address, settings[1][address], 1'b0);
     while (cfg_commit)
       @(negedge core_clk);
+    for (int address = 0; address < 5; address++)
+      register_write(address, settings[1][address], 1'b0);
     if (core_cycle > go_cycle + SAMPLE_REGISTER + 2 * marker_period - 8)
       bench_fail("too late for the commit at marker 1");
     cfg_commit = 1'b1;
@@ -1957,6 +1969,19 @@ module brc_band_tb;
     end
   endtask
 
+  // The first cycle with cfg_commit at 0 once the commit has come back. The
+  // commit driver lets it fall three cycles after tone_commit.
+  task automatic wait_commit_fall(output longint cycle);
+    longint started;
+    started = core_cycle;
+    while (commit_seen_cycle < 0) begin
+      @(negedge core_clk);
+      if (core_cycle - started > 4 * marker_period + 100)
+        bench_fail("a commit did not come back as tone_commit");
+    end
+    cycle = commit_seen_cycle + 3;
+  endtask
+
   // The commit at the slot of a marker of the running stream, which makes
   // set `set` active. cfg_commit rises COMMIT_LEAD cycles ahead.
   task automatic commit_at(int marker, int set);
@@ -2030,7 +2055,9 @@ module brc_band_tb;
   endtask
 
   // The case's commits in mid-traffic, every sample against the case's
-  // files. Each commit's writes go in once the one before has landed.
+  // files. Each commit's writes go in once the one before has come back,
+  // and only those that change a shadow, so that they fit between two
+  // commits one marker apart.
   task automatic run_hold();
     int samples;
     int marker;
@@ -2043,40 +2070,42 @@ module brc_band_tb;
     hold_from_case = 1'b1;
     start_plan(0, '0);
     bring_up(0, samples);
-    while (core_cycle < go_cycle + SAMPLE_REGISTER)
-      @(negedge core_clk);
-    write_settings(1);
     for (int index = 0; index < plan_commits; index++) begin
       marker = plan_marker[index];
+      wait_commit_back();
+      for (int entry = 0; entry < write_count[1 + index]; entry++)
+        if (settings[1 + index][write_address[1 + index][entry]] !== settings[index][write_address[1 + index][entry]])
+          register_write(write_address[1 + index][entry], write_value[1 + index][entry], write_bad[1 + index][entry]);
       commit_at(marker, 1 + index);
-      while (core_cycle < slot_cycle(marker))
+      while (core_cycle < slot_cycle(marker) + APPLY_DELAY)
         @(negedge core_clk);
       expect_harmonic(settings[1 + index][1], settings[1 + index][1], $sformatf("after the commit at marker %0d", marker));
-      if (index + 1 < plan_commits)
-        write_settings(2 + index);
     end
     wait_checked(samples, "hold");
 
-    // The lo_valid of the first window that each commit reaches
+    // The lo_valid of the first window that each commit's copy reaches
     for (int index = 0; index < plan_commits; index++) begin
       window = 0;
-      while (WINDOW * window + LO_SAMPLE < plan_slot[index])
+      while (WINDOW * window + LO_SAMPLE < plan_slot[index] + APPLY_DELAY)
         window++;
-      lead = int'(lo_seen_cycle[window] - slot_cycle(plan_marker[index]));
-      $display("commit at marker %0d in cycle C = g+%0d: CORR_HOLD %0b from window %0d, whose lo_valid is at C+%0d, the window before at C-%0d",
-               plan_marker[index], slot_cycle(plan_marker[index]) - go_cycle, settings[plan_set[index]][1][4], window,
-               lead, WINDOW - lead);
+      lead = int'(lo_seen_cycle[window] - slot_cycle(plan_marker[index])) - APPLY_DELAY;
+      $display("commit at marker %0d in cycle C = g+%0d, copied at C+%0d: CORR_HOLD %0b from window %0d, whose lo_valid is %0d cycles after the copy, the window before %0d cycles before it",
+               plan_marker[index], slot_cycle(plan_marker[index]) - go_cycle, APPLY_DELAY, settings[plan_set[index]][1][4],
+               window, lead, WINDOW - lead);
       if (lead < 1 || lead > WINDOW - 1)
-        report_error($sformatf("the first window of the commit at marker %0d has its lo_valid %0d cycles after C", plan_marker[index], lead));
+        report_error($sformatf("the first window of the commit at marker %0d has its lo_valid %0d cycles after the copy", plan_marker[index], lead));
     end
     expect_hold_edges(6, "hold");
   endtask
 
-  // Writes of CORR_HOLD one and two cycles ahead of a commit, and reads of
-  // the active copy in the cycle before the commit and in its cycle
+  // Writes of CORR_HOLD in the last cycle before cfg_commit rises, which
+  // that commit takes, and in the first cycle after it falls, which wait in
+  // the shadow for the next commit. The active copy is read in the cycle
+  // before the copy and in its own.
   task automatic run_hold_commit();
     int samples;
     int held;
+    longint fall;
     logic [31:0] harmonic;
     samples = 52 * WINDOW;
     hold_checking = 1'b1;
@@ -2085,58 +2114,64 @@ module brc_band_tb;
     harmonic = settings[0][1];
     derive_set(0, 1, harmonic | 32'h10, held);
 
-    // Set in C-1 misses the commit at marker 1 and waits in the shadow
+    // Set after the commit at marker 1, waits in the shadow
     commit_at(1, 0);
-    access_at(slot_cycle(1) - 1, 1'b1, 8'h01, harmonic | 32'h10, 1'b0);
-    access_at(slot_cycle(1), 1'b0, 8'h09, 32'h0, 1'b0);
-    access_at(slot_cycle(1) + 1, 1'b0, 8'h01, 32'h0, 1'b0);
-    expect_answer(slot_cycle(1), harmonic, "active HARMONIC after a write in C-1");
-    expect_answer(slot_cycle(1) + 1, harmonic | 32'h10, "HARMONIC written in C-1");
+    wait_commit_fall(fall);
+    access_at(fall, 1'b1, 8'h01, harmonic | 32'h10, 1'b0);
+    access_at(fall + APPLY_DELAY, 1'b0, 8'h09, 32'h0, 1'b0);
+    access_at(fall + APPLY_DELAY + 1, 1'b0, 8'h01, 32'h0, 1'b0);
+    expect_answer(fall + APPLY_DELAY, harmonic, "active HARMONIC after a write once cfg_commit fell");
+    expect_answer(fall + APPLY_DELAY + 1, harmonic | 32'h10, "HARMONIC written once cfg_commit fell");
 
     // The next commit takes it
     commit_at(3, held);
-    access_at(slot_cycle(3) - 1, 1'b0, 8'h09, 32'h0, 1'b0);
-    access_at(slot_cycle(3), 1'b0, 8'h09, 32'h0, 1'b0);
-    expect_answer(slot_cycle(3) - 1, harmonic, "active HARMONIC read in C-1");
-    expect_answer(slot_cycle(3), harmonic | 32'h10, "active HARMONIC read in C");
+    access_at(slot_cycle(3) + APPLY_DELAY - 1, 1'b0, 8'h09, 32'h0, 1'b0);
+    access_at(slot_cycle(3) + APPLY_DELAY, 1'b0, 8'h09, 32'h0, 1'b0);
+    expect_answer(slot_cycle(3) + APPLY_DELAY - 1, harmonic, "active HARMONIC read in C+7");
+    expect_answer(slot_cycle(3) + APPLY_DELAY, harmonic | 32'h10, "active HARMONIC read in C+8");
 
-    // Cleared in C-2, committed
+    // Cleared in the cycle before cfg_commit rises, committed
+    wait_commit_back();
+    access_at(slot_cycle(5) - COMMIT_LEAD, 1'b1, 8'h01, harmonic, 1'b0);
     commit_at(5, 0);
-    access_at(slot_cycle(5) - 2, 1'b1, 8'h01, harmonic, 1'b0);
-    access_at(slot_cycle(5) - 1, 1'b0, 8'h09, 32'h0, 1'b0);
-    access_at(slot_cycle(5), 1'b0, 8'h09, 32'h0, 1'b0);
-    access_at(slot_cycle(5) + 1, 1'b0, 8'h01, 32'h0, 1'b0);
-    expect_answer(slot_cycle(5) - 1, harmonic | 32'h10, "active HARMONIC read in C-1 after a clear in C-2");
-    expect_answer(slot_cycle(5), harmonic, "active HARMONIC read in C after a clear in C-2");
-    expect_answer(slot_cycle(5) + 1, harmonic, "HARMONIC cleared in C-2");
+    access_at(slot_cycle(5) + APPLY_DELAY - 1, 1'b0, 8'h09, 32'h0, 1'b0);
+    access_at(slot_cycle(5) + APPLY_DELAY, 1'b0, 8'h09, 32'h0, 1'b0);
+    access_at(slot_cycle(5) + APPLY_DELAY + 1, 1'b0, 8'h01, 32'h0, 1'b0);
+    expect_answer(slot_cycle(5) + APPLY_DELAY - 1, harmonic | 32'h10, "active HARMONIC read in C+7 after a clear just before cfg_commit");
+    expect_answer(slot_cycle(5) + APPLY_DELAY, harmonic, "active HARMONIC read in C+8 after a clear just before cfg_commit");
+    expect_answer(slot_cycle(5) + APPLY_DELAY + 1, harmonic, "HARMONIC cleared just before cfg_commit");
 
-    // Set in C-2, committed
+    // Set in the cycle before cfg_commit rises, committed
+    wait_commit_back();
+    access_at(slot_cycle(7) - COMMIT_LEAD, 1'b1, 8'h01, harmonic | 32'h10, 1'b0);
     commit_at(7, held);
-    access_at(slot_cycle(7) - 2, 1'b1, 8'h01, harmonic | 32'h10, 1'b0);
-    access_at(slot_cycle(7), 1'b0, 8'h09, 32'h0, 1'b0);
-    expect_answer(slot_cycle(7), harmonic | 32'h10, "active HARMONIC after a set in C-2");
+    access_at(slot_cycle(7) + APPLY_DELAY - 1, 1'b0, 8'h09, 32'h0, 1'b0);
+    access_at(slot_cycle(7) + APPLY_DELAY, 1'b0, 8'h09, 32'h0, 1'b0);
+    expect_answer(slot_cycle(7) + APPLY_DELAY - 1, harmonic, "active HARMONIC read in C+7 after a set just before cfg_commit");
+    expect_answer(slot_cycle(7) + APPLY_DELAY, harmonic | 32'h10, "active HARMONIC read in C+8 after a set just before cfg_commit");
 
-    // Cleared in C-1, missed, so the band stays held
+    // Cleared after the commit at marker 9, so the band stays held
     commit_at(9, held);
-    access_at(slot_cycle(9) - 1, 1'b1, 8'h01, harmonic, 1'b0);
-    access_at(slot_cycle(9), 1'b0, 8'h09, 32'h0, 1'b0);
-    access_at(slot_cycle(9) + 1, 1'b0, 8'h01, 32'h0, 1'b0);
-    expect_answer(slot_cycle(9), harmonic | 32'h10, "active HARMONIC after a clear in C-1");
-    expect_answer(slot_cycle(9) + 1, harmonic, "HARMONIC cleared in C-1");
+    wait_commit_fall(fall);
+    access_at(fall, 1'b1, 8'h01, harmonic, 1'b0);
+    access_at(fall + APPLY_DELAY, 1'b0, 8'h09, 32'h0, 1'b0);
+    access_at(fall + APPLY_DELAY + 1, 1'b0, 8'h01, 32'h0, 1'b0);
+    expect_answer(fall + APPLY_DELAY, harmonic | 32'h10, "active HARMONIC after a clear once cfg_commit fell");
+    expect_answer(fall + APPLY_DELAY + 1, harmonic, "HARMONIC cleared once cfg_commit fell");
 
     // Released by the next commit
     commit_at(11, 0);
-    access_at(slot_cycle(11) - 1, 1'b0, 8'h09, 32'h0, 1'b0);
-    access_at(slot_cycle(11), 1'b0, 8'h09, 32'h0, 1'b0);
-    expect_answer(slot_cycle(11) - 1, harmonic | 32'h10, "active HARMONIC read in C-1 of the release");
-    expect_answer(slot_cycle(11), harmonic, "active HARMONIC read in C of the release");
+    access_at(slot_cycle(11) + APPLY_DELAY - 1, 1'b0, 8'h09, 32'h0, 1'b0);
+    access_at(slot_cycle(11) + APPLY_DELAY, 1'b0, 8'h09, 32'h0, 1'b0);
+    expect_answer(slot_cycle(11) + APPLY_DELAY - 1, harmonic | 32'h10, "active HARMONIC read in C+7 of the release");
+    expect_answer(slot_cycle(11) + APPLY_DELAY, harmonic, "active HARMONIC read in C+8 of the release");
 
     wait_checked(samples, "hold_commit");
     expect_harmonic(harmonic, harmonic, "at the end");
     expect_hold_edges(4, "hold_commit");
   endtask
 
-  // CORR_HOLD with a bad parity bit acts at its commit and sets
+  // CORR_HOLD with a bad parity bit acts with the copy of its commit and sets
   // PARITY_ERROR. Clean writes of the bit give no error.
   task automatic run_hold_parity();
     int samples;
@@ -2159,17 +2194,17 @@ module brc_band_tb;
     expect_register(8'h10, 32'h0000_0300, "STATUS with bad parity in the shadow of CORR_HOLD");
     expect_register(8'h01, harmonic | 32'h10, "HARMONIC written with bad parity");
 
-    // Committed at marker 2. stat_error rises in the cycle after the slot's
-    // two samples, as in the status test.
+    // Committed at marker 2. stat_error rises in the cycle after the copy,
+    // as in the status test.
     commit_at(2, held);
-    while (core_cycle < slot_cycle(2)) begin
+    while (core_cycle < slot_cycle(2) + APPLY_DELAY) begin
       @(negedge core_clk);
       if (stat_error !== 1'b0)
-        report_error("stat_error rose before the slot of the commit");
+        report_error("stat_error rose before the copy of the commit");
     end
     @(negedge core_clk);
     if (stat_error !== 1'b1)
-      report_error("stat_error did not rise in the cycle after the slot of the commit with bad parity");
+      report_error("stat_error did not rise in the cycle after the copy of the commit with bad parity");
     expect_register(8'h10, 32'h0000_0302, "STATUS after committing CORR_HOLD with bad parity");
     expect_harmonic(harmonic | 32'h10, harmonic | 32'h10, "committed with bad parity");
 
@@ -2177,8 +2212,7 @@ module brc_band_tb;
     wait_commit_back();
     register_write(8'h01, harmonic | 32'h10, 1'b0);
     commit_at(4, held);
-    while (core_cycle < slot_cycle(4) + 4)
-      @(negedge core_clk);
+    wait_commit_back();
     register_write(8'h10, 32'h2, 1'b0);
     wait_cycles(4);
     if (stat_error !== 1'b0)
@@ -2192,7 +2226,7 @@ module brc_band_tb;
     wait_commit_back();
     register_write(8'h01, harmonic | 32'h10, 1'b0);
     commit_at(8, held);
-    while (core_cycle < slot_cycle(8) + 8) begin
+    while (core_cycle < slot_cycle(8) + APPLY_DELAY + 8) begin
       @(negedge core_clk);
       if (stat_error !== 1'b0)
         report_error("stat_error rose with CORR_HOLD written and committed clean");
@@ -2307,7 +2341,8 @@ module brc_band_tb;
     start_plan(held, kept);
     restart_lane(3, 16 * WINDOW, "held through a lane reset");
 
-    // Released at marker 2, whose first window has its lo_valid at C+15
+    // Released at marker 2, whose first window has its lo_valid at C+15,
+    // seven cycles after the copy
     wait_commit_back();
     register_write(8'h01, harmonic, 1'b0);
     commit_at(2, 0);
@@ -2336,6 +2371,95 @@ module brc_band_tb;
     expect_harmonic(harmonic, harmonic, "at the end");
     expect_no_error("at the end of hold_reset");
     expect_hold_edges(5, "hold_reset");
+  endtask
+
+  // The copy to the active registers
+  // Five commits alternate between two sets that differ in every register,
+  // and each one reads one active register in the cycle before its copy
+  // (C+7) and in the cycle of the copy (C+8), and the others after it. A
+  // hunt at the pin in C+7 reaches the band before the copy and cancels
+  // it: the active registers keep their values, the cut window sends no
+  // tone_commit, and the commit lands again at sample 0 of the next stream,
+  // whose first window takes the new settings. A hunt in C+8 comes too late
+  // and leaves the copy in place.
+  task automatic write_set(int set);
+    for (int address = 0; address < 5; address++)
+      register_write(address, settings[set][address], 1'b0);
+  endtask
+
+  task automatic expect_copy(longint landing, int first, int set, int previous, string what);
+    int address;
+    access_at(landing + APPLY_DELAY - 1, 1'b0, 8'h08 + first, 32'h0, 1'b0);
+    for (int offset = 0; offset < 5; offset++)
+      access_at(landing + APPLY_DELAY + offset, 1'b0, 8'h08 + (first + offset) % 5, 32'h0, 1'b0);
+    expect_answer(landing + APPLY_DELAY - 1, settings[previous][first],
+                  $sformatf("%s, register %02h in C+%0d", what, 8'h08 + first, APPLY_DELAY - 1));
+    for (int offset = 0; offset < 5; offset++) begin
+      address = (first + offset) % 5;
+      expect_answer(landing + APPLY_DELAY + offset, settings[set][address],
+                    $sformatf("%s, register %02h in C+%0d", what, 8'h08 + address, APPLY_DELAY + offset));
+    end
+  endtask
+
+  task automatic hunt_near_copy(int marker, int set, int active, int hunt_offset, string what);
+    longint landing;
+    wait_commit_back();
+    write_set(set);
+    commit_at(marker, set);
+    model_band(check_samples / WINDOW);
+    landing = slot_cycle(marker);
+    while (core_cycle < landing + hunt_offset - 1)
+      @(negedge core_clk);
+    hunt();
+    expect_settings(active, 8'h08, $sformatf("active settings after a hunt in C+%0d, %s", hunt_offset, what));
+    expect_settings(set, 8'h00, $sformatf("shadow settings after a hunt in C+%0d", hunt_offset));
+    while (core_cycle < landing + TONE_OUT + 2 * WINDOW)
+      @(negedge core_clk);
+    if (!cfg_commit || commit_seen_cycle >= 0)
+      report_error($sformatf("tone_commit came back for the commit that a hunt in C+%0d cut", hunt_offset));
+  endtask
+
+  task automatic run_copy();
+    int samples;
+    int set;
+    samples = 64 * WINDOW;
+    settings[1][0] = (settings[0][0] + 32'h012345) & 32'hffffff;
+    settings[1][1] = (settings[0][1] + 32'h3) & 32'hf;
+    settings[1][2] = (settings[0][2] + 32'h1234) & 32'hffff;
+    settings[1][3] = 32'h3c00;
+    settings[1][4] = (settings[0][4] + 32'h0800) & 32'hffff;
+    model_expectations = 1'b1;
+    start_plan(0, '0);
+    bring_up(0, samples);
+    model_band(samples / WINDOW);
+
+    // One commit at each of markers 1 to 5
+    for (int index = 0; index < 5; index++) begin
+      set = 1 - index % 2;
+      wait_commit_back();
+      write_set(set);
+      commit_at(1 + index, set);
+      model_band(samples / WINDOW);
+      expect_copy(slot_cycle(1 + index), index, set, 1 - set, $sformatf("commit at marker %0d", 1 + index));
+    end
+
+    // Hunt in the last cycle before the copy, then sample 0 of the next stream
+    hunt_near_copy(7, 0, 1, APPLY_DELAY - 1, "copy cancelled");
+    $display("checked %0d samples and %0d tone phases over five copies", samples_checked, tones_checked);
+    start_plan(0, '0);
+    restart_lane(1, 24 * WINDOW, "after a hunt before the copy");
+    model_band(check_samples / WINDOW);
+    expect_copy(slot_cycle(0), 0, 0, 1, "commit landed again at sample 0");
+
+    // Hunt in the cycle of the copy, the copy stays
+    hunt_near_copy(2, 1, 1, APPLY_DELAY, "copy done");
+    $display("checked %0d samples and %0d tone phases in the stream after the cancelled copy", samples_checked, tones_checked);
+    start_plan(1, '0);
+    restart_lane(2, 12 * WINDOW, "after a hunt in the cycle of the copy");
+    model_band(check_samples / WINDOW);
+    wait_checked(check_samples, "after a hunt in the cycle of the copy");
+    $display("checked %0d samples and %0d tone phases in the stream after the copy", samples_checked, tones_checked);
+    expect_settings(1, 8'h08, "active settings at the end");
   endtask
 
   // Setup
@@ -2381,6 +2505,7 @@ module brc_band_tb;
       "hold_commit": run_hold_commit();
       "hold_parity": run_hold_parity();
       "hold_reset": run_hold_reset();
+      "copy": run_copy();
       default: bench_fail({"unknown test ", test_name});
     endcase
   endtask
