@@ -98,6 +98,11 @@ class Case:
         self.most_samples = None
         self.first_samples = None
 
+        # Optional commit with CORR_HOLD whose copy a hunt cancels: held
+        # marker of the stream that it is sent in, marker of its slot, and
+        # held marker of the stream after it
+        self.hold_cut = None
+
     def band_signals(self, tone_words, lo_phase, tone_amplitude=700.0, other_tones=(350.0, 250.0, 150.0), noise=15.0,
                      marker_phases=None):
         """Reference tone, other tones and noise in every band, all under the LO phase times the harmonic."""
@@ -192,13 +197,18 @@ def settings_case():
     signals, tone_phases = case.band_signals(tones, lo_phase)
     case.lanes = [lane_words(signal, case.words, case.first_marker, case.period) for signal in signals]
     case.initial = case.tuned_settings(tones, tone_phases)
+    case.mid = every_register_moved(case.initial)
+    case.commit_marker = 5
+    return case
 
-    # New value in every register, each band its own. TONE_CAL moves by 0.19
-    # to 0.39 turn, alternately up and down, so the unwrapped phases after the
-    # commit are large and every bit of every weight shows in the fused phase.
+
+# New value in every register, each band its own. TONE_CAL moves by 0.19 to
+# 0.39 turn, alternately up and down, so the unwrapped phases after the
+# commit are large and every bit of every weight shows in the fused phase.
+def every_register_moved(initial):
     harmonics = [BANDS - band for band in range(BANDS)]
     bands = []
-    for band, old in enumerate(case.initial.bands):
+    for band, old in enumerate(initial.bands):
         cal_move = (1 - 2 * (band % 2)) * (0x3000 + 0x0800 * band) + 97 * (band + 1)
         bands.append(BandSettings(
             nco_freq=(old.nco_freq + (band + 1) * 1024) & 0xFFFFFF,
@@ -207,9 +217,7 @@ def settings_case():
             gain=0x4000 - 96 * (band + 1),
             tone_cal=(old.tone_cal + cal_move) & 0xFFFF,
         ))
-    case.mid = Settings(tuple(bands), least_squares_weights(harmonics))
-    case.commit_marker = 5
-    return case
+    return Settings(tuple(bands), least_squares_weights(harmonics))
 
 
 def phase_step_case():
@@ -319,6 +327,28 @@ def corr_hold_case():
     return case
 
 
+# Commits cut by a lane reset. The second settings land at marker 12, so the
+# streams from markers 0 to 11 start on the first settings and those from 12
+# on the second. The LO phase turns 1/100 turn a window, so that every window
+# has its own coefficient. The hold stream follows a commit of the second
+# settings with CORR_HOLD, sent from a stream held at marker 3 to land at
+# marker 8, whose copy a hunt cancels: every band holds the coefficient of
+# the last window before the slot of marker 8 through the stream from
+# marker 13.
+def lane_cut_case():
+    case = Case("lane_cut", words=800, period=32, first_marker=24, partition_band=6, seed=41)
+    tones = case.tone_words()
+    ramp = 0.01 / WINDOW * np.arange(2 * case.words)
+    lo_phase = lo_jitter(case.rng, 2 * case.words, sigma=0.0002) + ramp
+    signals, tone_phases = case.band_signals(tones, lo_phase)
+    case.lanes = [lane_words(signal, case.words, case.first_marker, case.period) for signal in signals]
+    case.initial = case.tuned_settings(tones, tone_phases)
+    case.mid = every_register_moved(case.initial)
+    case.commit_marker = 12
+    case.hold_cut = (3, 8, 13)
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "settings": settings_case,
@@ -326,6 +356,7 @@ CASES = {
     "fullscale": fullscale_case,
     "half_turn": half_turn_case,
     "corr_hold": corr_hold_case,
+    "lane_cut": lane_cut_case,
 }
 
 
@@ -388,7 +419,34 @@ def write_case(case, directory, taps):
                       [brc_model.pack_corrected(s) for s in result.corrected[band][:long_count]], 6, header)
         if marker == 0:
             report_correction(case, result)
+    if case.hold_cut is not None:
+        write_hold_cut(case, directory, taps, coefficients, header)
     return info, peak
+
+
+def write_hold_cut(case, directory, taps, coefficients, header):
+    """The stream after a cancelled commit of the second settings with CORR_HOLD.
+
+    No band copies, so each one takes every lo_valid of the stream that the
+    commit was sent in, up to the last window that ends before the slot. The
+    commit lands again at sample 0 of the next stream, which is held from
+    window 0 on that window's coefficient.
+    """
+    sent, slot_marker, held = case.hold_cut
+    slot = 2 * (slot_marker - sent) * case.period
+    if slot % WINDOW:
+        raise ValueError("the slot of a hold cut must start a window")
+    last = slot // WINDOW - 1
+    before = brc_model.run(case.lanes, case.first_marker + sent * case.period, slot, [(0, case.initial)],
+                           taps, coefficients)
+    hold = Settings(tuple(replace(band, corr_hold=True) for band in case.mid.bands), case.mid.weights)
+    in_use = [before.in_use[band][last] for band in range(BANDS)]
+    after = brc_model.run(case.lanes, case.first_marker + held * case.period, SHORT_EXPECTATION, [(0, hold)], taps,
+                          coefficients, holds=[(0, hold)], held_before=in_use)
+    write_hex(directory / "hold_cut.hex", [sent, slot_marker, held, last, before.lo[last]], 8, header)
+    write_hex(directory / "comp_hold.hex", after.composite, 64, header)
+    case.notes.append(f"hold cut: sent from marker {sent}, slot of marker {slot_marker} (window {last} last), "
+                      f"held stream from marker {held}")
 
 
 def composite_peak(words):
