@@ -149,8 +149,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=align +skew=0",
-      "+test=align +skew=8 +shift=3",
+      "+test=align +skew=0 +next=commit_split",
+      "+test=align +skew=8 +shift=3 +next=commit_sweep",
       "+test=align_lane +skew=8",
       "+test=phase_step +skew=8 +reverse",
       "+test=settings +skew=0 +next=core_stop",

@@ -310,6 +310,7 @@ module brc_top_tb;
   int streams_started = 0;
   longint stream_started_cycle = 0;
   bit restart_expected = 1'b0;
+  int start_wanted = -1;
   bit zero_slot = 1'b0;
   bit gap_allowed = 1'b0;
   int gap_words = -1;
@@ -473,6 +474,11 @@ module brc_top_tb;
           starts[marker] = 1'b1;
       if (zero_slot)
         starts = (word == '0) ? 1 : '0;
+      if (start_wanted >= 0 && !starts[start_wanted]) begin
+        report_error($sformatf("composite word 0 of the stream from marker %0d\n  expected %064h\n  seen     %064h",
+                               start_wanted, expected_mem[expected_base[start_wanted]], word));
+        starts = MAX_STARTS'(1) << start_wanted;
+      end
       if (starts != '0) begin
         begin_stream(starts);
         return;
@@ -2491,6 +2497,375 @@ module brc_top_tb;
     commit_cut(1'b1, 6, 32'h0030_0000);
   endtask
 
+  // Commit header as band 0 sends a marker, the one given or else the next
+  task automatic commit_at_marker(input int marker, output longint header);
+    if (marker < 0) begin
+      wait_marker_sent(0);
+    end else begin
+      if (lane_index[0] > marker_word_index(marker))
+        bench_fail($sformatf("lane 0 is past marker %0d before its commit", marker));
+      while (lane_index[0] != marker_word_index(marker))
+        @(negedge core_clk);
+    end
+    record_accepts = 1'b1;
+    accept_cycles.delete();
+    cfg_commit();
+    record_accepts = 1'b0;
+    header = accept_cycles[0];
+  endtask
+
+  // End of a commit against its header
+  // A commit of unchanged shadows lands at the next marker slot and ends
+  // once the window that starts there has reached the fusion from every
+  // band. Its end follows the landing by a fixed number of cycles, whenever
+  // the bands copy, and is timed as the landing is in time_landing, in
+  // cycles from the commit header.
+  task automatic timing_end(input int read_offset, output int last_pending, output int first_ended);
+    logic [31:0] status;
+    longint header;
+    longint read_header;
+    wait_commit_landed(8 * marker_period);
+    commit_at_marker(-1, header);
+    last_pending = -1;
+    first_ended = -1;
+    if (read_offset > 0)
+      wait_until(header + read_offset - 1);
+    while (first_ended < 0) begin
+      timed_read(TARGET_TOP, 8'h10, status, read_header);
+      if (status[STATUS_PENDING] === 1'b0)
+        first_ended = int'(read_header - header);
+      else
+        last_pending = int'(read_header - header);
+      if (read_offset > 0)
+        break;
+      if (core_cycle - header > 4 * marker_period)
+        bench_fail("a timing commit did not end at the marker sent with it");
+    end
+  endtask
+
+  task automatic time_commit_end(output int offset);
+    int low;
+    int high;
+    int last_pending;
+    int first_ended;
+    timing_end(0, low, high);
+    if (low < 0)
+      bench_fail("the timing commit ended before the first read");
+    while (high - low > 1) begin
+      timing_end((low + high) / 2, last_pending, first_ended);
+      if ((first_ended >= 0 && first_ended <= low) || last_pending >= high)
+        bench_fail($sformatf("timing reads disagree: the commit ended between %0d and %0d cycles, and a read at %0d says otherwise",
+                             low, high, first_ended >= 0 ? first_ended : last_pending));
+      if (first_ended >= 0)
+        high = first_ended;
+      else
+        low = last_pending;
+    end
+    offset = high;
+    wait_commit_landed(8 * marker_period);
+  endtask
+
+  // The landing in cycles from the commit header. The tagged window's
+  // tone_valid is at the partition pins 29 cycles after the landing
+  // (Partition interface, Timing), and a STATUS read whose header is taken
+  // in that cycle is the first to see the commit end.
+  localparam int END_AFTER_LANDING = 29;
+
+  task automatic locate_landing(output int landing);
+    int ended;
+    time_commit_end(ended);
+    landing = ended - END_AFTER_LANDING;
+    $display("a read header %0d cycles after the commit header is the first to see a commit end, so it lands %0d cycles after the header",
+             ended, landing);
+  endtask
+
+  // Commit cut in one band
+  // The second settings of the case go in while the stream from marker 0
+  // runs, and their commit lands at the slot of the case's commit marker.
+  // The lane reset of band 1 falls 10 cycles after the landing and is held
+  // for 20 cycles with the rx clock running, and the top's STATUS and
+  // LO_PHASE and the partition band's TONE_PHASE are read as soon as it
+  // rises. Band 1's read side stops 2 cycles after the pin, before the
+  // first window from the slot ends, and the other seven bands end that
+  // window before the hunt reaches them 7 cycles after the pin, so any pin
+  // from 8 to 13 cycles after the landing would do. The commit must stay
+  // pending until every band has sent a tagged window, land again at sample
+  // 0 of the next stream, and that stream must follow the model with the
+  // second settings from window 0 in every band (Interface, Configuration
+  // packets).
+  localparam int SPLIT_BAND = 1;
+  localparam int SPLIT_PIN = 10;
+  localparam int SPLIT_HOLD = 20;
+
+  task automatic run_commit_split();
+    logic [23:0] lo_file [MAX_WINDOWS];
+    logic [23:0] tone_file [MAX_WINDOWS];
+    logic [31:0] status;
+    logic [31:0] lo;
+    logic [31:0] tone;
+    longint header;
+    longint pin_cycle;
+    int landing;
+    int window;
+    int previous;
+    bring_up(-1);
+    wait_commit_landed(2000);
+    expect_values({case_dir, "/lo_0.hex"}, window_count);
+    $readmemh({case_dir, "/lo_0.hex"}, lo_file, 0, window_count - 1);
+    expect_values({case_dir, "/tone_0.hex"}, window_count);
+    $readmemh({case_dir, "/tone_0.hex"}, tone_file, 0, window_count - 1);
+    if (partition_band == SPLIT_BAND)
+      bench_fail($sformatf("%s: the partition band is the band whose lane is reset", case_name));
+
+    // Unchanged commits time the landing, and leave the stream as it was
+    locate_landing(landing);
+    cfg_send(cfg_mid, 0, mid_count - 1);
+    model_packets(cfg_mid, mid_count);
+    commit_at_marker(commit_marker, header);
+    window = 2 * commit_marker * marker_period / WINDOW;
+
+    wait_until(header + landing + SPLIT_PIN - 1);
+    previous = streams_started;
+    lane_reset_mark = delivered_total;
+    restart_expected = 1'b1;
+    rx_rst_n[SPLIT_BAND] = 1'b0;
+    pin_cycle = core_cycle + 1;
+    count_loss();
+    wait_until(pin_cycle + SPLIT_HOLD - 1);
+    rx_rst_n[SPLIT_BAND] = 1'b1;
+    read_register(TARGET_TOP, 8'h10, status);
+    read_register(TARGET_TOP, 8'h12, lo);
+    read_register(partition_band, 8'h12, tone);
+    $display("commit split: header at cycle %0d, band %0d lane reset pin %0d cycles after the landing at marker %0d",
+             header, SPLIT_BAND, SPLIT_PIN, commit_marker);
+
+    // The partition band ended the first window from the slot, and the
+    // fused phase of that window took band 1's phase of the window before
+    if (tone !== {8'h0, tone_file[window]})
+      bench_fail($sformatf("commit split: band %0d TONE_PHASE %06h, not that of window %0d (%06h), so the case was missed",
+                           partition_band, tone[23:0], window, tone_file[window]));
+    if (lo === {8'h0, lo_file[window]} || lo === {8'h0, lo_file[window - 1]})
+      bench_fail($sformatf("commit split: LO_PHASE %06h is the model's for window %0d, so band %0d was not cut alone and the case was missed",
+                           lo[23:0], lo === {8'h0, lo_file[window]} ? window : window - 1, SPLIT_BAND));
+    if (status[STATUS_PENDING] !== 1'b1)
+      report_error($sformatf("commit split: STATUS %08h after window %0d was cut in band %0d alone, expected the commit pending",
+                             status, window, SPLIT_BAND));
+
+    wait_stream(previous, 8 * marker_period + 800, "after the split commit");
+    $display("commit split: aligned again on marker %0d", stream_marker);
+    if (stream_marker <= commit_marker)
+      report_error($sformatf("commit split: aligned on marker %0d, expected one after marker %0d", stream_marker, commit_marker));
+    wait_checked(96, 4000, "after the split commit");
+    wait_commit_landed(8 * marker_period);
+    check_active_settings("after the split commit");
+    check_status(5'b0, "after the split commit");
+  endtask
+
+  // Commit against a lane reset, swept
+  // The pin of one band's lane reset moves one cycle at a time from 12
+  // cycles before the landing to 12 after it. Each trial commits the other
+  // settings of the case, resets the lane, reads the active NCO_FREQ of
+  // every band from 20 cycles after the pin on, that band last, and starts
+  // the lanes again 20 words ahead of a marker. The eight reads must agree,
+  // since all bands copy in the same cycle or none does, and the stream
+  // after the realign must follow the model with the new settings from
+  // window 0 (Interface, Configuration packets). As the pin moves later
+  // the reads must turn once from the old value to the new one. Streams of
+  // the first settings restart at marker 3, those of the second at the
+  // commit marker.
+  //
+  // The last trial commits the second settings with CORR_HOLD, with band
+  // 4's pin 2 cycles before the landing. Its stream stops after the last
+  // sample before the slot, and the hunt reaches the bands 5 cycles after
+  // the landing, so no band copies. Every band takes the lo_valid of the
+  // window before the slot, and the stream after the realign must be held
+  // on that window's coefficients from window 0 on (the case's hold cut).
+  localparam int SWEEP_EARLIEST = -12;
+  localparam int SWEEP_LATEST = 12;
+  localparam int SWEEP_READ = 20;
+  localparam int SWEEP_PAUSE = 12;
+  localparam int SWEEP_CHECKED = 32;
+  localparam int FIRST_HELD = 3;
+  localparam int HOLD_BAND = 4;
+  localparam int HOLD_PIN = -2;
+
+  // Returns 0 when no band copied, 1 when all did, and 2 when they differ
+  task automatic cut_by_lane(input int band, input int pin_offset, input int landing, input bit second,
+                             input bit hold, input int marker, output int outcome);
+    logic [31:0] packets [MAX_CFG_WORDS];
+    logic [31:0] values [BANDS];
+    longint header;
+    longint pin_cycle;
+    int count;
+    int held;
+    int reader;
+    int previous;
+    int copies;
+    int errors;
+    bit named;
+    longint started;
+    string what;
+    what = $sformatf("band %0d pin %0d cycles from the landing", band, pin_offset);
+
+    // Shadows of the other settings, and CORR_HOLD in every band if asked
+    composites_unchecked = 1'b1;
+    count = second ? mid_count - 1 : init_count - 1;
+    for (int position = 0; position < count; position++)
+      packets[position] = second ? cfg_mid[position] : cfg_init[position];
+    if (hold)
+      set_corr_hold(packets, count);
+    cfg_send(packets, 0, count);
+    model_packets(packets, count);
+    held = second ? commit_marker : FIRST_HELD;
+    if (hold)
+      held = hold_plan[2];
+
+    commit_at_marker(marker, header);
+    wait_until(header + landing + pin_offset - 1);
+    rx_rst_n[band] = 1'b0;
+    pin_cycle = core_cycle + 1;
+    count_loss();
+    wait_until(pin_cycle + SWEEP_PAUSE - 1);
+    lanes_running = 1'b0;
+    rx_rst_n[band] = 1'b1;
+
+    // Active NCO_FREQ of every band, or HARMONIC with CORR_HOLD, the reset
+    // band last
+    wait_until(pin_cycle + SWEEP_READ - 1);
+    copies = 0;
+    for (int turn = 1; turn <= BANDS; turn++) begin
+      reader = (band + turn) % BANDS;
+      read_register(reader, hold ? 8'h09 : 8'h08, values[reader]);
+      if (values[reader] === (hold ? band_shadow[reader][1] : band_shadow[reader][0]))
+        copies++;
+    end
+    outcome = copies == 0 ? 0 : (copies == BANDS ? 1 : 2);
+    if (outcome == 2)
+      report_error($sformatf("%s: %0d of %0d bands copied the commit, active %s %06h %06h %06h %06h %06h %06h %06h %06h",
+                             what, copies, BANDS, hold ? "HARMONIC" : "NCO_FREQ", values[0], values[1], values[2],
+                             values[3], values[4], values[5], values[6], values[7]));
+    if (hold)
+      check_hold_cut(what);
+
+    // New stream. The monitor's messages name only the stream and the
+    // word, so the trial is named at its first error.
+    wait_until(pin_cycle + SWEEP_PAUSE + 2 * DELAY_DEPTH + 64);
+    composites_unchecked = 1'b0;
+    restart_expected = 1'b1;
+    start_wanted = held;
+    previous = streams_started;
+    for (int lane = 0; lane < BANDS; lane++)
+      source_next[lane] = marker_word_index(held) - 20;
+    lanes_running = 1'b1;
+    errors = error_count;
+    named = 1'b0;
+    started = core_cycle;
+    while (streams_started == previous || stream_position < SWEEP_CHECKED) begin
+      @(negedge core_clk);
+      if (error_count != errors && !named) begin
+        $display("%s: the stream after it differs from the model", what);
+        named = 1'b1;
+      end
+      if (core_cycle - started > 8 * marker_period + 4000)
+        bench_fail($sformatf("%s: %0d words of the stream from marker %0d after %0d cycles", what,
+                             streams_started == previous ? 0 : stream_position, held, core_cycle - started));
+    end
+    start_wanted = -1;
+  endtask
+
+  // CORR_HOLD in the data word of every HARMONIC write
+  function automatic void set_corr_hold(inout logic [31:0] packets [MAX_CFG_WORDS], input int count);
+    int position;
+    position = 0;
+    while (position < count) begin
+      logic [31:0] header;
+      header = packets[position];
+      position++;
+      if (header[31:28] == OP_WRITE) begin
+        for (int index = 0; index < header[7:0]; index++)
+          if (header[27:24] != TARGET_TOP && 8'(header[23:16] + index) == 8'h01)
+            packets[position + index][4] = 1'b1;
+        position += header[7:0];
+      end
+    end
+  endfunction
+
+  // Hold cut of the case: held marker of the stream that the commit is
+  // sent in, marker of its slot, held marker of the stream after it, last
+  // window before the slot and that window's LO phase
+  logic [31:0] hold_plan [5];
+
+  task automatic load_hold_cut();
+    string path;
+    path = {case_dir, "/hold_cut.hex"};
+    expect_values(path, 5);
+    $readmemh(path, hold_plan);
+    if (hold_plan[0] != FIRST_HELD || hold_plan[2] >= start_markers)
+      bench_fail($sformatf("%s: a hold cut sent from marker %0d into a stream held at marker %0d", case_name,
+                           hold_plan[0], hold_plan[2]));
+  endtask
+
+  // The cut ends every band's stream in the window that starts at the slot,
+  // so the last fused phase is that of the window before, and no band copies
+  task automatic check_hold_cut(string what);
+    logic [31:0] lo;
+    read_register(TARGET_TOP, 8'h12, lo);
+    if (lo !== hold_plan[4])
+      bench_fail($sformatf("%s: LO_PHASE %06h, not the model's %06h for window %0d of the stream from marker %0d, so the streams do not meet as the case plans",
+                           what, lo[23:0], hold_plan[4][23:0], hold_plan[3], hold_plan[0]));
+  endtask
+
+  task automatic run_commit_sweep();
+    int bands [3] = '{1, 4, 7};
+    int landing;
+    int outcome;
+    int turn;
+    int last;
+    bit second;
+    string path;
+    bring_up(-1);
+    wait_commit_landed(2000);
+    load_hold_cut();
+    wait_checked(32, 4000, "before the commit sweep");
+    locate_landing(landing);
+    watchdog_us += 40.0;
+
+    second = 1'b1;
+    foreach (bands[pass]) begin
+      turn = SWEEP_LATEST + 1;
+      last = -1;
+      for (int offset = SWEEP_EARLIEST; offset <= SWEEP_LATEST; offset++) begin
+        cut_by_lane(bands[pass], offset, landing, second, 1'b0, -1, outcome);
+        if (outcome == 1 && turn > SWEEP_LATEST)
+          turn = offset;
+        if (outcome == 0 && last == 1)
+          report_error($sformatf("band %0d pin %0d cycles from the landing: no band copied, after all had with an earlier pin",
+                                 bands[pass], offset));
+        if (outcome != 2)
+          last = outcome;
+        second = !second;
+      end
+      $display("commit sweep, band %0d: every band copied with the pin %0d cycles from the landing or later, none before",
+               bands[pass], turn);
+      if (turn <= SWEEP_EARLIEST || turn > SWEEP_LATEST)
+        report_error($sformatf("band %0d: the copy did not turn within the sweep", bands[pass]));
+    end
+
+    // The hold cut follows a stream of the first settings, and the stream
+    // after it replaces the expectation of its held marker
+    if (!second)
+      cut_by_lane(bands[0], SWEEP_LATEST, landing, 1'b0, 1'b0, -1, outcome);
+    path = $sformatf("%s/comp_hold.hex", case_dir);
+    expect_values(path, expected_length[hold_plan[2]]);
+    $readmemh(path, expected_mem, expected_base[hold_plan[2]], expected_base[hold_plan[2]] + expected_length[hold_plan[2]] - 1);
+    cut_by_lane(HOLD_BAND, HOLD_PIN, landing, 1'b1, 1'b1, hold_plan[1], outcome);
+    if (outcome != 0)
+      report_error($sformatf("band %0d pin %0d cycles from the landing with CORR_HOLD: %0s", HOLD_BAND, HOLD_PIN,
+                             outcome == 1 ? "every band copied, where the hunt should have cancelled the copy" : "the bands differ"));
+    wait_commit_landed(8 * marker_period);
+    check_status(5'b0, "commit sweep end");
+  endtask
+
   // Lane lost with its clock
   // A PHY that loses lock stops its recovered clock. The lane reset pin
   // falls, the rx clock stays low from its next rising edge on, and once
@@ -2685,6 +3060,7 @@ module brc_top_tb;
       "settings": return "settings";
       "phase_step": return "phase_step";
       "fullscale": return "fullscale";
+      "commit_split", "commit_sweep": return "lane_cut";
       default: return "workload";
     endcase
   endfunction
@@ -2737,6 +3113,8 @@ module brc_top_tb;
       "lane_stop": run_process(2);
       "acq_stop": run_process(3);
       "core_stop": run_process(4);
+      "commit_split": run_process(5);
+      "commit_sweep": run_process(6);
       default: bench_fail({"unknown test ", test_name});
     endcase
     if (answers.size() != 0)
@@ -2779,6 +3157,18 @@ module brc_top_tb;
     process_test = 0;
   end
 
+  initial begin : commit_split_test
+    wait (process_test == 5);
+    run_commit_split();
+    process_test = 0;
+  end
+
+  initial begin : commit_sweep_test
+    wait (process_test == 6);
+    run_commit_sweep();
+    process_test = 0;
+  end
+
   // A second test in the same run starts from every reset, as at time 0,
   // with the bench's own state as it was then. The clocks keep running.
   task automatic restart(string next_test);
@@ -2810,6 +3200,7 @@ module brc_top_tb;
     stream_checked = 0;
     streams_started = 0;
     restart_expected = 1'b0;
+    start_wanted = -1;
     zero_slot = 1'b0;
     gap_allowed = 1'b0;
     gap_words = -1;
