@@ -159,7 +159,7 @@
       "+test=pending +skew=8 +next=commit_cut",
       "+test=ready +skew=2",
       "+test=overflow +skew=6 +next=acq_stop",
-      "+test=scan_clocks"
+      "+test=scan_clocks +next=acq_double"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3002,6 +3002,113 @@ module brc_top_tb;
     check_status(5'b0, "after the acquisition reset with acq_clk stopped");
   endtask
 
+  // Two acquisition resets in a row
+  // A one-cycle acq_rst_n pulse starts the FIFO's clear handshake, and a
+  // second one follows before that handshake has ended. The first pulse
+  // falls at an acq edge 585 to 625 ps before a core edge, and the second
+  // one rises at every 20 ps across one core cycle, from 0.8 ns before the
+  // seventh core edge after that one to 0.2 ns after it. A read side that
+  // took the acknowledge at its first edge out of reset would have the
+  // write side drop its acknowledge of the first request at that edge, and
+  // in this span its second request would find the old acknowledge still
+  // in its synchronizer and take it for the answer. The guard time of each
+  // request is there to prevent it. After each pair the stream must go on
+  // in order with no word from before the resets, with no more words lost
+  // than the resets account for, and nothing counted as overflow
+  // (Interface, Resets).
+  localparam real DOUBLE_LEAD_LOW_NS = 0.585;
+  localparam real DOUBLE_LEAD_HIGH_NS = 0.625;
+  localparam int DOUBLE_ACK_EDGE = 7;
+  localparam real DOUBLE_BEFORE_NS = 0.8;
+  localparam real DOUBLE_AFTER_NS = 0.2;
+  localparam real DOUBLE_STEP_NS = 0.02;
+  localparam int DOUBLE_CHECKED = 16;
+
+  // Time from now to the next rising core edge
+  function automatic real core_edge_lead();
+    real period;
+    real since;
+    period = 2.0 * core_half_ns;
+    since = $realtime + core_half_ns;
+    since = since - period * $floor(since / period);
+    return period - since;
+  endfunction
+
+  task automatic double_acq_reset(input real rise_ns, output real lead);
+    real first_fall;
+    real second_fall;
+    longint delivered;
+    int errors;
+    bit named;
+    int gap_limit;
+    string what;
+
+    // A stream far enough from the end of its expectation
+    if (stream_position + 400 > expected_length[stream_marker])
+      restart_at_marker(0);
+    wait_checked(stream_checked + 8, 4000, "before two acquisition resets");
+    do
+      @(negedge acq_clk);
+    while (core_edge_lead() < DOUBLE_LEAD_LOW_NS || core_edge_lead() > DOUBLE_LEAD_HIGH_NS);
+    lead = core_edge_lead();
+    what = $sformatf("acquisition resets from %.3f ns before a core edge, the second rising %.3f ns from the core edge %0d cycles after that one",
+                     lead, rise_ns, DOUBLE_ACK_EDGE);
+
+    errors = error_count;
+    named = 1'b0;
+    gap_words = -1;
+    first_fall = $realtime;
+    acq_rst_n = 1'b0;
+    gap_allowed = 1'b1;
+    @(negedge acq_clk);
+    acq_rst_n = 1'b1;
+    second_fall = first_fall + lead + DOUBLE_ACK_EDGE * 2.0 * core_half_ns + rise_ns - 2.0 * acq_half_ns;
+    #(second_fall - $realtime);
+    acq_rst_n = 1'b0;
+    #(2.0 * acq_half_ns);
+    acq_rst_n = 1'b1;
+    delivered = delivered_total;
+    while (delivered_total < delivered + DOUBLE_CHECKED) begin
+      @(negedge core_clk);
+      if (error_count != errors && !named) begin
+        $display("%s: the stream after them differs from the model", what);
+        named = 1'b1;
+      end
+      if ($realtime - first_fall > 1000.0)
+        bench_fail($sformatf("%s: %0d composite words in 1 us", what, delivered_total - delivered));
+    end
+    gap_allowed = 1'b0;
+
+    // The words stored at the first pulse, and one a core cycle until
+    // writes resume at the 12th core edge after the second pulse rises
+    gap_limit = FIFO_PEAK + 4 + $rtoi($ceil((second_fall + 2.0 * acq_half_ns - first_fall) / (2.0 * core_half_ns))) + 12;
+    if (gap_words <= 0 || gap_words > gap_limit)
+      report_error($sformatf("%s: %0d words discarded, 1 to %0d expected", what, gap_words, gap_limit));
+  endtask
+
+  task automatic run_acq_double();
+    real lead;
+    real lead_low;
+    real lead_high;
+    int trials;
+    bring_up(-1);
+    wait_checked(64, 4000, "before the acquisition resets");
+    lead_low = 1.0;
+    lead_high = 0.0;
+    trials = 0;
+    for (real rise = -DOUBLE_BEFORE_NS; rise <= DOUBLE_AFTER_NS + 0.001; rise += DOUBLE_STEP_NS) begin
+      double_acq_reset(rise, lead);
+      if (lead < lead_low)
+        lead_low = lead;
+      if (lead > lead_high)
+        lead_high = lead;
+      trials++;
+    end
+    $display("%0d pairs of one-cycle acquisition resets, the first %.3f to %.3f ns before a core edge", trials, lead_low, lead_high);
+    check_status(5'b0, "after the acquisition reset pairs");
+    expect_register(TARGET_TOP, 8'h11, 32'h0, "OVERFLOW_COUNT after the acquisition reset pairs");
+  endtask
+
   // Core reset with core_clk stopped while the rx and acq clocks run. The
   // write side's request must reach the FIFO's read side without a core
   // edge, so the stored words are discarded, and of the read side's words
@@ -3115,6 +3222,7 @@ module brc_top_tb;
       "core_stop": run_process(4);
       "commit_split": run_process(5);
       "commit_sweep": run_process(6);
+      "acq_double": run_process(7);
       default: bench_fail({"unknown test ", test_name});
     endcase
     if (answers.size() != 0)
@@ -3166,6 +3274,12 @@ module brc_top_tb;
   initial begin : commit_sweep_test
     wait (process_test == 6);
     run_commit_sweep();
+    process_test = 0;
+  end
+
+  initial begin : acq_double_test
+    wait (process_test == 7);
+    run_acq_double();
     process_test = 0;
   end
 
