@@ -13,7 +13,8 @@ module derotator_proof (
   input  logic [15:0] lo_phase,
   input  logic [3:0]  harmonic,
   input  logic [15:0] static_phase,
-  input  logic [15:0] gain
+  input  logic [15:0] gain,
+  input  logic        corr_hold
 );
 
   logic [24:0] out_original;
@@ -33,6 +34,7 @@ module derotator_proof (
     .harmonic      (harmonic),
     .static_phase  (static_phase),
     .gain          (gain),
+    .corr_hold     (corr_hold),
     .smp_data      (out_original[23:0]),
     .smp_marker    (out_original[24])
   );
@@ -51,6 +53,7 @@ module derotator_proof (
     .harmonic      (harmonic),
     .static_phase  (static_phase),
     .gain          (gain),
+    .corr_hold     (corr_hold),
     .smp_data      (out_mutant[23:0]),
     .smp_marker    (out_mutant[24])
   );
