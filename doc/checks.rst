@@ -403,8 +403,9 @@ Routed results
 --------------
 
 These figures come from ``make checks-routed`` on the routed build of
-release 1.4 (commit ``c304f05``, run layout_06). Every check ran to its
-verdict and passed. The whole target took about 3 minutes.
+release 1.5 (commit ``223116b``, run layout_07). Every check ran to its
+verdict and passed. The whole target took about a minute by the
+machine's clock.
 
 .. list-table::
    :header-rows: 1
@@ -415,11 +416,11 @@ verdict and passed. The whole target took about 3 minutes.
      - limit
      - verdict
    * - scan shift, partition
-     - chains 602, 602, 603, 602, 602, 603, 602, 603 cycles, polarity as expected
+     - chains 602, 603, 603, 603, 603, 603, 603, 603 cycles, polarity as expected
      - stitched length
      - PASS
    * - scan shift, top
-     - chains 5384, 5384, 5392, 5385, 5384, 5392, 5384, 5393 cycles, polarity as expected
+     - chains 5386, 5394, 5394, 5395, 5394, 5394, 5394, 5395 cycles, polarity as expected
      - stitched length
      - PASS
    * - reset, partition and top
@@ -427,11 +428,11 @@ verdict and passed. The whole target took about 3 minutes.
      - none
      - PASS
    * - SLVT share
-     - 10.8% of the cells of all nine pieces
+     - 10.4% of the cells of all nine pieces
      - 35%
      - PASS
    * - strip utilization
-     - 0.587 (partition core 0.597, center region 0.542)
+     - 0.588 (partition core 0.599, center region 0.540)
      - 0.519 to 0.619
      - PASS
    * - Gray spread
@@ -439,19 +440,19 @@ verdict and passed. The whole target took about 3 minutes.
      - 150 ps
      - PASS
    * - ``core_clk``
-     - insertion 447.5 ps; skew at SS with OCV 95.6 ps, ``u_band2/u_tone_disc.freq_use[12]`` at 447.5 ps late against ``u_band4/u_elastic_buf.u_sync_wr_gray.stage1[3]`` at 330.0 ps early, less 21.9 ps at ``core_clk_spine_center/Y``; worst pair 95.6 ps; late arrivals spread 56.1 ps
+     - insertion 440.7 ps; skew at SS with OCV 98.7 ps, ``u_band5/u_tone_disc.tone_phase[22]`` at 440.7 ps late against ``u_band1/u_elastic_buf.u_sync_wr_gray.stage1[1]`` at 320.4 ps early, less 21.6 ps at ``core_clk_spine_center/Y``; worst pair 98.7 ps; late arrivals spread 64.2 ps
      - 595, 100 ps
      - PASS
    * - ``acq_clk``
-     - insertion 198.0 ps, skew 60.3 ps, worst pair 60.3 ps
+     - insertion 201.8 ps, skew 65.3 ps, worst pair 65.3 ps
      - 350, 80 ps
      - PASS
    * - ``band<i>_rx_clk``
-     - insertion 232.9 ps, skew 53.2 ps, worst pair 56.9 ps over 1,659 sinks each
+     - insertion 227.8 ps, skew 46.9 ps, worst pair 50.9 ps over 1,659 sinks each
      - 350, 80 ps
      - PASS
    * - flat timing
-     - worst setup +12.5 ps, worst hold +4.2 ps, both modes at both corners
+     - worst setup +8.2 ps, worst hold +4.2 ps, both modes at both corners
      - 0 ps
      - PASS
    * - netlist bench
@@ -459,7 +460,7 @@ verdict and passed. The whole target took about 3 minutes.
      - every run
      - PASS
    * - partition abstract
-     - 231 pins against the pin list of release 1.4's LEF
+     - 231 pins against the pin list of release 1.4's LEF, unchanged
      - same
      - PASS
    * - spares
@@ -467,7 +468,7 @@ verdict and passed. The whole target took about 3 minutes.
      - every spare placed
      - PASS
 
-The first two layouts of release 1.4 failed two of these checks: flat
+In release 1.4 the first two layouts failed two of these checks: flat
 hold in ``shift`` (-33.7 ps, then -1.2 ps) and ``core_clk`` skew at SS
 with OCV (108.1 ps, then 105.9 ps). The runs record layout_06 gives the
 paths and the fixes.

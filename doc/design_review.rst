@@ -243,7 +243,7 @@ last column is one of the testbench runs listed in the design descriptions
      - moderate
      - A one-cycle ``acq_rst_n`` pulse ends its handshake, and the write side sees the request fall, drops its acknowledge and writes two words. A second one-cycle pulse starts before the read side's synchronizer shows the acknowledge low. The read side takes the old acknowledge as the answer and, once its reset ends, drops its request, sees the acknowledge fall and reads the two words that the second reset should have discarded. The write side has meanwhile seen the new request and cleared its pointer, so the read side is left 2 ahead of it, counts 126 words and sends old entries as valid, which is the fault of R20.
      - Each side of the FIFO holds its request for eight of its own cycles after its reset before it takes an acknowledge, longer than the round trip, as the elastic buffers do with 15, and the other side clears its pointer while it sees the request. Waiting for the acknowledge to fall, as first proposed, hangs when the second request rises before the other side has seen the first one fall. The Interface's Resets section says so.
-     - TESTS_R43
+     - the top testbench's ``acq_double`` run (51 pairs of one-cycle ``acq_rst_n`` pulses, 20 ps apart across the end of the first handshake), and the output FIFO's unit bench (two resets of either side, 4 to 14 ns apart in 20 ps steps at every edge relation, on time and late)
    * - R44
      - moderate
      - The Resets section has a requesting side clear its own pointer when it sees the acknowledge, but the rows for ``acq_rst_n`` and the lane reset say that the side clears, and the specification gives every control register a synchronous reset. Take a lane reset with the rx clock running and 13 words stored. If the write pointer takes that reset, it goes from Gray 001011 to 0 at the first rx edge, up to 1.78 ns after the pin, while the request may reach the read side's synchronizer a core cycle later and resolve late. The read side in RUN can then see 0 or a mix of the two values, read words that are not there and set the sticky ``BUF_ERROR``, which the lane reset keeps. For the FIFO the same early clear decides whether a full FIFO counts an overflow at its last counted core edge.
@@ -263,12 +263,12 @@ last column is one of the testbench runs listed in the design descriptions
      - minor
      - ``band3_rx_rst_n`` falls 5 core cycles before a marker slot while a commit is pending. Band 3 is in CLEAR from the third core edge, but the other bands are hunted only after the aligned state ends (edges 6 to 8) and the hunt has passed the top's output and the partitions' input registers, so they read the slot and copy their shadows, and band 3 copies them only at sample 0 of the next stream. Until then the active copies differ, against the rule that all eight copy in the same core cycle. If the commit sets ``CORR_HOLD``, the seven bands ignore every ``lo_valid`` after the slot while band 3 still takes the one of a window that it completed before its CLEAR, so band 3 is held on a later window's coefficient than the others for the whole hold, and nothing is flagged.
      - Every band copies its shadows eight cycles after the landing, unless a hunt reaches the bands in between, which then cancels the copy in all of them. Band 3's clear reaches the other bands as a hunt at most five cycles after the slot that band 3 missed, so all eight copy together or none does, and ``CORR_HOLD`` takes effect in every band in the same cycle. The Interface's Configuration packets section and the Partition interface say so.
-     - TESTS_R47
+     - the top testbench's ``commit_sweep`` run (a lane reset of band 1, 4 or 7 at every cycle from 12 before the landing to 12 after it, active ``NCO_FREQ`` read in all bands, and one ``CORR_HOLD`` commit met in this way against the model), and the partition testbench's ``copy`` run (a hunt at C+7 cancels the copy, one at C+8 does not)
    * - R48
      - moderate
      - Markers every 64 words. ``band3_rx_clk`` stops for 20 rx cycles with its reset high, so band 3 reads its markers 40 core cycles after the others, which the integration notes accept until a realign. A commit then lands in the other seven bands at their slot in cycle C, their first window's ``tone_commit`` reaches the top at about C+30, and ``cfg_commit`` is low at the bands by about C+33. Band 3's slot at C+40 finds no commit, so band 3 never copies its shadows, ``STATUS`` bit 9 reads 0, and the realign that follows does not land it again. While band 3's buffer was empty, its repeated samples also entered the fusion with its weight, so every band's correction moved, not band 3's alone.
      - A band whose read in RUN finds its buffer empty drops its ready flag, so the top leaves the aligned state and realigns as on a lane reset, and a pending commit lands at sample 0 of the new stream in all eight bands. The top keeps a commit pending until all eight bands have sent ``tone_commit``. The integration notes say that a stopped rx clock with the reset high ends the alignment.
-     - in part: the top keeps a commit pending until every band has sent ``tone_commit`` (TESTS_R50). A band with an empty buffer still keeps its ready flag: open, no test yet
+     - in part: the top keeps a commit pending until every band has sent ``tone_commit`` (the top testbench's ``commit_split`` run). A band with an empty buffer still keeps its ready flag: open, no test yet
    * - R49
      - not a fault
      - A lane reset's request rises with the pin, with or without an rx clock, and is captured at the first or second core edge. It then passes the second synchronizer stage, the read side's state register, the band's ready register, the top's input register and the aligned register, so the aligned state ends at edge 6 or 7, or 8 where a stage resolves late. The overflow window of a full FIFO at ``acq_rst_n`` (two edges in RTL, three, and four with a late stage) follows from the same two stages.
@@ -278,7 +278,7 @@ last column is one of the testbench runs listed in the design descriptions
      - moderate
      - Markers every 64 words. A commit that sets ``CORR_HOLD`` lands at slot 128 (cycle 130 at the partition pins) and a realign reaches the pins at cycle 131, so no band copies. Window 7 was complete by cycle 129, and its ``lo_valid`` at 149 finds the active bit at 0 and is taken, while the rule in samples (``16*w+27 >= n``) and the read row say that window 7 is held and that 0x09 reads the new value from cycle 138. The commit lands again at sample 0 of the next stream and holds it on window 7's coefficient, not window 6's.
      - The Correction hold section states the rule through the copy: a window follows the last copy made by the cycle of its ``lo_valid``, a cancelled copy changes no window, and the held, released and read rows apply when the copy is made.
-     - the Interface, Correction hold (documents only); TESTS_R50C
+     - the Interface, Correction hold (documents only); the top testbench's ``commit_sweep`` run, whose ``CORR_HOLD`` commit is cancelled and lands at sample 0 of the next stream
    * - R51
      - moderate
      - ``acq_clk`` stops before ``core_rst_n`` falls and runs again about 1 us after it rises. The FIFO write side holds its request with no acknowledge and writes nothing, while the top realigns after about 0.2 us and its words are dropped. The stream then starts in the FIFO at a later word, against the rule that every stream starts at sample index 0, and no rule says whether those words count as overflow.
@@ -298,7 +298,7 @@ last column is one of the testbench runs listed in the design descriptions
      - minor
      - The Partition interface gave ``stat_error`` for a bad parity bit at ``g+12+n``, one cycle after the sticky ``PARITY_ERROR``, while every partition port is registered, which would put it at ``g+13+n``.
      - Not a fault of the design: ``stat_error`` and the sticky bit load from the same parity check, so both show it from ``g+12+n``. The Partition interface says so.
-     - TESTS_R54
+     - the partition testbench's ``status`` and ``hold_parity`` runs
    * - R55
      - minor
      - Band 3's tagged window is cut in stream A and the other seven arrive, and in stream B band 6's is cut and band 3's arrives. Whether the top counts band 6's arrival from stream A, and ends the commit, is not stated.

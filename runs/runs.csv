@@ -42,3 +42,7 @@ layout_06,brc_top,final layout 2,13.9,0.0,0.2,not recorded,not run,not recorded
 layout_06,brc_top,final layout 3,13.2,0.0,2.0,not recorded,0,4713.2
 signoff_06,brc_band,sign-off (release),5.0,0.0,5.8,not recorded,0,3519.4
 signoff_06,brc_top,sign-off (release),13.2,0.0,2.0,not recorded,0,4713.2
+layout_07,brc_band,final,2.4,0.0,3.9,not recorded,0,3525.9
+layout_07,brc_top,final,12.3,0.0,1.7,not recorded,0,4686.7
+signoff_07,brc_band,sign-off (release),2.4,0.0,3.9,not recorded,0,3525.9
+signoff_07,brc_top,sign-off (release),12.3,0.0,1.7,not recorded,0,4686.7

@@ -2,19 +2,19 @@ name,figure,value
 brc_band,bench_lo_to_output_cycles,17
 brc_band,bench_loop_cycles,11
 brc_band,bench_tone_latency_cycles,29
-brc_band,cell_area_um2,3519.36
+brc_band,cell_area_um2,3525.85
 brc_band,core_area_um2,5944.91
 brc_band,die_area_um2,5944.91
 brc_band,excepted_endpoints,232
 brc_band,exceptions,19
-brc_band,hold_slack_ns,0.005816
+brc_band,hold_slack_ns,0.003892
 brc_band,max_delays_ns,1.00889
 brc_band,period_ns,0.888888
-brc_band,power_mw,6.9628
-brc_band,setup_slack_ns,0.004984
-brc_band,synth_cells,19134
+brc_band,power_mw,6.9673
+brc_band,setup_slack_ns,0.002419
+brc_band,synth_cells,19269
 brc_band,timed_endpoints,19632
-brc_band,wire_length_um,86578
+brc_band,wire_length_um,86166
 brc_band_eco,bench_lo_to_output_cycles,17
 brc_band_eco,bench_loop_cycles,11
 brc_band_eco,bench_tone_latency_cycles,29
@@ -38,19 +38,19 @@ brc_top,bench_lane_restarts,9
 brc_top,bench_marker_to_output_cycles,92
 brc_top,bench_restart_to_output_cycles,234
 brc_top,bench_samples_per_cycle,8
-brc_top,cell_area_um2,4713.23
+brc_top,cell_area_um2,4686.67
 brc_top,core_area_um2,61618.6
 brc_top,die_area_um2,62274.1
 brc_top,excepted_endpoints,306
 brc_top,exceptions,25
-brc_top,hold_slack_ns,0.002044
+brc_top,hold_slack_ns,0.001724
 brc_top,max_delays_ns,1.80889
 brc_top,period_ns,0.888888
-brc_top,power_mw,115.7531
-brc_top,setup_slack_ns,0.013232
-brc_top,synth_cells,21984
+brc_top,power_mw,115.783
+brc_top,setup_slack_ns,0.012286
+brc_top,synth_cells,22000
 brc_top,timed_endpoints,21265
-brc_top,wire_length_um,289124
+brc_top,wire_length_um,287934
 brc_top_eco,bench_align_restarts,10
 brc_top_eco,bench_exact_windows,724
 brc_top_eco,bench_lane_restart_to_output_cycles,241
