@@ -185,6 +185,7 @@ checks-bad-inputs: $(BAND_CHECK_NETLIST) $(TOP_CHECK_NETLIST)
 		scripts/prove_mutant.sh $$name $(CHECKS)/bad/$$name; test $$? -eq 1 || exit 1; \
 	done
 	sed -f $(BAD)/abstract_moved.sed $(BAND)/final/brc_band.lef > $(CHECKS)/bad/brc_band_moved.lef
+	! cmp -s $(BAND)/final/brc_band.lef $(CHECKS)/bad/brc_band_moved.lef
 	python3 scripts/check_abstract.py $(CHECKS)/bad/brc_band_moved.lef --out $(CHECKS)/bad/abstract; test $$? -eq 1
 	sed -f tests/cases/spares/spare_moved.sed $(BAND_CHECK_DEF) > $(CHECKS)/bad/brc_band_spare_moved.def
 	! cmp -s $(BAND_CHECK_DEF) $(CHECKS)/bad/brc_band_spare_moved.def

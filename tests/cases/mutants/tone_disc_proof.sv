@@ -19,7 +19,7 @@ module tone_disc_proof (
   input  logic [5:0]  buf_count,
   input  logic        buf_clear,
   input  logic        commit,
-  input  logic [23:0] nco_freq_next,
+  input  logic [23:0] nco_freq_shadow,
   input  logic [15:0] tone_cal
 );
 
@@ -43,7 +43,7 @@ module tone_disc_proof (
     .buf_count            (buf_count),
     .buf_clear            (buf_clear),
     .commit               (commit),
-    .nco_freq_next        (nco_freq_next),
+    .nco_freq_shadow        (nco_freq_shadow),
     .tone_cal             (tone_cal),
     .buf_take             (out_original[0]),
     .sample_valid         (out_original[1]),
@@ -79,7 +79,7 @@ module tone_disc_proof (
     .buf_count            (buf_count),
     .buf_clear            (buf_clear),
     .commit               (commit),
-    .nco_freq_next        (nco_freq_next),
+    .nco_freq_shadow        (nco_freq_shadow),
     .tone_cal             (tone_cal),
     .buf_take             (out_mutant[0]),
     .sample_valid         (out_mutant[1]),

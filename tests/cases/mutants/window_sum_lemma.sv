@@ -15,7 +15,7 @@ module window_sum_lemma (
   input  logic [5:0]  buf_count,
   input  logic        buf_clear,
   input  logic        commit,
-  input  logic [23:0] nco_freq_next,
+  input  logic [23:0] nco_freq_shadow,
   input  logic [15:0] tone_cal
 );
 
@@ -37,7 +37,7 @@ module window_sum_lemma (
     .buf_count         (buf_count),
     .buf_clear         (buf_clear),
     .commit            (commit),
-    .nco_freq_next     (nco_freq_next),
+    .nco_freq_shadow     (nco_freq_shadow),
     .tone_cal          (tone_cal),
     .probe_mix3_valid  (original_valid),
     .probe_mix3_start  (original_start),
