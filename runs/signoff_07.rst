@@ -151,3 +151,20 @@ The project's checks in the same run::
   PASS reset x brc_top rtl: 0 unknown samples on 3 control outputs, 0 unknown bits in the 4 words read
   PASS reset x brc_band netlist synth/brc_band.v: 0 unknown samples on 6 control outputs
   PASS reset x brc_top netlist synth/brc_top.v: 0 unknown samples on 3 control outputs, 0 unknown bits in the 4 words read
+
+Bad inputs
+----------
+
+``make checks-bad-inputs`` ran as a whole after the release run, on the
+same build, and every check gave FAIL on its bad input (exit 0). It took
+three passes. The sum-bit proof's harness and three others still named
+the discriminator's port ``nco_freq_next``, which release 1.5 renamed, so
+the proof could not elaborate, and the derotator's harness lacked the
+``corr_hold`` input of release 1.3. The moved-pin abstract input still
+named the partition edge of release 1.3, so its sed changed nothing and
+the abstract check passed on it, unnoticed since release 1.4; the target
+now fails when that sed leaves the LEF unchanged. Commits ``a4b6b4d`` and
+``5e5ac0e`` mend the inputs, which no layout or sign-off check reads.
+
+Not run in this pass: the mutant proofs (``make mutant-proofs``) as a
+whole.
