@@ -2,10 +2,10 @@
 // written at core_clk while the stream runs and read at acq_clk. The
 // pointers cross in Gray code, and a reset of either side clears both by a
 // request and acknowledge handshake, whose request rises with the reset
-// even while that side's clock is stopped and is held for a guard time
-// before an acknowledge is taken. A two-entry skid stage takes the
-// SRAM read in flight when comp_ready falls, and the output register holds
-// on the comp_ready pin itself.
+// even while that side's clock is stopped. A request takes only an
+// acknowledge that has risen since the previous one fell. A two-entry skid
+// stage takes the SRAM read in flight when comp_ready falls, and the output
+// register holds on the comp_ready pin itself.
 module brc_out_fifo (
   input  logic         write_clk,
   input  logic         write_rst_n,
@@ -85,19 +85,24 @@ module brc_out_fifo (
   // released, and the clock edges that release it have cleared the rest of
   // the side.
   //
-  // A request is held for GUARD_CYCLES after its reset before an
-  // acknowledge is taken. The round trip to an acknowledge that answers it
-  // is at most about 6 ns with a synchronizer stage resolving late on each
-  // side, less than the guard with the reset's own two cycles, so an
-  // acknowledge left over from an earlier request is never taken for this
-  // one. The other side clears its pointer for as long as it sees the
-  // request, and its acknowledge then answers the current request.
+  // An acknowledge left over from the previous request can still be up
+  // when a reset follows that request closely, and taking it would end the
+  // new request before the other side has cleared. A side therefore takes
+  // an acknowledge only once it has seen the acknowledge low since its last
+  // release (armed). The flag takes no reset, because it must outlast a
+  // reset that comes within that round trip. If the other side never saw
+  // the short gap between the two requests, its acknowledge stays up and
+  // never falls, and the request is then taken GUARD_CYCLES after the reset
+  // ends. That is longer than the round trip with a synchronizer stage
+  // resolving late on each side (about 6 ns), and the other side cleared
+  // its pointer for as long as it saw the request.
   localparam logic [3:0] GUARD_CYCLES = 4'd8;
 
   logic [3:0] write_guard;
+  logic       write_armed;
   logic       write_release;
 
-  assign write_release = write_request & (write_guard == GUARD_CYCLES) & read_acknowledge_sync;
+  assign write_release = write_rst_n & write_request & read_acknowledge_sync & (write_armed | write_guard == GUARD_CYCLES);
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
@@ -113,6 +118,10 @@ module brc_out_fifo (
     end else if (write_request && write_guard != GUARD_CYCLES) begin
       write_guard <= write_guard + 4'd1;
     end
+  end
+
+  always_ff @(posedge write_clk) begin
+    write_armed <= ~read_acknowledge_sync | (write_armed & ~write_release);
   end
 
   always_ff @(posedge write_clk) begin
@@ -185,9 +194,10 @@ module brc_out_fifo (
 
   // Read side handshake and pointer, as on the write side
   logic [3:0] read_guard;
+  logic       read_armed;
   logic       read_release;
 
-  assign read_release = read_request & (read_guard == GUARD_CYCLES) & write_acknowledge_sync;
+  assign read_release = read_rst_n & read_request & write_acknowledge_sync & (read_armed | read_guard == GUARD_CYCLES);
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
@@ -203,6 +213,10 @@ module brc_out_fifo (
     end else if (read_request && read_guard != GUARD_CYCLES) begin
       read_guard <= read_guard + 4'd1;
     end
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_armed <= ~write_acknowledge_sync | (read_armed & ~read_release);
   end
 
   always_ff @(posedge read_clk) begin
