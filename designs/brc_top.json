@@ -157,7 +157,7 @@
       "+test=fullscale +skew=4 +then=half_turn",
       "+test=resets +skew=4 +next=lane_stop",
       "+test=pending +skew=8 +next=commit_cut",
-      "+test=ready +skew=2",
+      "+test=ready +skew=2 +next=acq_resume",
       "+test=overflow +skew=6 +next=acq_stop",
       "+test=scan_clocks +next=acq_double"
     ]

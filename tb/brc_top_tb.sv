@@ -3109,6 +3109,160 @@ module brc_top_tb;
     expect_register(TARGET_TOP, 8'h11, 32'h0, "OVERFLOW_COUNT after the acquisition reset pairs");
   endtask
 
+  // Resume after an acquisition reset
+  // Each trial fills the FIFO with comp_ready low, so that the words stored
+  // when acq_rst_n falls are known, and then finds from the stream at the
+  // ports the core edge at which the FIFO wrote its first word after the
+  // reset. For a reset that begins long after the previous clear handshake
+  // ended, that edge must come by RESUME_EDGES after the pin rises
+  // (Interface, Resets).
+  localparam int RESUME_EDGES = 8;
+  localparam int RESUME_TRIALS = 60;
+  localparam int RESUME_LOW_MOST = 40;
+  localparam int RESUME_CHECKED = 16;
+  localparam int RESUME_SPAN_PS = 8000;
+  localparam int RESUME_HISTOGRAM = 32;
+
+  // A first drop of 20 cycles leaves about 18 words in the FIFO, and reads
+  // stream for the 6 cycles after it, so the skid stage takes two words when
+  // ready falls again. The reset then finds 64 words in the memories, two in
+  // the skid stage and one in the output register. Fewer stored words would
+  // make the edge found below come out early by as many. 72 cycles at 0.9
+  // words a cycle fill the FIFO with room to spare.
+  localparam int RESUME_FIRST_DROP = 20;
+  localparam int RESUME_STREAMING = 6;
+  localparam int RESUME_FILL = 72;
+  localparam int RESUME_STORED = 67;
+  localparam int RESUME_LATE_OVERFLOWS = 2;
+
+  // Within 3 ps of an edge or a sample point of a clock whose falling edges
+  // are at fall_ns, where a pin change would race the bench's own processes
+  function automatic bit near_clock_event(real time_ns, real fall_ns, real half_ns);
+    real period;
+    real offset;
+    real distance;
+    real targets [3];
+    period = 2.0 * half_ns;
+    offset = time_ns - fall_ns;
+    offset = offset - period * $floor(offset / period);
+    targets = '{0.0, half_ns - SAMPLE_LEAD_NS, half_ns};
+    for (int index = 0; index < 3; index++) begin
+      distance = offset > targets[index] ? offset - targets[index] : targets[index] - offset;
+      if (distance < 0.003 || period - distance < 0.003)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Rising core edges from time 0 up to a time
+  function automatic int core_edges_until(real time_ns);
+    return $rtoi($floor((time_ns - core_half_ns) / (2.0 * core_half_ns))) + 1;
+  endfunction
+
+  // The stream index moves on by one at every core edge. Lost between the
+  // last word delivered before ready fell and the first one after the
+  // reset are the stored words, those counted in OVERFLOW_COUNT, and one at
+  // every core edge from the third after the pin fell until writes resume,
+  // since the first two still count overflow in RTL simulation (Interface,
+  // Requests that meet). With N core edges while the pin is low, the first
+  // write is therefore at core edge gap - 67 - OVERFLOW_COUNT - N + 3 after
+  // the pin rose.
+  task automatic resume_trial(input int trial, output int resume_edge);
+    real acq_falling;
+    int delay_ps;
+    real delay;
+    real fall;
+    real rise;
+    int low_cycles;
+    int edges_low;
+    logic [31:0] overflows;
+    string what;
+
+    // A stream far enough from the end of its expectation
+    if (stream_position + 400 > expected_length[stream_marker])
+      restart_at_marker(0);
+    wait_checked(stream_checked + 8, 4000, "before an acquisition reset");
+
+    // FIFO full, with reads streaming when ready falls
+    @(negedge acq_clk);
+    ready_mode = READY_LOW;
+    repeat (RESUME_FIRST_DROP) @(negedge acq_clk);
+    ready_mode = READY_HIGH;
+    repeat (RESUME_STREAMING) @(negedge acq_clk);
+    ready_mode = READY_LOW;
+    gap_words = -1;
+    gap_allowed = 1'b1;
+    repeat (RESUME_FILL) @(negedge acq_clk);
+
+    // Pin at a random phase of both clocks
+    acq_falling = $realtime;
+    low_cycles = 1 + next_random() % RESUME_LOW_MOST;
+    delay_ps = next_random() % RESUME_SPAN_PS;
+    delay = delay_ps / 1000.0;
+    while (near_clock_event(acq_falling + delay, 0.0, core_half_ns) ||
+           near_clock_event(acq_falling + delay, acq_falling, acq_half_ns) ||
+           near_clock_event(acq_falling + delay + low_cycles * 2.0 * acq_half_ns, 0.0, core_half_ns))
+      delay += 0.005;
+    #(delay);
+    fall = $realtime;
+    acq_rst_n = 1'b0;
+    #(low_cycles * 2.0 * acq_half_ns);
+    rise = $realtime;
+    acq_rst_n = 1'b1;
+    comp_ready = 1'b1;
+    ready_mode = READY_HIGH;
+    edges_low = core_edges_until(rise) - core_edges_until(fall);
+    what = $sformatf("acquisition reset %0d (%0d acq cycles from %.3f ns)", trial, low_cycles, fall);
+
+    wait_checked(stream_checked + RESUME_CHECKED, 4000, what);
+    gap_allowed = 1'b0;
+    read_register(TARGET_TOP, 8'h11, overflows);
+    cfg_write(TARGET_TOP, 8'h10, 32'h1 << STATUS_FIFO_OVERFLOW, 1'b0);
+    resume_edge = gap_words - RESUME_STORED - int'(overflows) - edges_low + RESUME_LATE_OVERFLOWS + 1;
+    if (gap_words <= 0) begin
+      report_error($sformatf("%s: no word was discarded", what));
+      resume_edge = -1;
+    end else if (overflows <= RESUME_LATE_OVERFLOWS) begin
+      report_error($sformatf("%s: OVERFLOW_COUNT %0d, so the FIFO was not full when the pin fell", what, overflows));
+      resume_edge = -1;
+    end else if (resume_edge < 1) begin
+      report_error($sformatf("%s: %0d words discarded and OVERFLOW_COUNT %0d put the first write at core edge %0d, before acq_rst_n rose",
+                             what, gap_words, overflows, resume_edge));
+    end else if (resume_edge > RESUME_EDGES) begin
+      report_error($sformatf("%s: writes resumed at core edge %0d after acq_rst_n rose, at most %0d expected",
+                             what, resume_edge, RESUME_EDGES));
+    end
+  endtask
+
+  task automatic run_acq_resume();
+    int resume_edge;
+    int trials_at [RESUME_HISTOGRAM];
+    real started;
+    string summary;
+    bring_up(-1);
+    wait_checked(64, 4000, "before the acquisition resets");
+    expect_register(TARGET_TOP, 8'h11, 32'h0, "OVERFLOW_COUNT before the acquisition resets");
+    for (int index = 0; index < RESUME_HISTOGRAM; index++)
+      trials_at[index] = 0;
+    started = $realtime;
+    for (int trial = 0; trial < RESUME_TRIALS; trial++) begin
+      resume_trial(trial, resume_edge);
+      if (resume_edge >= 1)
+        trials_at[resume_edge < RESUME_HISTOGRAM ? resume_edge : RESUME_HISTOGRAM - 1]++;
+    end
+    summary = "";
+    for (int index = 1; index < RESUME_HISTOGRAM; index++) begin
+      if (trials_at[index] > 0) begin
+        if (summary.len() > 0)
+          summary = {summary, ", "};
+        summary = {summary, $sformatf("%0d (%0d)", index, trials_at[index])};
+      end
+    end
+    $display("%0d acquisition resets after a full FIFO in %.1f us, first write at core edge %s after acq_rst_n rose, at most %0d",
+             RESUME_TRIALS, ($realtime - started) / 1000.0, summary, RESUME_EDGES);
+    check_status(5'b0, "after the acquisition resets");
+  endtask
+
   // Core reset with core_clk stopped while the rx and acq clocks run. The
   // write side's request must reach the FIFO's read side without a core
   // edge, so the stored words are discarded, and of the read side's words
@@ -3223,6 +3377,7 @@ module brc_top_tb;
       "commit_split": run_process(5);
       "commit_sweep": run_process(6);
       "acq_double": run_process(7);
+      "acq_resume": run_process(8);
       default: bench_fail({"unknown test ", test_name});
     endcase
     if (answers.size() != 0)
@@ -3280,6 +3435,12 @@ module brc_top_tb;
   initial begin : acq_double_test
     wait (process_test == 7);
     run_acq_double();
+    process_test = 0;
+  end
+
+  initial begin : acq_resume_test
+    wait (process_test == 8);
+    run_acq_resume();
     process_test = 0;
   end
 
