@@ -390,13 +390,33 @@ module brc_out_fifo_tb;
   //
   // The pin is low for one cycle of its side, and the reset synchronizer
   // passes that on as a reset that falls with the pin and rises just after
-  // the third edge. The first handshake ends 11.2 to 13.6 ns after its
-  // reset falls, or 5.6 to 9.7 ns where a side takes the acknowledge as
-  // soon as its reset ends, so the second reset is stepped from 4 to 14 ns.
+  // the third edge. The second reset is stepped from 4 ns, before the
+  // first handshake can end, to 20 ns, after the first side has seen the
+  // acknowledge low again, so that the sweep spans the whole round trip.
+  // Each sweep checks that its last step lies beyond that point.
   localparam int PIN_RESET_EDGES = 3;
   localparam real FIRST_GAP_NS = 4.0;
-  localparam real LAST_GAP_NS = 14.0;
+  localparam real LAST_GAP_NS = 20.0;
   localparam real GAP_STEP_NS = 0.020;
+
+  // Time from the first reset of a pair to the edge at which its side has
+  // seen the acknowledge low again after its first release
+  bit pair_side = 1'b0;
+  real pair_start_ns = -1.0;
+  bit pair_released = 1'b0;
+  real rearm_ns = -1.0;
+  logic side_armed;
+
+  assign side_armed = pair_side ? dut.write_armed : dut.read_armed;
+
+  always @(side_armed) begin
+    if (pair_start_ns >= 0.0) begin
+      if (side_armed === 1'b0)
+        pair_released = 1'b1;
+      else if (side_armed === 1'b1 && pair_released && rearm_ns < 0.0)
+        rearm_ns = $realtime - pair_start_ns;
+    end
+  end
 
   real last_write_edge_ns = 0.0;
   real last_read_edge_ns = 0.0;
@@ -459,10 +479,15 @@ module brc_out_fifo_tb;
     wait_relation(write_side, relation);
     #0.200;
     first_ns = $realtime;
+    pair_side = write_side;
+    pair_released = 1'b0;
+    rearm_ns = -1.0;
+    pair_start_ns = first_ns;
     pin_reset(write_side);
     #(first_ns + gap_ns - $realtime);
     pin_reset(write_side);
     wait_write(32);
+    pair_start_ns = -1.0;
     drain(what);
     if (overflows != 0)
       report_error($sformatf("%s: %0d words overflowed with every word taken", what, overflows));
@@ -478,21 +503,30 @@ module brc_out_fifo_tb;
   task automatic double_reset_sweep(bit write_side, int late_percent);
     int steps;
     int trials;
+    real rearm_latest;
     dut.u_read_gray_sync.late_percent = late_percent;
     dut.u_read_clear_sync.late_percent = late_percent;
     dut.u_write_gray_sync.late_percent = late_percent;
     dut.u_write_clear_sync.late_percent = late_percent;
     steps = int'($floor((LAST_GAP_NS - FIRST_GAP_NS) / GAP_STEP_NS + 0.5));
     trials = 0;
+    rearm_latest = 0.0;
     for (int relation = 0; relation < (write_side ? 9 : 10); relation++)
       for (int step = 0; step <= steps; step++) begin
         double_reset_trial(write_side, relation, FIRST_GAP_NS + step * GAP_STEP_NS,
                            $sformatf("%s resets %.3f ns apart, edge bin %0d, %0d%% late", write_side ? "write" : "read",
                                      FIRST_GAP_NS + step * GAP_STEP_NS, relation, late_percent));
         trials++;
+        if (step == steps) begin
+          if (rearm_ns < 0.0 || rearm_ns >= LAST_GAP_NS)
+            report_error($sformatf("%s side, edge bin %0d, %0d%% late: the acknowledge was not seen low again before the last step at %.3f ns",
+                                   write_side ? "write" : "read", relation, late_percent, LAST_GAP_NS));
+          else if (rearm_ns > rearm_latest)
+            rearm_latest = rearm_ns;
+        end
       end
-    $display("%0d pairs of %s side resets, %.0f to %.0f ns apart in %.0f ps steps, synchronizers %0d%% late",
-             trials, write_side ? "write" : "read", FIRST_GAP_NS, LAST_GAP_NS, GAP_STEP_NS * 1000.0, late_percent);
+    $display("%0d pairs of %s side resets, %.0f to %.0f ns apart in %.0f ps steps, synchronizers %0d%% late, acknowledge seen low again by %.3f ns",
+             trials, write_side ? "write" : "read", FIRST_GAP_NS, LAST_GAP_NS, GAP_STEP_NS * 1000.0, late_percent, rearm_latest);
   endtask
 
   initial begin : host

@@ -1500,9 +1500,9 @@ module brc_top_tb;
 
     // Lost are the words stored when the reset begins (FIFO fill under 40,
     // two in the skid stage, one read in flight and one in the output
-    // register) and one word a core cycle from then until writes resume, at
-    // most 8 core cycles after the reset ends (Interface, Resets).
-    gap_limit = FIFO_PEAK + 4 + $rtoi($ceil(cycles * acq_half_ns / core_half_ns)) + 8;
+    // register) and one word a core cycle from then until writes resume, by
+    // the 7th core edge after the reset ends here (Interface, Resets).
+    gap_limit = FIFO_PEAK + 4 + $rtoi($ceil(cycles * acq_half_ns / core_half_ns)) + 7;
     $display("%0d-cycle acquisition reset: %0d words discarded, at most %0d", cycles, gap_words, gap_limit);
     if (gap_words > gap_limit)
       report_error($sformatf("%0d words discarded by a %0d-cycle acquisition reset, at most %0d",
@@ -2992,8 +2992,8 @@ module brc_top_tb;
       report_error("no word was discarded by the acquisition reset with acq_clk stopped");
 
     // Lost are the words stored when the reset began and one a core cycle
-    // until writes resume, at most 8 cycles after acq_rst_n rose
-    gap_limit = FIFO_PEAK + 4 + ACQ_STOP_CYCLES + 8;
+    // until writes resume, by the 7th core edge after acq_rst_n rose
+    gap_limit = FIFO_PEAK + 4 + ACQ_STOP_CYCLES + 7;
     $display("acquisition reset with acq_clk stopped for %0d core cycles: %0d words discarded, at most %0d",
              ACQ_STOP_CYCLES, gap_words, gap_limit);
     if (gap_words > gap_limit)
@@ -3011,8 +3011,9 @@ module brc_top_tb;
   // took the acknowledge at its first edge out of reset would have the
   // write side drop its acknowledge of the first request at that edge, and
   // in this span its second request would find the old acknowledge still
-  // in its synchronizer and take it for the answer. The guard time of each
-  // request is there to prevent it. After each pair the stream must go on
+  // in its synchronizer and take it for the answer. A request takes only an
+  // acknowledge that it has seen low since its previous request, or one
+  // still up after its guard time, to prevent it. After each pair the stream must go on
   // in order with no word from before the resets, with no more words lost
   // than the resets account for, and nothing counted as overflow
   // (Interface, Resets).
@@ -3080,8 +3081,9 @@ module brc_top_tb;
     gap_allowed = 1'b0;
 
     // The words stored at the first pulse, and one a core cycle until
-    // writes resume at the 12th core edge after the second pulse rises
-    gap_limit = FIFO_PEAK + 4 + $rtoi($ceil((second_fall + 2.0 * acq_half_ns - first_fall) / (2.0 * core_half_ns))) + 12;
+    // writes resume by the 14th core edge after the second pulse rises,
+    // which falls within 16 acq cycles of the first (Interface, Resets)
+    gap_limit = FIFO_PEAK + 4 + $rtoi($ceil((second_fall + 2.0 * acq_half_ns - first_fall) / (2.0 * core_half_ns))) + 14;
     if (gap_words <= 0 || gap_words > gap_limit)
       report_error($sformatf("%s: %0d words discarded, 1 to %0d expected", what, gap_words, gap_limit));
   endtask
@@ -3114,9 +3116,11 @@ module brc_top_tb;
   // when acq_rst_n falls are known, and then finds from the stream at the
   // ports the core edge at which the FIFO wrote its first word after the
   // reset. For a reset that begins long after the previous clear handshake
-  // ended, that edge must come by RESUME_EDGES after the pin rises
-  // (Interface, Resets).
-  localparam int RESUME_EDGES = 8;
+  // ended, that edge must come by the 7th core edge after the pin rises, or
+  // by the 9th after it fell where that is later (Interface, Resets). Every
+  // fourth trial is a one-cycle reset, which resumes by the second rule.
+  localparam int RESUME_AFTER_RISE = 7;
+  localparam int RESUME_AFTER_FALL = 9;
   localparam int RESUME_TRIALS = 60;
   localparam int RESUME_LOW_MOST = 40;
   localparam int RESUME_CHECKED = 16;
@@ -3196,7 +3200,7 @@ module brc_top_tb;
 
     // Pin at a random phase of both clocks
     acq_falling = $realtime;
-    low_cycles = 1 + next_random() % RESUME_LOW_MOST;
+    low_cycles = (trial % 4 == 0) ? 1 : 1 + next_random() % RESUME_LOW_MOST;
     delay_ps = next_random() % RESUME_SPAN_PS;
     delay = delay_ps / 1000.0;
     while (near_clock_event(acq_falling + delay, 0.0, core_half_ns) ||
@@ -3228,9 +3232,9 @@ module brc_top_tb;
     end else if (resume_edge < 1) begin
       report_error($sformatf("%s: %0d words discarded and OVERFLOW_COUNT %0d put the first write at core edge %0d, before acq_rst_n rose",
                              what, gap_words, overflows, resume_edge));
-    end else if (resume_edge > RESUME_EDGES) begin
-      report_error($sformatf("%s: writes resumed at core edge %0d after acq_rst_n rose, at most %0d expected",
-                             what, resume_edge, RESUME_EDGES));
+    end else if (resume_edge > RESUME_AFTER_RISE && resume_edge + edges_low > RESUME_AFTER_FALL) begin
+      report_error($sformatf("%s: writes resumed at core edge %0d after acq_rst_n rose and %0d after it fell, at most %0d or %0d expected",
+                             what, resume_edge, resume_edge + edges_low, RESUME_AFTER_RISE, RESUME_AFTER_FALL));
     end
   endtask
 
@@ -3258,8 +3262,8 @@ module brc_top_tb;
         summary = {summary, $sformatf("%0d (%0d)", index, trials_at[index])};
       end
     end
-    $display("%0d acquisition resets after a full FIFO in %.1f us, first write at core edge %s after acq_rst_n rose, at most %0d",
-             RESUME_TRIALS, ($realtime - started) / 1000.0, summary, RESUME_EDGES);
+    $display("%0d acquisition resets after a full FIFO in %.1f us, first write at core edge %s after acq_rst_n rose, at most %0d, or %0d after it fell",
+             RESUME_TRIALS, ($realtime - started) / 1000.0, summary, RESUME_AFTER_RISE, RESUME_AFTER_FALL);
     check_status(5'b0, "after the acquisition resets");
   endtask
 
