@@ -758,7 +758,7 @@ while a band's rx side is in reset or in CLEAR.
    * - ``core_rst_n``
      - Every core-clock control and status register of the top and bands returns to its reset value: settings, status, alignment and the FIFO write side's control. The FIFO's write pointer keeps its value until the handshake clears it. The rx sides and the FIFO read side then clear through their handshakes. The FIFO write side raises its clear request with the pin, also while ``core_clk`` is stopped. Alignment restarts when the reset ends.
    * - ``acq_rst_n``
-     - The FIFO read side, skid stage and output register clear, and ``comp_valid`` falls. The read side raises its clear request with the pin, also while ``acq_clk`` is stopped. Through the handshake the write side clears its pointer, so every stored word is discarded, and writes resume only after the handshake ends, with ``acq_clk`` running at the 12th core clock edge after ``acq_rst_n`` rises at the latest, or the 13th where a synchronizer stage resolves late. The words lost are those stored when the reset begins and one a core cycle from then until writes resume. Alignment and settings are unaffected.
+     - The FIFO read side, skid stage and output register clear, and ``comp_valid`` falls. The read side raises its clear request with the pin, also while ``acq_clk`` is stopped. Through the handshake the write side clears its pointer, so every stored word is discarded, and writes resume when the handshake ends. With ``acq_clk`` running that is by the 7th core clock edge after ``acq_rst_n`` rises, or by the 9th after it fell where that comes later (a reset of one ``acq_clk`` cycle), and one edge later for each synchronizer stage on the way that resolves late. A reset that falls less than 16 ``acq_clk`` cycles after the previous one rose can meet that handshake's acknowledge still up, and writes then resume by the 14th core clock edge after the rise. The words lost are those stored when the reset begins and one a core cycle from then until writes resume. Alignment and settings are unaffected.
    * - ``band<i>_rx_rst_n``
      - Band ``i``'s rx side clears and its read side goes to CLEAR. The top leaves the aligned state, stops FIFO writes and sends ``algn_hunt`` to all bands. If it was aligned, ``ALIGN_LOST`` is set and ``ALIGN_LOSS_COUNT`` counts one. Settings and status are kept. Alignment restarts by itself once the lane runs again.
 
@@ -769,13 +769,18 @@ The core side of a band's elastic buffer is the one exception: its reset
 reaches the band through the top's synchronizer and registers, so its
 request rises only at core clock edges after ``core_rst_n`` falls.
 The other side sees the request through a synchronizer, clears its own
-pointer for as long as it sees it and answers with an acknowledge. The
-requesting side holds its request for a guard time after its reset ends,
-15 cycles of its own clock in an elastic buffer and 8 in the output FIFO,
-which is longer than the round trip. Only then does it take the
-acknowledge, so an acknowledge left over from an earlier request is never
-taken as the answer to a new one. It clears its own pointer by the time it
-takes the acknowledge and then drops its request, and neither side moves a
-word while a request or acknowledge is up on either side. A reset pulse of
-one cycle therefore clears both sides as surely as a long one, and two
-pulses in a row clear them as surely as one.
+pointer for as long as it sees it and answers with an acknowledge. An
+acknowledge left over from an earlier request must never be taken as the
+answer to a new one. In an elastic buffer the requesting side therefore
+holds its request for 15 cycles of its own clock after its reset ends,
+which is longer than the round trip, before it takes the acknowledge. The
+output FIFO takes the acknowledge as soon as its reset has ended if it has
+seen the acknowledge low since its previous request ended, and otherwise
+only 8 cycles of its own clock after its reset ends. By then an
+acknowledge that is still up answers the new request, because the other
+side never saw the gap between the two requests and kept its pointer clear
+throughout. A side clears its own pointer by the time it takes the
+acknowledge and then drops its request, and neither side moves a word
+while a request or acknowledge is up on either side. A reset pulse of one
+cycle therefore clears both sides as surely as a long one, and two pulses
+in a row clear them as surely as one.

@@ -463,7 +463,9 @@ domain's ``brc_reset_sync``, because ASAP7's scan flip-flops have no
 asynchronous reset. The four clear requests of the two-clock buffers are
 the exception: each is set asynchronously by its side's synchronized reset
 and is on no scan chain, and the buffers' pointers take no reset but the
-handshake's clear. Data-path registers that the pipeline flushes before
+handshake's clear. The output FIFO's two flags that record an acknowledge
+seen low since the side's last clear take no reset either, because they
+must outlast a reset that follows a clear closely. Data-path registers that the pipeline flushes before
 their contents are used (the delay line, the arithmetic stages, the
 partition's input registers) have none, which saves about 2,000 gates a
 partition. The top synchronizes ``core_rst_n`` once and sends it to every

@@ -59,12 +59,12 @@ load_ff = 5.0
 [[crossing]]
 scheme = "synchroniser"
 from = ["*write_gray*", "*read_gray*"]
-reason = "Gray pointers of the output FIFO change one bit per word, so a synchronizer sees the old or the new count. A clear zeroes a pointer in one step, but only once the other side is blocked by the handshake: a side zeroes its pointer when it sees the other side's request, or for its own request when it takes the acknowledge, which it does only after it has held the request for eight of its own cycles after its reset, longer than the round trip, so the acknowledge answers this request. The other side then judges nothing from the pointer until a cycle after it has seen the request and the acknowledge fall, and the jump leaves no later than that fall and is bounded at 120 ps"
+reason = "Gray pointers of the output FIFO change one bit per word, so a synchronizer sees the old or the new count. A clear zeroes a pointer in one step, but only once the other side is blocked by the handshake: a side zeroes its pointer when it sees the other side's request, or for its own request when it takes the acknowledge, which it does only once it has seen that acknowledge low since its previous request ended, or after it has held the request for eight of its own cycles after its reset, longer than the round trip, so the acknowledge answers this request. The other side then judges nothing from the pointer until a cycle after it has seen the request and the acknowledge fall, and the jump leaves no later than that fall and is bounded at 120 ps"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*write_request", "*write_acknowledge", "*read_request", "*read_acknowledge"]
-reason = "clear handshake of the output FIFO: each level is held until the other side answers, and a request for at least eight cycles after its reset, so that no acknowledge of an earlier request is taken for it"
+reason = "clear handshake of the output FIFO: each level is held until the other side answers, and a request takes an acknowledge only once it has seen it low since its previous request ended, or eight cycles after its reset, so that no acknowledge of an earlier request is taken for it"
 
 # resets
 [[crossing]]
