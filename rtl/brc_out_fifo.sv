@@ -96,6 +96,12 @@ module brc_out_fifo (
   // ends. That is longer than the round trip with a synchronizer stage
   // resolving late on each side (about 6 ns), and the other side cleared
   // its pointer for as long as it saw the request.
+  //
+  // A side in reset drops its acknowledge, which the other side also sees
+  // as low, and its synchronizer may still hold a request that has since
+  // ended. It therefore acknowledges again only GUARD_CYCLES after its
+  // reset ends, from a view of the request that is newer than any release
+  // the other side made before it saw the low.
   localparam logic [3:0] GUARD_CYCLES = 4'd8;
 
   logic [3:0] write_guard;
@@ -115,7 +121,7 @@ module brc_out_fifo (
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
       write_guard <= '0;
-    end else if (write_request && write_guard != GUARD_CYCLES) begin
+    end else if (write_guard != GUARD_CYCLES) begin
       write_guard <= write_guard + 4'd1;
     end
   end
@@ -128,7 +134,7 @@ module brc_out_fifo (
     if (!write_rst_n) begin
       write_acknowledge <= 1'b0;
     end else begin
-      write_acknowledge <= read_request_sync;
+      write_acknowledge <= read_request_sync & (write_guard == GUARD_CYCLES);
     end
   end
 
@@ -210,7 +216,7 @@ module brc_out_fifo (
   always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin
       read_guard <= '0;
-    end else if (read_request && read_guard != GUARD_CYCLES) begin
+    end else if (read_guard != GUARD_CYCLES) begin
       read_guard <= read_guard + 4'd1;
     end
   end
@@ -225,7 +231,7 @@ module brc_out_fifo (
       in_flight <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      read_acknowledge <= write_request_sync;
+      read_acknowledge <= write_request_sync & (read_guard == GUARD_CYCLES);
       in_flight <= read_enable;
       ready_q <= out_ready;
     end

@@ -25,8 +25,10 @@ module brc_out_fifo_tb;
   // Writes resume once the request has gone out and its acknowledge has
   // come back, and the request's fall has crossed too: three crossings of up
   // to three edges each and a register. After a short reset that takes about
-  // 11 write cycles from the release, and the bench allows 16.
-  localparam int RESUME_CYCLES = 16;
+  // 11 write cycles from the release. A side that was in reset itself
+  // acknowledges only 8 of its cycles after its reset ends, which adds about
+  // 8 more when both sides were reset, and the bench allows 24.
+  localparam int RESUME_CYCLES = 24;
 
   localparam int WRITE_IDLE = 0;
   localparam int WRITE_FILL = 1;
@@ -529,6 +531,88 @@ module brc_out_fifo_tb;
              trials, write_side ? "write" : "read", FIRST_GAP_NS, LAST_GAP_NS, GAP_STEP_NS * 1000.0, late_percent, rearm_latest);
   endtask
 
+  // Resets of both sides
+  // One side's reset, the other side's a time o1 later, and the first
+  // side's again o2 after that, all one cycle of their side, while words
+  // stream at the full rate. A reset drops that side's acknowledge, which
+  // the other side must not take for the end of a request that it has
+  // since released, and the second request of the first side must still
+  // clear both pointers. Each synchronizer bit resolves late at random, so
+  // that the bits of one crossing can part.
+  localparam real MIXED_SPAN_NS = 8.0;
+  localparam real MIXED_STEP_NS = 0.2;
+  localparam int MIXED_LATE_PERCENT = 50;
+
+  task automatic pin_pulse(bit write_side);
+    int index;
+    index = reset_count;
+    note_reset_start();
+    if (write_side) begin
+      write_rst_n = 1'b0;
+      repeat (PIN_RESET_EDGES) @(posedge write_clk);
+      #0.030;
+      write_rst_n = 1'b1;
+    end else begin
+      read_rst_n = 1'b0;
+      repeat (PIN_RESET_EDGES) @(posedge read_clk);
+      #0.030;
+      read_rst_n = 1'b1;
+    end
+    reset_end_ns[index % MAX_RESETS] = $realtime;
+  endtask
+
+  task automatic mixed_reset_trial(bit first_side, real first_gap_ns, real second_gap_ns, string what);
+    trial_name = what;
+    near_trial = 1'b0;
+    start_trial();
+    overflows = 0;
+    ready_limit = -1;
+    ready_percent = 100;
+    write_mode = WRITE_FLOOD;
+    wait_write(12);
+    #((next_random() % 1600) / 1000.0);
+    fork
+      pin_pulse(first_side);
+      begin
+        #(first_gap_ns);
+        pin_pulse(!first_side);
+      end
+      begin
+        #(first_gap_ns + second_gap_ns);
+        pin_pulse(first_side);
+      end
+    join
+    wait_write(32);
+    drain(what);
+    if (overflows != 0)
+      report_error($sformatf("%s: %0d words overflowed with every word taken", what, overflows));
+    if (dut.write_ptr !== 7'(written_since_clear) || dut.read_ptr !== 7'(written_since_clear))
+      report_error($sformatf("%s: write pointer %0d and read pointer %0d after %0d words since the clear",
+                             what, dut.write_ptr, dut.read_ptr, written_since_clear));
+  endtask
+
+  task automatic mixed_reset_sweep(bit first_side);
+    int steps;
+    int trials;
+    dut.u_read_gray_sync.late_percent = MIXED_LATE_PERCENT;
+    dut.u_read_clear_sync.late_percent = MIXED_LATE_PERCENT;
+    dut.u_write_gray_sync.late_percent = MIXED_LATE_PERCENT;
+    dut.u_write_clear_sync.late_percent = MIXED_LATE_PERCENT;
+    steps = int'($floor(MIXED_SPAN_NS / MIXED_STEP_NS + 0.5));
+    trials = 0;
+    for (int first = 0; first <= steps; first++)
+      for (int second = 0; second <= steps; second++) begin
+        mixed_reset_trial(first_side, first * MIXED_STEP_NS, second * MIXED_STEP_NS,
+                          $sformatf("%s, %s, %s resets, %.1f and %.1f ns apart", first_side ? "write" : "read",
+                                    first_side ? "read" : "write", first_side ? "write" : "read",
+                                    first * MIXED_STEP_NS, second * MIXED_STEP_NS));
+        trials++;
+      end
+    $display("%0d triples of %s, %s and %s side resets, each 0 to %.0f ns after the one before in %.0f ps steps, synchronizer bits %0d%% late",
+             trials, first_side ? "write" : "read", first_side ? "read" : "write", first_side ? "write" : "read",
+             MIXED_SPAN_NS, MIXED_STEP_NS * 1000.0, MIXED_LATE_PERCENT);
+  endtask
+
   initial begin : host
     int trials;
     int full_trials;
@@ -561,6 +645,8 @@ module brc_out_fifo_tb;
       double_reset_sweep(side, 0);
       double_reset_sweep(side, 100);
     end
+    for (int side = 0; side < 2; side++)
+      mixed_reset_sweep(side);
 
     if (error_count != 0) begin
       $display("%0d errors", error_count);
