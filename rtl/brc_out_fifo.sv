@@ -2,10 +2,11 @@
 // written at core_clk while the stream runs and read at acq_clk. The
 // pointers cross in Gray code, and a reset of either side clears both by a
 // request and acknowledge handshake, whose request rises with the reset
-// even while that side's clock is stopped. A request takes only an
-// acknowledge that has risen since the previous one fell. A two-entry skid
-// stage takes the SRAM read in flight when comp_ready falls, and the output
-// register holds on the comp_ready pin itself.
+// even while that side's clock is stopped. A side takes the acknowledge
+// once it has seen it low since its own last release, or else after a
+// guard time, and answers only a guard time after its own reset. A
+// two-entry skid stage takes the SRAM read in flight when comp_ready
+// falls, and the output register holds on the comp_ready pin itself.
 module brc_out_fifo (
   input  logic         write_clk,
   input  logic         write_rst_n,
