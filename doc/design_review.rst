@@ -16,7 +16,10 @@ of release 1.4's outline and its clear handshake and commit rules, under
 the same rules. Of these, R39, R41, R43, R46 and R47 are fixed and R48 in
 part, and the others stay open. Rows R50 to R62 come from a review of
 release 1.5's commit copy and clear handshake rules, under the same rules,
-after its RTL was written and with its documents only. A run named in the
+after its RTL was written and with its documents only. Rows R63 to R66
+come from a review of release 1.6's acknowledge rule of the output FIFO,
+under the same rules, with its RTL and documents and scratch simulations
+of the FIFO alone. A run named in the
 last column is one of the testbench runs listed in the design descriptions
 (``designs/brc_top.json`` and ``designs/brc_band.json``).
 
@@ -242,7 +245,7 @@ last column is one of the testbench runs listed in the design descriptions
    * - R43
      - moderate
      - A one-cycle ``acq_rst_n`` pulse ends its handshake, and the write side sees the request fall, drops its acknowledge and writes two words. A second one-cycle pulse starts before the read side's synchronizer shows the acknowledge low. The read side takes the old acknowledge as the answer and, once its reset ends, drops its request, sees the acknowledge fall and reads the two words that the second reset should have discarded. The write side has meanwhile seen the new request and cleared its pointer, so the read side is left 2 ahead of it, counts 126 words and sends old entries as valid, which is the fault of R20.
-     - Each side of the FIFO holds its request for eight of its own cycles after its reset before it takes an acknowledge, longer than the round trip, as the elastic buffers do with 15, and the other side clears its pointer while it sees the request. Waiting for the acknowledge to fall, as first proposed, hangs when the second request rises before the other side has seen the first one fall. The Interface's Resets section says so.
+     - Each side of the FIFO holds its request for eight of its own cycles after its reset before it takes an acknowledge, longer than the round trip, as the elastic buffers do with 15, and the other side clears its pointer while it sees the request. Waiting for the acknowledge to fall, as first proposed, hangs when the second request rises before the other side has seen the first one fall. Release 1.6 takes an acknowledge at once when it has been seen low since the side's previous request ended, and serves the guard only otherwise (R63 to R66). The Interface's Resets section says so.
      - the top testbench's ``acq_double`` run (51 pairs of one-cycle ``acq_rst_n`` pulses, 20 ps apart across the end of the first handshake), and the output FIFO's unit bench (two resets of either side, 4 to 14 ns apart in 20 ps steps at every edge relation, on time and late)
    * - R44
      - moderate
@@ -339,3 +342,23 @@ last column is one of the testbench runs listed in the design descriptions
      - A requesting side zeroes its pointer at the edge at which it drops its request, so the other side sees the request fall and the pointer jump through two synchronizers at once and might judge a pointer that is partly old. The ``core_rst_n`` row also said that the FIFO write side returns to its reset value, while the specification says that the pointers take no reset.
      - The other side drops its own acknowledge one edge after it sees the request fall and judges nothing until then, and a bit that changed at an edge is taken by the next one, so the jump is seen whole. The ``core_rst_n`` row now names the write side's control and says that its pointer waits for the handshake.
      - the top's crossing reasons, and the output FIFO's unit bench
+   * - R63
+     - serious
+     - Read reset, write reset 2.9 ns later, read reset 5.6 ns after the first, all one cycle, with the write side's first stage for the read request resolving late twice. The write reset drops the write side's acknowledge, which arms the read side, and once that reset ends the write side raises its acknowledge again from the first request, still in its synchronizer. The read side takes it for its second request, the write side writes a word before it sees that request, and the read side ends one word ahead: 127 old entries leave as valid words.
+     - A side in reset raises its acknowledge again only 8 of its own cycles after its reset ends, so that the answer comes from a view of the request newer than the other side's release. The Interface's Resets section says so.
+     - the output FIFO's unit bench (three resets, read, write, read and the mirror, each 0 to 8 ns after the one before in 200 ps steps, synchronizer bits late at random); the scratch case of the review fails before and passes after
+   * - R64
+     - moderate
+     - ``core_clk`` stops just after the read side has released its first request and before the write side has dropped its acknowledge, and a second acquisition reset follows. The read side's guard runs out on ``acq_clk`` alone and takes the old acknowledge. When ``core_clk`` restarts, the write side sees the old gap, writes a word and only then sees the new request. The case was already open in release 1.5 (one of 20,000 random trials).
+     - None in the RTL, which would need a guard that counts the write side's cycles. The integration notes require ``core_clk`` to run from the fall of ``acq_rst_n`` until 20 core cycles after it rises. ``acq_clk`` may stop during a core reset, which the review found safe.
+     - open: no test at the block's ports; the review's scratch case fails with the RTL of release 1.5 and 1.6
+   * - R65
+     - minor
+     - The ``acq_rst_n`` row gave writes resuming by the 12th core edge (13th late), which release 1.5 did not meet (13th or 14th), and gives no figure for a reset of under 4 ns, which resumes by the 9th edge after the fall, or for a close second reset, which resumes by the 14th after the rise.
+     - The row gives the 7th edge after the rise, or the 9th after the fall where later, one edge more for each late stage, and the 14th after the rise for a reset within 16 acq cycles of the previous one.
+     - the top testbench's ``acq_resume`` run; the 14th-edge bound and the late stages in the unit bench and a timing model only
+   * - R66
+     - minor
+     - The Interface's handshake paragraph, the FIFO's header comment and R43's fix still described release 1.5's rule.
+     - All three give the rule of release 1.6.
+     - documents only

@@ -371,7 +371,13 @@ The three kinds of reset (``core_rst_n``, ``acq_rst_n`` and each
 leaves its domain synchronously a few cycles after the pin rises. What each
 one does alone is given in the Interface document. They may be asserted
 and released in any order. The registers take their reset on clock edges,
-so each domain's clock must run when its reset pin rises.
+so each domain's clock must run when its reset pin rises. In addition,
+``core_clk`` must run from the fall of ``acq_rst_n`` until 20 core cycles
+after it rises. The output FIFO's clear takes a second acquisition reset
+within that time by its guard alone, which counts only ``acq_clk`` cycles,
+and a write side whose clock stopped halfway through the first handshake
+would write a word that the read side then takes. ``acq_clk`` may stop
+during a core reset.
 
 .. list-table::
    :header-rows: 1

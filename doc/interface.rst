@@ -779,8 +779,11 @@ seen the acknowledge low since its previous request ended, and otherwise
 only 8 cycles of its own clock after its reset ends. By then an
 acknowledge that is still up answers the new request, because the other
 side never saw the gap between the two requests and kept its pointer clear
-throughout. A side clears its own pointer by the time it takes the
-acknowledge and then drops its request, and neither side moves a word
-while a request or acknowledge is up on either side. A reset pulse of one
+throughout. A side in reset drops its own acknowledge and raises it again
+only 8 cycles of its own clock after its reset ends, so that a low seen
+through a reset is followed by an answer to a request that is still up.
+A side clears its own pointer by the time it takes the acknowledge and
+then drops its request, and neither side moves a word while a request or
+acknowledge is up on either side. A reset pulse of one
 cycle therefore clears both sides as surely as a long one, and two pulses
 in a row clear them as surely as one.

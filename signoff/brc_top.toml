@@ -64,7 +64,7 @@ reason = "Gray pointers of the output FIFO change one bit per word, so a synchro
 [[crossing]]
 scheme = "synchroniser"
 from = ["*write_request", "*write_acknowledge", "*read_request", "*read_acknowledge"]
-reason = "clear handshake of the output FIFO: each level is held until the other side answers, and a request takes an acknowledge only once it has seen it low since its previous request ended, or eight cycles after its reset, so that no acknowledge of an earlier request is taken for it"
+reason = "clear handshake of the output FIFO: each level is held until the other side answers, a request takes an acknowledge only once it has seen it low since its previous request ended, or eight cycles after its reset, and a side answers only eight cycles after its own reset, so that no acknowledge of an earlier request is taken for it"
 
 # resets
 [[crossing]]
