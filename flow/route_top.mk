@@ -74,6 +74,11 @@ TOP_HOLD_ECO := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl REPAIR_ODB=5_2_route.o
 TOP_GRT_SETTINGS := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl HOLD_SLACK_MARGIN=-25 SKIP_BUFFER_REMOVAL=1 \
 	POST_GLOBAL_ROUTE_TCL=$(FLOW)/stage_report.tcl
 
+# The partitions' spine taps take the flavor that evens out their clock
+# pins on the routed wires (flow/spine_trim.tcl), ahead of fill.
+TOP_SPINE_TRIM := LAYER_PARASITICS_FILE=$(FLOW)/wire_rc.tcl TRIM_ODB=5_route.odb \
+	MODE_SDC_FILE=$(abspath constraints/brc_top.func.sdc) RUN_SCRIPT=$(FLOW)/spine_trim.tcl RUN_LOG_NAME_STEM=spine_trim
+
 # Detailed route, fill, the final report and the GDS with the partitions'
 # layout merged in
 TOP_FINISH_SETTINGS := PRE_FINAL_REPORT_TCL=$(FLOW)/brc_top/supply_rc.tcl \
@@ -88,7 +93,7 @@ TOP_ROUTE_HOOKS := $(addprefix $(FLOW)/,route_top.mk wire_rc.tcl pre_cts.tcl clo
 $(eval $(call key,brc_top,cts,$(TOP)/keys/place.key $(TOP_ROUTE_HOOKS)))
 $(eval $(call key,brc_top,grt,$(TOP)/keys/cts.key))
 $(eval $(call key,brc_top,route,$(TOP)/keys/grt.key))
-$(eval $(call key,brc_top,finish,$(TOP)/keys/route.key $(FLOW)/final_report.tcl))
+$(eval $(call key,brc_top,finish,$(TOP)/keys/route.key $(FLOW)/final_report.tcl $(FLOW)/spine_trim.tcl))
 
 $(TOP)/cts/4_cts.odb: $(TOP)/keys/cts.key $(TOP)/place/3_place.odb
 	$(call fresh,$(@D),$(TOP)/place/3_place.odb $(TOP)/place/3_place.sdc)
@@ -111,6 +116,7 @@ $(TOP)/route/5_route.odb: $(TOP)/keys/route.key $(TOP)/grt/5_1_grt.odb
 
 $(TOP)/finish/6_final.gds: $(TOP)/keys/finish.key $(TOP)/route/5_route.odb
 	$(call fresh,$(@D),$(TOP)/route/5_route.odb $(TOP)/route/5_route.sdc)
+	$(call orfs,brc_top,finish) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final $(TOP_SPINE_TRIM) run > /dev/null
 	$(call orfs,brc_top,finish) PARTITION_VIEWS=$(STAGE_ROOT)/brc_band/final $(TOP_FINISH_SETTINGS) \
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 

@@ -271,12 +271,13 @@ proc partition_bulk { pin } {
 
 # Balance
 # A chain of buffers grows in front of the given loads of a clock net until
-# a figure reaches its goal, to within half a buffer.
-proc delay_chain { name net loads figure goal } {
+# a figure reaches its goal, to within half a buffer. A chain whose last
+# buffer is trimmed afterwards may start at a smaller shortfall.
+proc delay_chain { name net loads figure goal { least 10.0 } } {
   set step 20.0
   set count 0
   set value [{*}$figure]
-  while { $goal - $value > $step / 2 && $count < 24 } {
+  while { $goal - $value > ($count == 0 ? $least : $step / 2) && $count < 24 } {
     set pins [lmap iterm $loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
     set inst [insert_buffer -buffer_cell $::delay_cell -load_pins $pins -buffer_name ${name}_delay$count \
       -net_name ${name}_delay${count}_net]
@@ -344,8 +345,9 @@ foreach iterm $top_tree_loads {
 }
 set core_mean [list apply { { pins } { lindex [arrivals $pins] 1 } } $core_flops]
 set core_chain [delay_chain core_clk $center_net $top_tree_loads $core_mean [partition_bulk core_clk]]
-trim_chain core_clk $core_mean [partition_bulk core_clk] {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R \
-  BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+set ::trim_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+trim_chain core_clk $core_mean [partition_bulk core_clk] $::trim_cells
 
 # acq_clk: the earliest flop must lie in the window of 150 to 230 ps.
 set acq_root [net_of_driver [lindex [lsearch -inline -index 1 $sram_pins rclk] 2]]
@@ -382,8 +384,12 @@ proc delay_taps { clock reference lead } {
         }
       }
     }
-    incr chains [delay_chain ${clock}_tap_[$source getId] $source $loads \
-      [list apply { { pins } { lindex [arrivals $pins] 0 } } $tapped] [expr { $reference - $lead }]]
+    set figure [list apply { { pins } { lindex [arrivals $pins] 0 } } $tapped]
+    set count [delay_chain ${clock}_tap_[$source getId] $source $loads $figure [expr { $reference - $lead }] 4.0]
+    if { $count > 0 } {
+      trim_chain ${clock}_tap_[$source getId] $figure [expr { $reference - $lead }] $::trim_cells
+    }
+    incr chains $count
   }
   return $chains
 }
@@ -391,7 +397,10 @@ proc delay_taps { clock reference lead } {
 # How early a tap lands depends on the depth of the tree above it, and the
 # acq_clk tree is short. Taps of acq_clk flops that run ahead of that
 # clock's latest sink by more than 70 ps get a delay chain in front, which
-# keeps the clock's skew under its limit of 80 ps. A goal of 60 ps left the
+# keeps the clock's skew under its limit of 80 ps. A tap chain starts at a
+# shortfall of 4 ps, since its trimmed buffer can land that near: a tap
+# 5.3 ps short got no buffer at the usual 10 ps, and acq_clk's skew read
+# 80.7 ps once routed. A goal of 60 ps left the
 # Gray pointers into these synchronizers 1.1 ps short of hold while
 # shifting, at the fast corner.
 set acq_sinks [concat [flop_clock_pins acq_clk] [get_pins u_out_fifo.*/rclk]]
@@ -402,10 +411,14 @@ set acq_tap_chains [delay_taps acq_clk $acq_latest 70.0]
 # tree's estimates they sit 56 ps ahead of the partitions' bulk, and once
 # routed their early arrival runs 128 ps ahead of the partitions' latest
 # late one, which took core_clk's skew at SS with OCV to 106 ps against its
-# limit of 100. Taps more than 40 ps ahead of the bulk here get a chain.
-# The read pointer into these synchronizers kept 22 ps of hold at FF while
-# shifting without it.
-set core_tap_chains [delay_taps core_clk [partition_bulk core_clk] 40.0]
+# limit of 100. Taps more than 30 ps ahead of the bulk here get a chain,
+# whose last buffer takes the cell that lands nearest that goal. A chain's
+# buffer moves a tap by about 19 ps, so it is added only for more than
+# 10 ps. With a lead of 40 ps a tap 9 ps short of that goal got none, and
+# once routed it ran 9.5 ps too early for the skew limit. A whole buffer,
+# 6 ps past the goal, left the tap 17.5 ps later than the limit needs,
+# which cost the read pointer its hold while shifting (see below).
+set core_tap_chains [delay_taps core_clk [partition_bulk core_clk] 30.0]
 detailed_placement
 
 # scan_clk: the partitions' flops and the top's acq_clk flops wait for the
@@ -455,15 +468,17 @@ foreach iterm [lrange $scan_inputs 1 end] {
     odb::dbNet_destroy $old_net
   }
 }
-# The goal lies 10 ps ahead of the core_clk flops' own mean. At their mean
-# the write pointer into its acq_clk synchronizers was 1.2 ps short of hold
-# at FF while shifting, where the read pointer into the core_clk ones kept
-# 22 ps.
+# The goal lies 5 ps after the core_clk flops' own mean, which shares the
+# hold of the two Gray pointers while shifting. The read pointer runs into
+# core_clk synchronizers on taps that the delay chain above holds back for
+# the functional skew, and the write pointer into acq_clk ones on taps
+# ahead of their tree. With the goal 10 ps ahead of the mean and a whole
+# chain buffer on the core_clk taps, the read pointer was 7.6 ps short of
+# hold at FF and the write pointer kept 27 ps.
 set acq_mean [list apply { { pins } { lindex [arrivals $pins] 1 } } $acq_flops]
 set acq_scan_chain [delay_chain acq_scan_clk [[lindex $scan_inputs 0] getNet] $scan_inputs $acq_mean \
-  [expr { $scan_goal - 10.0 }]]
-trim_chain acq_scan_clk $acq_mean [expr { $scan_goal - 10.0 }] {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L \
-  BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_SL}
+  [expr { $scan_goal + 5.0 }]]
+trim_chain acq_scan_clk $acq_mean [expr { $scan_goal + 5.0 }] $::trim_cells
 detailed_placement
 release_modes
 
