@@ -403,8 +403,8 @@ Routed results
 --------------
 
 These figures come from ``make checks-routed`` on the routed build of
-release 1.5 (commit ``223116b``, run layout_07). Every check ran to its
-verdict and passed. The whole target took about a minute by the
+release 1.6 (commit ``b53b3c0``, run 6 of layout_08). Every check ran to
+its verdict and passed. The whole target took about a minute by the
 machine's clock.
 
 .. list-table::
@@ -420,7 +420,7 @@ machine's clock.
      - stitched length
      - PASS
    * - scan shift, top
-     - chains 5386, 5394, 5394, 5395, 5394, 5394, 5394, 5395 cycles, polarity as expected
+     - chains 5386, 5395, 5394, 5395, 5394, 5395, 5394, 5395 cycles, polarity as expected
      - stitched length
      - PASS
    * - reset, partition and top
@@ -428,11 +428,11 @@ machine's clock.
      - none
      - PASS
    * - SLVT share
-     - 10.4% of the cells of all nine pieces
+     - 11.4% of the cells of all nine pieces
      - 35%
      - PASS
    * - strip utilization
-     - 0.588 (partition core 0.599, center region 0.540)
+     - 0.587 (partition core 0.599, center region 0.537)
      - 0.519 to 0.619
      - PASS
    * - Gray spread
@@ -440,11 +440,11 @@ machine's clock.
      - 150 ps
      - PASS
    * - ``core_clk``
-     - insertion 440.7 ps; skew at SS with OCV 98.7 ps, ``u_band5/u_tone_disc.tone_phase[22]`` at 440.7 ps late against ``u_band1/u_elastic_buf.u_sync_wr_gray.stage1[1]`` at 320.4 ps early, less 21.6 ps at ``core_clk_spine_center/Y``; worst pair 98.7 ps; late arrivals spread 64.2 ps
+     - insertion 439.7 ps; skew at SS with OCV 93.9 ps, ``u_band2/u_tone_disc.tone_phase[22]`` at 439.7 ps late against ``u_band6/u_elastic_buf.u_sync_wr_gray.stage1[1]`` at 323.9 ps early, less 21.9 ps at ``core_clk_spine_center/Y``; worst pair 93.9 ps; late arrivals spread 54.5 ps
      - 595, 100 ps
      - PASS
    * - ``acq_clk``
-     - insertion 201.8 ps, skew 65.3 ps, worst pair 65.3 ps
+     - insertion 198.3 ps, skew 66.6 ps, worst pair 66.6 ps
      - 350, 80 ps
      - PASS
    * - ``band<i>_rx_clk``
@@ -452,7 +452,7 @@ machine's clock.
      - 350, 80 ps
      - PASS
    * - flat timing
-     - worst setup +8.2 ps, worst hold +4.2 ps, both modes at both corners
+     - worst setup +8.2 ps, worst hold +3.0 ps (the read pointer into its core_clk synchronizer while shifting, at FF), both modes at both corners
      - 0 ps
      - PASS
    * - netlist bench

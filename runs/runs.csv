@@ -46,3 +46,9 @@ layout_07,brc_band,final,2.4,0.0,3.9,not recorded,0,3525.9
 layout_07,brc_top,final,12.3,0.0,1.7,not recorded,0,4686.7
 signoff_07,brc_band,sign-off (release),2.4,0.0,3.9,not recorded,0,3525.9
 signoff_07,brc_top,sign-off (release),12.3,0.0,1.7,not recorded,0,4686.7
+layout_08 run 1,brc_top,final,7.2,0.0,1.4,not recorded,not recorded,not recorded
+layout_08 run 2,brc_top,final,21.9,0.0,0.5,not recorded,not recorded,not recorded
+layout_08 run 3,brc_top,final,21.9,0.0,0.5,not recorded,not recorded,not recorded
+layout_08 run 4,brc_top,final,9.6,0.0,-7.6,not recorded,not recorded,not recorded
+layout_08 run 5,brc_top,final,9.7,0.0,4.3,not recorded,not recorded,not recorded
+layout_08 run 6,brc_top,final,10.3,0.0,3.0,not recorded,0,4658.0

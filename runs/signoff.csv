@@ -38,19 +38,19 @@ brc_top,bench_lane_restarts,9
 brc_top,bench_marker_to_output_cycles,92
 brc_top,bench_restart_to_output_cycles,234
 brc_top,bench_samples_per_cycle,8
-brc_top,cell_area_um2,4686.67
+brc_top,cell_area_um2,4657.95
 brc_top,core_area_um2,61618.6
 brc_top,die_area_um2,62274.1
 brc_top,excepted_endpoints,306
 brc_top,exceptions,25
-brc_top,hold_slack_ns,0.001724
+brc_top,hold_slack_ns,0.000747
 brc_top,max_delays_ns,1.80889
 brc_top,period_ns,0.888888
-brc_top,power_mw,115.783
-brc_top,setup_slack_ns,0.012286
-brc_top,synth_cells,22000
+brc_top,power_mw,115.913
+brc_top,setup_slack_ns,0.011488
+brc_top,synth_cells,22090
 brc_top,timed_endpoints,21265
-brc_top,wire_length_um,287934
+brc_top,wire_length_um,290293
 brc_top_eco,bench_align_restarts,10
 brc_top_eco,bench_exact_windows,724
 brc_top_eco,bench_lane_restart_to_output_cycles,241
