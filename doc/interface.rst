@@ -758,7 +758,7 @@ while a band's rx side is in reset or in CLEAR.
    * - ``core_rst_n``
      - Every core-clock control and status register of the top and bands returns to its reset value: settings, status, alignment and the FIFO write side's control. The FIFO's write pointer keeps its value until the handshake clears it. The rx sides and the FIFO read side then clear through their handshakes. The FIFO write side raises its clear request with the pin, also while ``core_clk`` is stopped. Alignment restarts when the reset ends.
    * - ``acq_rst_n``
-     - The FIFO read side, skid stage and output register clear, and ``comp_valid`` falls. The read side raises its clear request with the pin, also while ``acq_clk`` is stopped. Through the handshake the write side clears its pointer, so every stored word is discarded, and writes resume when the handshake ends. With ``acq_clk`` running that is by the 7th core clock edge after ``acq_rst_n`` rises, or by the 9th after it fell where that comes later (a reset of one ``acq_clk`` cycle), and one edge later for each synchronizer stage on the way that resolves late. A reset that falls less than 16 ``acq_clk`` cycles after the previous one rose can meet that handshake's acknowledge still up, and writes then resume by the 14th core clock edge after the rise. The words lost are those stored when the reset begins and one a core cycle from then until writes resume. Alignment and settings are unaffected.
+     - The FIFO read side, skid stage and output register clear, and ``comp_valid`` falls. The read side raises its clear request with the pin, also while ``acq_clk`` is stopped. Through the handshake the write side clears its pointer, so every stored word is discarded, and writes resume when the handshake ends. With ``acq_clk`` running that is by the 7th core clock edge after ``acq_rst_n`` rises, or by the 9th after it fell where that comes later, as it can for a reset of one or two ``acq_clk`` cycles, and one edge later for each synchronizer stage on the way that resolves late. A reset that falls less than 16 ``acq_clk`` cycles after the previous one rose can meet that handshake's acknowledge still up, and writes then resume by the 14th core clock edge after the rise. The words lost are those stored when the reset begins and one a core cycle from then until writes resume. Alignment and settings are unaffected.
    * - ``band<i>_rx_rst_n``
      - Band ``i``'s rx side clears and its read side goes to CLEAR. The top leaves the aligned state, stops FIFO writes and sends ``algn_hunt`` to all bands. If it was aligned, ``ALIGN_LOST`` is set and ``ALIGN_LOSS_COUNT`` counts one. Settings and status are kept. Alignment restarts by itself once the lane runs again.
 
