@@ -151,7 +151,7 @@
       "+test=workload",
       "+test=align +skew=0 +next=commit_split",
       "+test=align +skew=8 +shift=3 +next=commit_sweep",
-      "+test=align_lane +skew=8",
+      "+test=align_lane +skew=8 +next=acq_close",
       "+test=phase_step +skew=8 +reverse",
       "+test=settings +skew=0 +next=core_stop",
       "+test=fullscale +skew=4 +then=half_turn",

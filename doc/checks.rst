@@ -306,7 +306,7 @@ window, and every window exactly 6 cycles.
 Runs with two tests
 -------------------
 
-Sign-off takes at most twelve runs of the top's testbench, so four runs
+Sign-off takes at most twelve runs of the top's testbench, so nine runs
 take a second test with ``+next=NAME``. The second test starts again from
 every reset, with the bench's own state as it was at time 0.
 
@@ -329,6 +329,21 @@ every reset, with the bench's own state as it was at time 0.
    * - ``settings``, then ``core_stop``
      - ``+test=settings +skew=0 +next=core_stop``
      - a core reset with ``core_clk`` stopped for 150 core cycles and about 36 words in the FIFO: only the word in the output register leaves, and the block aligns again from reset values
+   * - ``align``, then ``commit_split``
+     - ``+test=align +skew=0 +next=commit_split``
+     - a commit whose first window is cut by a lane reset of band 1 10 cycles after the landing stays pending and lands again at sample 0 of the next stream, which follows the model with the new settings in every band
+   * - ``align``, then ``commit_sweep``
+     - ``+test=align +skew=8 +shift=3 +next=commit_sweep``
+     - one band's lane reset 12 cycles before to 12 after a commit's landing, a cycle apart: all eight bands copy the settings in the same cycle or none does, and the stream after the realign follows the model
+   * - ``ready``, then ``acq_resume``
+     - ``+test=ready +skew=2 +next=acq_resume``
+     - 60 acquisition resets of 1 to 40 cycles at random phases with the FIFO full: writes resume by the 7th core edge after ``acq_rst_n`` rises, or the 9th after it fell
+   * - ``scan_clocks``, then ``acq_double``
+     - ``+test=scan_clocks +next=acq_double``
+     - 51 pairs of one-cycle acquisition resets, the second rising in 20 ps steps across the end of the first handshake: the stream goes on in order with no word from before the resets
+   * - ``align_lane``, then ``acq_close``
+     - ``+test=align_lane +skew=8 +next=acq_close``
+     - 60 pairs of acquisition resets with the FIFO full, the second falling 2 to 4 acq cycles after the first rose: writes resume by the 14th core edge after the second rise
 
 The commit test times each commit from the lanes. Within one alignment a
 marker's slot follows band 0's sending of that marker by a fixed number of

@@ -356,7 +356,7 @@ last column is one of the testbench runs listed in the design descriptions
      - minor
      - The ``acq_rst_n`` row gave writes resuming by the 12th core edge (13th late), which release 1.5 did not meet (13th or 14th), and gives no figure for a reset of under 4 ns, which resumes by the 9th edge after the fall, or for a close second reset, which resumes by the 14th after the rise.
      - The row gives the 7th edge after the rise, or the 9th after the fall where later, one edge more for each late stage, and the 14th after the rise for a reset within 16 acq cycles of the previous one.
-     - the top testbench's ``acq_resume`` run; the 14th-edge bound and the late stages in the unit bench and a timing model only
+     - the top testbench's ``acq_resume`` run, and its ``acq_close`` run for the 14th edge after a close second reset; the late stages in the unit bench and a timing model only
    * - R66
      - minor
      - The Interface's handshake paragraph, the FIFO's header comment and R43's fix still described release 1.5's rule.

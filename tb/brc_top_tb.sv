@@ -3170,24 +3170,14 @@ module brc_top_tb;
   // since the first two still count overflow in RTL simulation (Interface,
   // Requests that meet). With N core edges while the pin is low, the first
   // write is therefore at core edge gap - 67 - OVERFLOW_COUNT - N + 3 after
-  // the pin rose.
-  task automatic resume_trial(input int trial, output int resume_edge);
-    real acq_falling;
-    int delay_ps;
-    real delay;
-    real fall;
-    real rise;
-    int low_cycles;
-    int edges_low;
-    logic [31:0] overflows;
-    string what;
+  // the pin rose. Words written between two close resets are discarded by
+  // the second one, so N then counts from the first fall to the last rise.
 
-    // A stream far enough from the end of its expectation
+  // FIFO full, with reads streaming when ready falls
+  task automatic fill_before_reset();
     if (stream_position + 400 > expected_length[stream_marker])
       restart_at_marker(0);
     wait_checked(stream_checked + 8, 4000, "before an acquisition reset");
-
-    // FIFO full, with reads streaming when ready falls
     @(negedge acq_clk);
     ready_mode = READY_LOW;
     repeat (RESUME_FIRST_DROP) @(negedge acq_clk);
@@ -3197,27 +3187,13 @@ module brc_top_tb;
     gap_words = -1;
     gap_allowed = 1'b1;
     repeat (RESUME_FILL) @(negedge acq_clk);
+  endtask
 
-    // Pin at a random phase of both clocks
-    acq_falling = $realtime;
-    low_cycles = (trial % 4 == 0) ? 1 : 1 + next_random() % RESUME_LOW_MOST;
-    delay_ps = next_random() % RESUME_SPAN_PS;
-    delay = delay_ps / 1000.0;
-    while (near_clock_event(acq_falling + delay, 0.0, core_half_ns) ||
-           near_clock_event(acq_falling + delay, acq_falling, acq_half_ns) ||
-           near_clock_event(acq_falling + delay + low_cycles * 2.0 * acq_half_ns, 0.0, core_half_ns))
-      delay += 0.005;
-    #(delay);
-    fall = $realtime;
-    acq_rst_n = 1'b0;
-    #(low_cycles * 2.0 * acq_half_ns);
-    rise = $realtime;
-    acq_rst_n = 1'b1;
+  // First write after the reset, in core edges after its last rise
+  task automatic find_resume_edge(input string what, input int edges_low, output int resume_edge);
+    logic [31:0] overflows;
     comp_ready = 1'b1;
     ready_mode = READY_HIGH;
-    edges_low = core_edges_until(rise) - core_edges_until(fall);
-    what = $sformatf("acquisition reset %0d (%0d acq cycles from %.3f ns)", trial, low_cycles, fall);
-
     wait_checked(stream_checked + RESUME_CHECKED, 4000, what);
     gap_allowed = 1'b0;
     read_register(TARGET_TOP, 8'h11, overflows);
@@ -3232,11 +3208,54 @@ module brc_top_tb;
     end else if (resume_edge < 1) begin
       report_error($sformatf("%s: %0d words discarded and OVERFLOW_COUNT %0d put the first write at core edge %0d, before acq_rst_n rose",
                              what, gap_words, overflows, resume_edge));
-    end else if (resume_edge > RESUME_AFTER_RISE && resume_edge + edges_low > RESUME_AFTER_FALL) begin
-      report_error($sformatf("%s: writes resumed at core edge %0d after acq_rst_n rose and %0d after it fell, at most %0d or %0d expected",
-                             what, resume_edge, resume_edge + edges_low, RESUME_AFTER_RISE, RESUME_AFTER_FALL));
     end
   endtask
+
+  task automatic resume_trial(input int trial, output int resume_edge);
+    real acq_falling;
+    real fall;
+    real rise;
+    int low_cycles;
+    int edges_low;
+    string what;
+
+    fill_before_reset();
+
+    // Pin at a random phase of both clocks
+    acq_falling = $realtime;
+    low_cycles = (trial % 4 == 0) ? 1 : 1 + next_random() % RESUME_LOW_MOST;
+    fall = acq_falling + (next_random() % RESUME_SPAN_PS) / 1000.0;
+    while (near_clock_event(fall, 0.0, core_half_ns) ||
+           near_clock_event(fall, acq_falling, acq_half_ns) ||
+           near_clock_event(fall + low_cycles * 2.0 * acq_half_ns, 0.0, core_half_ns))
+      fall += 0.005;
+    #(fall - $realtime);
+    acq_rst_n = 1'b0;
+    #(low_cycles * 2.0 * acq_half_ns);
+    rise = $realtime;
+    acq_rst_n = 1'b1;
+    edges_low = core_edges_until(rise) - core_edges_until(fall);
+    what = $sformatf("acquisition reset %0d (%0d acq cycles from %.3f ns)", trial, low_cycles, fall);
+
+    find_resume_edge(what, edges_low, resume_edge);
+    if (resume_edge > RESUME_AFTER_RISE && resume_edge + edges_low > RESUME_AFTER_FALL)
+      report_error($sformatf("%s: writes resumed at core edge %0d after acq_rst_n rose and %0d after it fell, at most %0d or %0d expected",
+                             what, resume_edge, resume_edge + edges_low, RESUME_AFTER_RISE, RESUME_AFTER_FALL));
+  endtask
+
+  // Histogram of resume edges, as "edge (trials), ..."
+  function automatic string resume_summary(int trials_at [RESUME_HISTOGRAM]);
+    string summary;
+    summary = "";
+    for (int index = 1; index < RESUME_HISTOGRAM; index++) begin
+      if (trials_at[index] > 0) begin
+        if (summary.len() > 0)
+          summary = {summary, ", "};
+        summary = {summary, $sformatf("%0d (%0d)", index, trials_at[index])};
+      end
+    end
+    return summary;
+  endfunction
 
   task automatic run_acq_resume();
     int resume_edge;
@@ -3254,17 +3273,96 @@ module brc_top_tb;
       if (resume_edge >= 1)
         trials_at[resume_edge < RESUME_HISTOGRAM ? resume_edge : RESUME_HISTOGRAM - 1]++;
     end
-    summary = "";
-    for (int index = 1; index < RESUME_HISTOGRAM; index++) begin
-      if (trials_at[index] > 0) begin
-        if (summary.len() > 0)
-          summary = {summary, ", "};
-        summary = {summary, $sformatf("%0d (%0d)", index, trials_at[index])};
-      end
-    end
+    summary = resume_summary(trials_at);
     $display("%0d acquisition resets after a full FIFO in %.1f us, first write at core edge %s after acq_rst_n rose, at most %0d, or %0d after it fell",
              RESUME_TRIALS, ($realtime - started) / 1000.0, summary, RESUME_AFTER_RISE, RESUME_AFTER_FALL);
     check_status(5'b0, "after the acquisition resets");
+  endtask
+
+  // Two close acquisition resets
+  // The second reset falls 2 to 4 acq cycles after the first one rose,
+  // close after the read side's release of the first request, so that in
+  // some trials the core side never sees the short gap between the two
+  // requests and keeps its acknowledge up. The read side then holds its
+  // request for its guard time. Each trial fills the FIFO first, as above,
+  // and the first write must come by the 14th core edge after the second
+  // rise (Interface, Resets). The first reset lasts 6 to 40 acq cycles, so
+  // that the acknowledge is up when it ends, and the second 1 to 8, every
+  // fourth one a single cycle.
+  localparam int CLOSE_AFTER_RISE = 14;
+  localparam int CLOSE_TRIALS = 60;
+  localparam int CLOSE_FIRST_LEAST = 6;
+  localparam int CLOSE_FIRST_MOST = 40;
+  localparam int CLOSE_SECOND_MOST = 8;
+  localparam int CLOSE_GAP_LEAST_PS = 1600;
+  localparam int CLOSE_GAP_SPAN_PS = 1700;
+
+  task automatic close_trial(input int trial, output int resume_edge);
+    real acq_falling;
+    real first_fall;
+    real first_rise;
+    real second_fall;
+    real second_rise;
+    int first_cycles;
+    int second_cycles;
+    int edges_low;
+    string what;
+
+    fill_before_reset();
+
+    // Both pulses at random phases, clear of every edge
+    acq_falling = $realtime;
+    first_cycles = CLOSE_FIRST_LEAST + next_random() % (CLOSE_FIRST_MOST - CLOSE_FIRST_LEAST + 1);
+    second_cycles = (trial % 4 == 0) ? 1 : 1 + next_random() % CLOSE_SECOND_MOST;
+    first_fall = acq_falling + (next_random() % RESUME_SPAN_PS) / 1000.0;
+    while (near_clock_event(first_fall, 0.0, core_half_ns) ||
+           near_clock_event(first_fall, acq_falling, acq_half_ns) ||
+           near_clock_event(first_fall + first_cycles * 2.0 * acq_half_ns, 0.0, core_half_ns))
+      first_fall += 0.005;
+    first_rise = first_fall + first_cycles * 2.0 * acq_half_ns;
+    second_fall = first_rise + (CLOSE_GAP_LEAST_PS + next_random() % CLOSE_GAP_SPAN_PS) / 1000.0;
+    while (near_clock_event(second_fall, 0.0, core_half_ns) ||
+           near_clock_event(second_fall, acq_falling, acq_half_ns) ||
+           near_clock_event(second_fall + second_cycles * 2.0 * acq_half_ns, 0.0, core_half_ns))
+      second_fall += 0.005;
+    second_rise = second_fall + second_cycles * 2.0 * acq_half_ns;
+
+    #(first_fall - $realtime);
+    acq_rst_n = 1'b0;
+    #(first_rise - $realtime);
+    acq_rst_n = 1'b1;
+    #(second_fall - $realtime);
+    acq_rst_n = 1'b0;
+    #(second_rise - $realtime);
+    acq_rst_n = 1'b1;
+    edges_low = core_edges_until(second_rise) - core_edges_until(first_fall);
+    what = $sformatf("acquisition resets %0d (%0d acq cycles from %.3f ns, then %0d from %.3f ns)",
+                     trial, first_cycles, first_fall, second_cycles, second_fall);
+
+    find_resume_edge(what, edges_low, resume_edge);
+    if (resume_edge > CLOSE_AFTER_RISE)
+      report_error($sformatf("%s: writes resumed at core edge %0d after acq_rst_n rose again, at most %0d expected",
+                             what, resume_edge, CLOSE_AFTER_RISE));
+  endtask
+
+  task automatic run_acq_close();
+    int resume_edge;
+    int trials_at [RESUME_HISTOGRAM];
+    real started;
+    bring_up(-1);
+    wait_checked(64, 4000, "before the acquisition resets");
+    expect_register(TARGET_TOP, 8'h11, 32'h0, "OVERFLOW_COUNT before the acquisition resets");
+    for (int index = 0; index < RESUME_HISTOGRAM; index++)
+      trials_at[index] = 0;
+    started = $realtime;
+    for (int trial = 0; trial < CLOSE_TRIALS; trial++) begin
+      close_trial(trial, resume_edge);
+      if (resume_edge >= 1)
+        trials_at[resume_edge < RESUME_HISTOGRAM ? resume_edge : RESUME_HISTOGRAM - 1]++;
+    end
+    $display("%0d pairs of close acquisition resets after a full FIFO in %.1f us, first write at core edge %s after the second rise, at most %0d",
+             CLOSE_TRIALS, ($realtime - started) / 1000.0, resume_summary(trials_at), CLOSE_AFTER_RISE);
+    check_status(5'b0, "after the close acquisition resets");
   endtask
 
   // Core reset with core_clk stopped while the rx and acq clocks run. The
@@ -3382,6 +3480,7 @@ module brc_top_tb;
       "commit_sweep": run_process(6);
       "acq_double": run_process(7);
       "acq_resume": run_process(8);
+      "acq_close": run_process(9);
       default: bench_fail({"unknown test ", test_name});
     endcase
     if (answers.size() != 0)
@@ -3445,6 +3544,12 @@ module brc_top_tb;
   initial begin : acq_resume_test
     wait (process_test == 8);
     run_acq_resume();
+    process_test = 0;
+  end
+
+  initial begin : acq_close_test
+    wait (process_test == 9);
+    run_acq_close();
     process_test = 0;
   end
 
